@@ -1,0 +1,539 @@
+.. ===========================================================================
+.. specification.rst : Balkhash-TMU block specification
+.. ===========================================================================
+
+==============================
+Balkhash-TMU block specification
+==============================
+
+1 Design
+========
+
+Balkhash-TMU is the track-segment merger and looper finder of the TPC
+reconstruction ASIC. It is one flat hard macro, ``balkhash_tmu``, on IHP SG13G2,
+closed at 140 MHz at the slow corner. The segment finder abuts the block on its
+north edge. It sends segments on a 128-bit AXI4-Stream input and takes every
+output record back on a 128-bit AXI4-Stream output that has no back-pressure.
+An AHB-Lite slave on the 66 MHz fabric clock holds the cuts, the hash shifts,
+the z0 window and the event counters.
+
+A segment arrives as two beats. The ingest stage computes the helix center, the
+hash unit folds the quantized center and radius into one of 256 buckets, and all
+ways of that bucket are read from the table. One comparator lane for each way
+tests the new segment against the segment stored in that way, and the select
+stage keeps the best passing pair. A pair that agrees in z0 is merged by the
+refit pipeline and leaves as a merged track. A pair that disagrees in z0 leaves
+as a looper link. In both cases the stored segment is consumed. A segment with
+no passing pair is inserted into the lowest free way of its bucket, or leaves at
+once as an overflow record when the bucket is full. The last segment of an
+event carries TLAST. After it the table is drained, every stored segment leaves
+as a single record, and an end-of-event record closes the event. Every input
+segment therefore leaves the block in exactly one output record.
+
+The block contains the units in the following table, one module each.
+
+==================  ==========================  =======  ==================================================
+Unit                Module                      Clock    Function
+==================  ==========================  =======  ==================================================
+Top                 ``balkhash_tmu``            both     Ports, parameter ``WAYS``, wiring
+Ingest              ``tmu_ingest``              clk      Beat capture, slot gating, center products and sums
+Hash                ``tmu_hash``                clk      Quantization, bucket and tag fold
+Way slice           ``tmu_way``                 clk      Macro pair, address, write and capture registers
+In-flight patch     ``tmu_inflight``            clk      Log of decided writes, patch of read data
+Comparator lane     ``tmu_lane``                clk      Differences, squares, cut products, z0, tag
+Select              ``tmu_select``              clk      Pass tests, valid update, best pair, decision
+Refit               ``tmu_refit``               clk      Inverse-variance merge, two channels and z0
+Reciprocal          ``tmu_recip``               clk      Seed table and one Newton step
+Flush               ``tmu_flush``               clk      Clearing, drain, end of event, configuration
+Output              ``tmu_output``              clk      Record packing and output register
+Counters            ``tmu_counters``            clk      Event counters
+Registers           ``tmu_ahb_regs``            hclk     AHB-Lite slave and register file
+Crossings           ``tmu_cdc_config``,         both     Configuration transfer and counter snapshot
+                    ``tmu_cdc_snapshot``
+Wrappers            ``tmu_sram_256x64``,        clk      Kit macros and cells
+                    ``tmu_sram_256x32``,
+                    ``tmu_clock_gate``,
+                    ``tmu_sync``,
+                    ``tmu_reset_sync``
+==================  ==========================  =======  ==================================================
+
+``WAYS`` sets the ways of every bucket and is 3. Each way is one macro pair and
+holds 256 segments, so the table holds 768 segments. The rate is one segment per
+two cycles for any value of ``WAYS``.
+
+2 Ports
+=======
+
+The ports are listed in the following table. No other ports exist.
+
+=================  =====  =====  ========  ===================================================
+Port               Dir    Width  Clock     Function
+=================  =====  =====  ========  ===================================================
+``clk``            in     1      ..        Compute clock, 140 MHz
+``rst_n``          in     1      async     Compute reset, active low
+``s_axis_tvalid``  in     1      clk       Segment beat valid
+``s_axis_tready``  out    1      clk       Segment beat accepted
+``s_axis_tdata``   in     128    clk       Segment beat
+``s_axis_tlast``   in     1      clk       Last segment of an event, with the second beat
+``m_axis_tvalid``  out    1      clk       Record valid, one beat per record
+``m_axis_tdata``   out    128    clk       Record
+``m_axis_tlast``   out    1      clk       End-of-event record
+``hclk``           in     1      ..        Fabric clock, 66 MHz
+``hresetn``        in     1      hclk      Fabric reset, active low, released on ``hclk``
+``hsel``           in     1      hclk      AHB-Lite select
+``haddr``          in     12     hclk      AHB-Lite address
+``htrans``         in     2      hclk      AHB-Lite transfer type
+``hwrite``         in     1      hclk      AHB-Lite write
+``hsize``          in     3      hclk      AHB-Lite size, not decoded
+``hwdata``         in     32     hclk      AHB-Lite write data
+``hready``         in     1      hclk      AHB-Lite bus ready
+``hreadyout``      out    1      hclk      AHB-Lite slave ready, always high
+``hresp``          out    1      hclk      AHB-Lite response, always OKAY
+``hrdata``         out    32     hclk      AHB-Lite read data
+``scan_en``        in     1      both      Scan shift enable
+``test_mode``      in     1      both      Test mode, reset synchronizer bypass
+``scan_in``        in     8      both      Scan chain inputs
+``scan_out``       out    8      both      Scan chain outputs
+=================  =====  =====  ========  ===================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are held low.
+
+3 Data formats
+==============
+
+3.1 Segment beats
+-----------------
+
+A segment is two beats on ``s_axis_*``. Every field is 16-bit two's complement
+unless the table says otherwise. Beat 0 carries the fields in the following
+table.
+
+========  ==========  ===============================================
+Bits      Field       Format
+========  ==========  ===============================================
+15:0      ``x``       Position, signed, 1 LSB = one position unit
+31:16     ``y``       Position, signed
+47:32     ``sin``     sin phi, signed Q1.14 (16384 = 1.0)
+63:48     ``cos``     cos phi, signed Q1.14
+79:64     ``r``       Radius, signed, position units
+95:80     ``k``       Curvature q/pt, signed
+111:96    ``s``       Slope tan lambda, signed
+127:112   ``z0``      z0, signed
+========  ==========  ===============================================
+
+Beat 1 carries the fields in the following table. Bits 127:31 are reserved and
+ignored.
+
+========  ==========  ===============================================
+Bits      Field       Format
+========  ==========  ===============================================
+9:0       ``vk``      Curvature variance, unsigned 10 bits
+19:10     ``vs``      Slope variance, unsigned 10 bits
+30:20     ``id``      Segment ID, unsigned 11 bits
+========  ==========  ===============================================
+
+3.2 Output records
+------------------
+
+Every record is one 128-bit beat. Bits 127:125 give its type, and the fields
+common to several types sit at the same bits in each. Unused bits are 0.
+
+==========  ===================
+Type code   Record
+==========  ===================
+1           Merged track
+2           Looper link
+3           Single
+4           End of event
+==========  ===================
+
+The merged track, looper link and single records share the fields in the
+following table. "New" is the arriving segment and "stored" the segment taken
+from the table.
+
+========  ===========================================================
+Bits      Field
+========  ===========================================================
+78:68     ``id`` of the new segment, or of the single segment
+105:90    Center tag
+113:106   Bucket
+115:114   Way, 0 for an overflow record
+127:125   Type
+========  ===========================================================
+
+The other fields of each type are given in the following table.
+
+========  =======================  ======================  ======================
+Bits      Merged track (1)         Looper link (2)         Single (3)
+========  =======================  ======================  ======================
+15:0      Merged ``k``             New ``k``               ``k``
+31:16     Merged ``s``             New ``s``               ``s``
+47:32     Merged ``z0``            New ``z0``              ``z0``
+63:48     [57:48] merged ``vk``    Stored ``z0``           [57:48] ``vk``
+67:64     [67:58] merged ``vs``    0                       [67:58] ``vs``
+89:79     Stored ``id``            Stored ``id``           0
+116       0                        0                       1 overflow, 0 drained
+========  =======================  ======================  ======================
+
+So ``vk`` lies at 57:48 and ``vs`` at 67:58 in the records that carry
+variances, and the looper link carries the stored z0 at 63:48 instead.
+
+The end-of-event record has type 4 and ``m_axis_tlast`` high. Its fields are
+given in the following table. The counts are modulo 2\ :sup:`16`.
+
+========  ==============================================================
+Bits      Field
+========  ==============================================================
+15:0      Segments accepted in the event
+31:16     Merged tracks in the event
+47:32     Looper links in the event
+63:48     Single records in the event, flushed and overflow
+64        The event was ended by TLAST on a presumed first beat
+127:125   4
+========  ==============================================================
+
+Only the end-of-event record has ``m_axis_tlast`` set.
+
+4 Arithmetic
+============
+
+4.1 Rules
+---------
+
+Every product is rounded half up and saturated to 16 bits. Rounding half up of
+a product ``p`` by ``F`` fraction bits is ``floor((p + 2^(F-1)) / 2^F)``.
+A signed result saturates to -32768..32767 and an unsigned one to 0..65535
+unless a narrower range is given. Sums and differences are exact unless the
+text says that they saturate. ``>>>`` is an arithmetic shift right.
+
+4.2 Helix center and hash
+-------------------------
+
+The charge sign ``q`` is +1 when ``k >= 0`` and -1 otherwise.
+
+====================  ===========================================================
+Quantity              Definition
+====================  ===========================================================
+``a``                 ``r * sin`` rounded by 14 bits, signed 16-bit saturated
+``b``                 ``r * cos`` rounded by 14 bits, signed 16-bit saturated
+``xc``                ``x - q * a``, signed 16-bit saturated
+``yc``                ``y + q * b``, signed 16-bit saturated
+``qx``, ``qy``        ``xc >>> shift_center``, ``yc >>> shift_center``
+``qr``                ``r >>> shift_radius``
+``bucket``            ``qx[7:0] ^ {qy[3:0], qy[7:4]} ^ qr[7:0]``
+``tag``               ``{qx[7:0], qy[7:0]}``
+====================  ===========================================================
+
+4.3 Pair test
+-------------
+
+The new segment ``n`` is tested against the segment ``w`` stored in each way of
+its bucket, using the quantities in the following table. ``cut_curv``,
+``cut_slope`` and ``z0_window`` are unsigned 16-bit register values.
+
+====================  ===========================================================
+Quantity              Definition
+====================  ===========================================================
+``dk``                ``k_n - k_w``, 17-bit signed
+``ds``                ``s_n - s_w``, 17-bit signed
+``dk2``               ``dk * dk`` rounded by 8 bits, saturated to 0..32767
+``ds2``               ``ds * ds`` rounded by 8 bits, saturated to 0..32767
+``limit_k``           ``cut_curv * (vk_n + vk_w)`` rounded by 4 bits, saturated to 0..32767
+``limit_s``           ``cut_slope * (vs_n + vs_w)`` rounded by 4 bits, saturated to 0..32767
+``score``             ``dk2 + ds2``, 16-bit unsigned
+``dz``                ``z0_n - z0_w``, 17-bit signed
+====================  ===========================================================
+
+A way passes when it holds a valid segment, its tag equals the new tag,
+``dk2 <= limit_k`` and ``ds2 <= limit_s``. The best pair is the passing way with
+the smallest score, and on equal scores the lowest way. The pair agrees in z0
+when ``|dz| <= z0_window``.
+
+4.4 Decision
+------------
+
+Each segment gets exactly one decision from the table state left by every
+earlier segment, in arrival order.
+
+============  ================================  ============================================
+Decision      Condition                         Table update and record
+============  ================================  ============================================
+Merge         Best pair exists, agrees in z0    Way made invalid; merged track
+Looper        Best pair exists, disagrees       Way made invalid; looper link
+Insert        No pass, a way is invalid         Segment stored in the lowest invalid way; no record
+Overflow      No pass, every way valid          No change; single record with bit 116 set
+============  ================================  ============================================
+
+4.5 Refit
+---------
+
+A merged track combines the new segment ``n`` and the stored segment ``w`` in
+two channels, curvature (values ``k``, variances ``vk``) and slope (values
+``s``, variances ``vs``). Each channel computes the weights of its two values
+from the reciprocal of the variance sum, as in the following table, where
+``va`` and ``vb`` are the variances of ``n`` and ``w``.
+
+====================  ===========================================================
+Quantity              Definition
+====================  ===========================================================
+``vsum``              ``va + vb``, 11-bit unsigned
+``lz``                Leading zeros of ``vsum`` in 11 bits (0 to 10)
+``m``                 ``vsum << lz``, 11 bits with bit 10 set
+``index``             ``m[9:2]``
+``y0``                ``16384 + 64 * T[index]``, unsigned Q1.15
+``t``                 ``m * y0`` rounded by 10 bits, unsigned 16-bit saturated
+``e``                 ``65536 - t``, 17-bit unsigned
+``y1``                ``y0 * e`` rounded by 15 bits, unsigned 16-bit saturated
+``wa``                ``(vb << lz) * y1`` rounded by 10 bits, unsigned 16-bit saturated
+``wb``                ``(va << lz) * y1`` rounded by 10 bits, unsigned 16-bit saturated
+====================  ===========================================================
+
+The seed table holds ``T[i] = floor((2^19 + 513 + 2i) / (2 * (513 + 2i))) - 256``
+for ``i`` from 0 to 255, which is 1/(1 + (i + 0.5)/256) in Q1.15 less 0.5,
+rounded half up, in units of 64. Every entry lies in 0..255.
+
+When ``vsum`` is 0 both weights are 16384 (one half), and the reciprocal is not
+used.
+
+The merged value of a channel is the sum of ``a * wa`` and ``b * wb``, each
+rounded by 15 bits, saturated to a signed 16-bit value, where ``a`` and ``b``
+are the values of ``n`` and ``w``. The merged variance is ``va * wa`` rounded
+by 15 bits and saturated to 0..1023. The merged z0 is formed like a merged
+value, from ``z0_n`` and ``z0_w`` with the weights of the slope channel.
+
+5 Operation
+===========
+
+5.1 Slots and input
+-------------------
+
+The block counts cycles of ``clk`` in pairs, called slots, from the release of
+the compute reset. ``s_axis_tready`` is high for the first beat of a segment in
+any cycle in which the input is open and no first beat is held. It is high for
+the second beat only in the second cycle of a slot. A sender that keeps
+``s_axis_tvalid`` high therefore has one segment accepted every two cycles
+within an event.
+
+``s_axis_tlast`` is read with the second beat. With it, the segment is the last
+of its event. The input then closes until the event is drained, and opens again
+in the slot after the end-of-event record.
+
+TLAST on a beat that the block takes as a first beat is a protocol error. That
+beat is discarded, the protocol error counter is incremented, and the event ends
+as if its last segment had carried TLAST. Its end-of-event record has bit 64
+set, and the next beat is taken as a first beat. A sender that lost its beat
+alignment, for example after a compute reset between the two beats of a
+segment, is therefore aligned again at the end of its event, and the records of
+that event must be taken as invalid.
+
+5.2 Pipeline and latency
+------------------------
+
+A segment advances one stage each cycle. Edge 0 is the clock edge that accepts
+its second beat, and edge n registers the result of stage n as in the following
+table.
+
+=======  ======  ================================================================
+Edge     Stage   Work
+=======  ======  ================================================================
+0        I0      Second beat registered, first beat held since its own cycle
+1        I1      Center products ``a`` and ``b``
+2        I2      Center sums, quantization, bucket and tag, macro read address
+3        RD      Macro read edge
+4        CAP     Read data registered at the macro pins
+5        C0      In-flight patch, differences, variance sums
+6        C1      Squares, limits, z0 difference, tag compare
+7        C2      Pass tests, valid update, best pair, z0 window, free way, decision
+8        F0      Leading zeros, normalization, seed
+9        F1      ``t``
+10       F2      ``y1``
+11       F3      Weights
+12       F4      Weighted products
+13       F5      Sums and saturation
+14       OUT     Output register, ``m_axis_tvalid`` high
+=======  ======  ================================================================
+
+The latency is 14 cycles for every merged track, looper link and overflow
+record. The record is valid on ``m_axis_*`` in the cycle that follows edge 14,
+counting the edge that accepts the second beat as edge 0. The output carries at
+most one record a cycle and never stalls.
+
+5.3 Table and in-flight writes
+------------------------------
+
+Each way is a pair of single-port macros read and written at the bucket
+address. The 256x64 word holds ``k`` (15:0), ``s`` (31:16), ``z0`` (47:32) and
+the center tag (63:48). The 256x32 word holds ``vk`` (9:0), ``vs`` (19:10),
+``id`` (30:20) and the valid bit (31).
+
+Reads fall on odd edges (edge 3 of each segment) and writes on even edges. The
+decision of a segment is registered at its edge 7, its write command at edge 8
+and the macro inputs at edge 9, so the write lands on edge 10. A merge or looper
+writes the 256x32 word of the consumed way with its valid bit clear, and an
+insert writes both words of the chosen way.
+
+A write that lands on edge w is seen by reads on edge w + 1 and later, so the
+reads of the three segments that follow the writing segment do not see it. The
+block corrects their read data so that the table behaves exactly as if segments
+were processed one at a time in arrival order:
+
+* In C0 every decided write that has not reached the read data is applied, in
+  order. These are the writes of the segments two and three slots ahead.
+* In C0, where the segment one slot ahead has the same bucket, its fields are
+  loaded into every way that is invalid after that patch, because that segment
+  takes the lowest of those ways if it inserts.
+* In C2 the valid bits are updated with the registered decision of the segment
+  one slot ahead, and the free way is the lowest invalid way after that update.
+
+The output sequence therefore depends only on the input sequence and the active
+configuration, never on input timing.
+
+5.4 End of event
+----------------
+
+After the segment with TLAST, or after a protocol error, the drain starts once
+every stage from I0 to OUT and every write in flight is empty, so the last
+segment has been decided and written. The drain reads the buckets from 0 to 255.
+Each valid way leaves as a single record with bit 116 clear, in way order, and
+the bucket's ways are written invalid. The end-of-event record follows the last
+bucket.
+
+The drain time is counted from the edge that accepts the TLAST beat to the edge
+that registers the end-of-event record. It is at most 560 cycles when no bucket
+holds more than two segments, and at most 832 cycles with every way full.
+
+5.5 Configuration
+-----------------
+
+The cut, hash shift and z0 window registers are written on the fabric clock.
+Every write of one of them, and the release of the fabric reset, sends all four
+to the compute domain as one update. The compute domain holds the latest update
+as pending and makes it active only while the table is empty and the input is
+closed: at the end-of-event record, at the end of clearing after a compute
+reset, and between events. An update that arrives between events, before any
+beat of the next event is accepted, becomes active before that beat is accepted,
+with ``s_axis_tready`` held low for the cycles that this takes. An update that
+arrives during an event waits for its end-of-event record. A configuration
+therefore applies to whole events. Software that writes the configuration
+between events and waits until STATUS bit 0 reads 0 before the first beat of the
+next event has the new values applied to that event.
+
+5.6 Counters
+------------
+
+The compute domain counts the events in the following table, in 32-bit counters
+that wrap. A compute reset clears them. Software reads them through a snapshot,
+which copies all seven counters at one instant to the fabric registers.
+
+======================  ======================================================
+Counter                 Counted
+======================  ======================================================
+``CNT_SEGMENTS``        Segments accepted (second beats)
+``CNT_MERGED``          Merged track records
+``CNT_LOOPERS``         Looper link records
+``CNT_FLUSHED``         Single records from the drain
+``CNT_OVERFLOW``        Single records from a full bucket
+``CNT_EVENTS``          End-of-event records
+``CNT_PROTOCOL``        TLAST on a presumed first beat
+======================  ======================================================
+
+6 Registers
+===========
+
+The AHB-Lite slave decodes ``haddr[11:2]``. Every transfer completes with no
+wait state and an OKAY response. A write writes all 32 bits of the word
+whatever ``hsize`` says. An address that the following table does not list
+reads 0 and ignores writes.
+
+=======  ==================  ======  ============  =================================================
+Offset   Name                Access  Reset         Fields
+=======  ==================  ======  ============  =================================================
+0x000    ``IDENT``           RO      0x544D0103    [31:16] 0x544D, [15:8] version 1, [7:0] ``WAYS``
+0x004    ``STATUS``          RO      0             [0] update not yet taken by the compute domain,
+                                                   [1] snapshot in progress
+0x010    ``CUT_CURV``        RW      0x00000040    [15:0] ``cut_curv``
+0x014    ``CUT_SLOPE``       RW      0x00000040    [15:0] ``cut_slope``
+0x018    ``HASH_SHIFT``      RW      0x00000404    [3:0] ``shift_center``, [11:8] ``shift_radius``
+0x01C    ``Z0_WINDOW``       RW      0x00000100    [15:0] ``z0_window``
+0x020    ``SNAPSHOT``        WO      ..            A write starts a snapshot, unless one is in progress
+0x040    ``CNT_SEGMENTS``    RO      0             Snapshot copy
+0x044    ``CNT_MERGED``      RO      0             Snapshot copy
+0x048    ``CNT_LOOPERS``     RO      0             Snapshot copy
+0x04C    ``CNT_FLUSHED``     RO      0             Snapshot copy
+0x050    ``CNT_OVERFLOW``    RO      0             Snapshot copy
+0x054    ``CNT_EVENTS``      RO      0             Snapshot copy
+0x058    ``CNT_PROTOCOL``    RO      0             Snapshot copy
+=======  ==================  ======  ============  =================================================
+
+Bits that a field does not cover read 0. ``SNAPSHOT`` reads 0. A read in the
+cycle after a write to the same address returns the written value.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table. They are asynchronous to each
+other in every mode.
+
+=========  ==================  ================  =========
+Clock      Mode ``func``       Mode ``shift``    Domain
+=========  ==================  ================  =========
+``clk``    7.142 ns (140 MHz)  40 ns (25 MHz)    compute
+``hclk``   15.15 ns (66 MHz)   40 ns (25 MHz)    fabric
+=========  ==================  ================  =========
+
+Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns on both clocks. In
+``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode
+``test_mode`` is 1 and ``scan_en`` is timed as an input.
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset, and each can be asserted alone.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, which ``test_mode`` bypasses. It must stay low for at least
+4 cycles of ``clk``. A compute reset clears the pipeline, the in-flight writes,
+the counters and the active configuration. After its release the block clears
+the table, writing every way of every bucket invalid in 256 cycles, and requests
+a fresh transfer of the fabric registers. ``s_axis_tready`` stays low during the
+reset, during clearing, and until that configuration has arrived and is active.
+``m_axis_tvalid`` is low during the reset. An event in progress at the reset is
+lost.
+
+``hresetn`` is asserted asynchronously and released synchronously to ``hclk``.
+It drives the fabric flops directly, so an access in the first cycle after its
+release is served. It must stay low for at least 2 cycles of ``hclk``. A fabric
+reset returns the registers to their reset values and sends them to the compute
+domain as an update, which becomes active as section 5.5 says. The snapshot
+copies read 0 until the next snapshot.
+
+Either reset may be asserted in any cycle of a transfer between the domains.
+Both transfers use a four-phase request and acknowledge handshake through
+two-flop synchronizers, whose halves each return to idle with their own reset,
+and whose data register has no reset, so that the other domain never captures
+changing data.
+
+7.3 Test
+--------
+
+Full scan covers every flop of both domains in eight chains. Chains 0 to 6 are
+on ``clk`` and chain 7 on ``hclk``. Clock gates take ``scan_en`` as their test
+enable.
+
+8 Figures
+=========
+
+The testbench prints the figures in the following table.
+
+==============================  ================================================
+Figure                          Meaning
+==============================  ================================================
+``latency_cycles N``            Every merged track, looper link and overflow
+                                record of the run had the latency N
+``cycles_per_segment X``        Cycles per accepted segment within events, with
+                                the sender always valid
+``drain_cycles D``              The longest drain of the run
+==============================  ================================================
