@@ -2,9 +2,9 @@
 .. specification.rst : Balkhash-TMU block specification
 .. ===========================================================================
 
-==============================
+================================
 Balkhash-TMU block specification
-==============================
+================================
 
 1 Design
 ========
@@ -537,3 +537,221 @@ Figure                          Meaning
                                 the sender always valid
 ``drain_cycles D``              The longest drain of the run
 ==============================  ================================================
+
+9 Floorplan and power
+=====================
+
+9.1 Outline
+-----------
+
+The outline in this section is provisional. It is fixed at RTL freeze from the
+area of the first full synthesis, and joins the sign-off limits then. Every
+area below is an estimate from the planned units, except the macro areas, which
+are the sizes in the kit's LEF views.
+
+The outline is a rectangle near 1.6:1 with the long edge to the north, sized to
+53% starting utilization. Utilization is the standard-cell area of the
+synthesized netlist with its scan flops, before clock tree synthesis and
+repair, plus the macro area, over the core area. It is measured at the
+floorplan.
+
+The area estimate is built up in the following table. The kit has no full-adder
+cell, so the multipliers dominate the logic.
+
+==========================================  ==============  ===============
+Item                                        Cells           Area (um2)
+==========================================  ==============  ===============
+28 multipliers                              about 20,000    about 220,000
+Other logic, about 4,300 scan flops         about 12,000    about 370,000
+Standard cells with scan                    about 32,000    about 590,000
+3 x ``RM_IHPSG13_1P_256x64_c2_bm_bist``     3 macros        279,542
+3 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``     3 macros        148,465
+Total                                                       about 1,018,000
+==========================================  ==============  ===============
+
+At 53% the core needs 1,018,000 / 0.53 = 1,921,000 um2. At 1.6:1 that is
+1,753 by 1,096 um, which is rounded up to a core of 1,760 by 1,100 um (3,667
+sites of 0.48 um by 291 rows of 3.78 um). The utilization of that core is
+1,018,000 / 1,936,000 = 52.6%. The hold padding of section 10.4 (about
+11,000 um2) is added by repair and is not part of the definition, and it brings
+the placed figure to about 53.2%. The die extends the core by 10 um on each
+side for pin access, which gives 1,780 by 1,120 um.
+
+9.2 Macro placement
+-------------------
+
+The three way slices are stacked along the south edge of the core and centered
+on it. In each slice the 256x64 macro is placed to the west and the 256x32
+macro to the east, with a 20 um gap between them. Every macro is placed in
+orientation MX, so that its signal pins face north. An 80 um channel above each
+slice holds that way's capture, address and write registers and the hold
+padding of its inputs.
+
+The main sizes of the stack follow from the LEF sizes, as shown in the
+following table.
+
+==============================  ===========================================  ============
+Quantity                        Arithmetic                                   Value
+==============================  ===========================================  ============
+Slice width                     784.48 + 20 + 416.64                         1,221.12 um
+Slice pitch, macro and channel  118.78 + 80                                  198.78 um
+Stack height                    3 x 198.78                                   596.34 um
+Side column width, each         (1,760 - 1,221.12) / 2                       269.44 um
+Logic band above the stack      1,100 - 596.34                               503.66 um
+Area left to standard cells     1,936,000 - 428,007                          1,507,993 um2
+Cell density in that area       590,000 / 1,507,993                          39%
+==============================  ===========================================  ============
+
+The macros block Metal1 to Metal4, and signals cross them only on Metal5, which
+runs east to west. Each channel therefore reaches the logic through the side
+columns beside the stack. The lanes, the select unit and the in-flight patch
+are placed together in the center of the logic band, directly above the stack.
+Ingest and hash are placed in the northwest under the input pins, and refit and
+output in the northeast under the output pins. The AHB-Lite registers and the
+crossings are placed along the west edge near their pins.
+
+9.3 Pins
+--------
+
+The pins are placed on two edges, as the following table gives. The south and
+east edges carry no pins.
+
+=====  =====  =========  ===================================================================
+Edge   Pins   Layer      Order
+=====  =====  =========  ===================================================================
+North  261    Metal2     West to east: ``s_axis_tvalid``, ``s_axis_tready``,
+                         ``s_axis_tlast``, ``s_axis_tdata[0]`` to ``[127]``,
+                         ``m_axis_tdata[0]`` to ``[127]``, ``m_axis_tlast``,
+                         ``m_axis_tvalid``
+West   108    Metal3     South to north: ``scan_in``, ``scan_out``, ``scan_en``,
+                         ``test_mode``, ``rst_n``, ``clk``, ``hclk``, ``hresetn``,
+                         then ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+                         ``haddr``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``
+=====  =====  =========  ===================================================================
+
+The north order is the segment finder's. Buses are placed with bit 0 first in
+the order given. The input stream takes the west half of the north edge and the
+output stream the east half. On the west edge the test ports, clocks and resets
+take the south part, up to 45% of the height, and the AHB-Lite ports the north
+half. Each group is spread evenly on the routing tracks, with 20 um kept clear
+at the corners. On the provisional die this gives a pitch of about 6.2 um on
+the north edge, which leaves room for the abutting wires.
+
+9.4 Routing layers
+------------------
+
+Signals and clocks are routed on Metal1 to Metal5. Metal5 is the only signal
+layer over the macros. TopMetal1 carries the power grid only. TopMetal2 is not
+used by the block and is left to the chip.
+
+9.5 Power grid
+--------------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The grid
+consists of Metal1 rails along the rows and vertical TopMetal1 straps over the
+whole core, joined by via stacks, and of horizontal Metal5 straps over the
+macros. The TopMetal1 straps are the block's supply pins and run over its full
+height. The macro supply pins ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD``
+and ``VSS!`` to ``VSS``. These pins run upright on Metal4, with the ``VDD!``
+stripes in a band along the macro's pin edge and the ``VDDARRAY!`` stripes in
+the rest of its height, so the Metal5 straps cross every macro in both bands
+and connect up to TopMetal1. The strap widths and pitches are set in the grid
+script and are sized against the IR-drop limit once a power figure exists.
+
+Static IR drop must be at most 3% of the supply on each rail (36 mV at 1.2 V),
+with the feed points at the TopMetal1 pins. This limit is the block's share of
+the chip's budget, because the drop of the chip's grid down to those pins adds
+to it.
+
+10 Timing budgets
+=================
+
+10.1 Ports
+----------
+
+Every port budget is an external delay counted from the mean clock arrival at
+the block's registers. Every input is driven by an ``sg13g2_buf_4``, and every
+output drives 10 fF, or 20 fF on AHB-Lite. The budgets and the time they leave
+inside the block at the slow corner are given in the following table. The time
+inside is the period less the external delay and the setup uncertainty of
+0.21 ns, and it is divided by 1.05 for the 5% late derate.
+
+=====================================  ======  =======  ==============  ===========  =========
+Ports                                  Clock   Period   External, max   Inside       Derated
+=====================================  ======  =======  ==============  ===========  =========
+``s_axis_*`` in, ``m_axis_*`` out      clk     7.142    2.9             4.03         3.84
+AHB-Lite in and out, with ``hresetn``  hclk    15.15    6.8             8.14         7.75
+Scan, ``func``                         clk     7.142    1.79 (25%)      5.15         4.90
+Scan, ``func``                         hclk    15.15    3.79 (25%)      11.15        10.62
+Scan, ``shift``                        both    40.0     10.0 (25%)      29.79        28.37
+=====================================  ======  =======  ==============  ===========  =========
+
+The minimum external delays are 0.1 ns on stream and AHB-Lite inputs, 0 ns on
+their outputs, and 1% of the period on scan inputs. About 3.8 ns is left inside
+on both streams, so the stream port registers are placed under their pins.
+``hreadyout``, ``hresp`` and ``hrdata`` are driven straight from flops.
+
+10.2 Crossings and ``rst_n``
+----------------------------
+
+Every path between ``clk`` and ``hclk``, and every path from ``rst_n``, is
+bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns, and its
+hold check is cut with ``set_false_path -hold``. The clocks are asynchronous, so
+no hold relation between them exists, and the bound keeps every crossing wire
+shorter than the compute period (7.0 ns against 7.142 ns). The handshakes keep
+the transferred data stable from request to acknowledge, which is at least two
+cycles of the receiving clock, so the data is settled when it is captured.
+
+10.3 Macro read path
+--------------------
+
+A read is launched by the macro clock at the read edge and captured by a flop
+at the macro pins one cycle later. The budget of this path at the slow corner
+is derived in the following table.
+
+=========================================================  ==========
+Item                                                       ns
+=========================================================  ==========
+Period                                                     7.142
+Setup uncertainty                                          -0.21
+Clock to ``A_DOUT``, 5.22 ns with 5% late derate           -5.48
+Left for the wire, setup and derate of the clock paths     1.45
+=========================================================  ==========
+
+The 1.45 ns must cover the wire to the capture flop, its setup time and the
+derate of the clock paths below their common point. The clock to output of
+5.22 ns is taken from the kit's slow-corner Liberty of
+the macro at the expected clock slew and a light load, and is an estimate until
+the routed sign-off. The capture flops are therefore placed at the macro pins,
+with no logic between, and their clock is balanced with the macro clock pins.
+
+10.4 Macro input hold
+---------------------
+
+The macro inputs are driven by registers in the channel next to the pins, and
+their hold time binds at the slow corner. The padding is derived in the
+following table, from the kit's Liberty at light load. All values are estimates
+until the routed sign-off.
+
+===========================================================  ========  ========
+Item (ns)                                                    Slow      Fast
+===========================================================  ========  ========
+Macro hold at ``A_DIN``                                      1.03      0.40
+Macro hold at ``A_ADDR``                                     0.89      0.36
+Hold uncertainty                                             0.05      0.05
+Register clock to output                                     0.29      0.13
+Padding needed at ``A_DIN``                                  0.79      0.32
+Padding needed at ``A_ADDR``                                 0.65      0.28
+One ``sg13g2_dlygate4sd3_1``, with 5% early derate           0.51      0.23
+Two of them, with 5% early derate                            1.03      0.46
+===========================================================  ========  ========
+
+The padding needed falls by a factor of about 2.5 from the slow to the fast
+corner, and the delay of a delay cell by only about 2.25, so padding sized at
+the fast corner falls short at the slow one. The padding is therefore sized at
+the slow corner, with two delay cells on each data and address pin, which also
+covers the fast corner. That is 112 pins a
+way, 672 cells in all and about 11,000 um2, placed in the channels. The enable
+pins ``A_MEN``, ``A_WEN`` and ``A_REN`` need about 0.16 ns at the slow corner,
+one delay cell each. The two cells add about 1.1 ns to the write path at the
+slow corner, which still leaves more than 4 ns of setup slack into the macro.

@@ -1,0 +1,542 @@
+.. ===========================================================================
+.. interface.rst : Balkhash-TMU ports and registers
+.. ===========================================================================
+
+======================
+Balkhash-TMU interface
+======================
+
+1 Design
+========
+
+Balkhash-TMU takes track segments from the segment finder on a 128-bit
+AXI4-Stream input and returns one 128-bit record for every segment, plus one
+record at the end of every event, on an AXI4-Stream output without
+back-pressure. Both streams run on ``clk``. An AHB-Lite slave on ``hclk``
+holds the configuration and a snapshot of the event counters. This document
+gives what can be seen at the ports and registers. The bit layouts of beats,
+records and registers are those of the Balkhash-TMU block specification,
+sections 3 and 6, and the arithmetic is that of its section 4.
+
+The ports form the interfaces in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 58 12
+
+   * - Interface
+     - Ports
+     - Clock
+   * - Segment input, AXI4-Stream slave
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata[127:0]``,
+       ``s_axis_tlast``
+     - clk
+   * - Record output, AXI4-Stream master without TREADY
+     - ``m_axis_tvalid``, ``m_axis_tdata[127:0]``, ``m_axis_tlast``
+     - clk
+   * - Compute clock and reset
+     - ``clk``, ``rst_n``
+     - clk
+   * - Fabric bus, AHB-Lite slave
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+       ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - hclk
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - both
+
+The two clocks are asynchronous. Each clock domain has its own reset, and each
+reset can be asserted alone (section 8).
+
+2 Segment input
+===============
+
+2.1 Handshake and slots
+-----------------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``s_axis_tvalid``
+and ``s_axis_tready`` are both high. The sender follows the AXI4-Stream rules:
+once ``s_axis_tvalid`` is high, it stays high with ``s_axis_tdata`` and
+``s_axis_tlast`` unchanged until the beat is transferred. ``s_axis_tready``
+does not depend on ``s_axis_tvalid`` and can be high while no beat is offered.
+
+A segment is two beats, a first beat and a second beat, in that order. The
+block counts ``clk`` cycles in pairs, called slots, from the release of the
+compute reset. The phase of the slots is seen at the ports only through
+``s_axis_tready``, whose value is given in the following table.
+
+=================================  ==========================  ==========================
+Input state                        First cycle of a slot       Second cycle of a slot
+=================================  ==========================  ==========================
+Open, no first beat held           1, takes a first beat       1, takes a first beat
+Open, first beat held              0                           1, takes the second beat
+Closed                             0                           0
+=================================  ==========================  ==========================
+
+A first beat taken in the first cycle of a slot can be followed by its second
+beat in the next cycle. A first beat taken in the second cycle of a slot waits
+for the second cycle of the next slot. A sender that keeps ``s_axis_tvalid``
+high within an event therefore has one segment taken per slot, which is
+2.0 cycles per segment. The sender may pause at any point, also between the two
+beats of a segment, because the block holds a first beat until its second beat
+arrives. Pauses move the records in time but never change their content or
+their order.
+
+The input is closed in the following cases:
+
+* while ``rst_n`` is low, during the clearing that follows its release, and
+  until the configuration requested after it is active (section 8.1)
+* from the beat that ends an event until the slot after its end-of-event
+  record (section 3.2)
+* while a configuration update becomes active between events (section 5.2)
+
+Bits 127:31 of the second beat are ignored.
+
+2.2 Events
+----------
+
+``s_axis_tlast`` is read with the second beat. A segment whose second beat has
+``s_axis_tlast`` high is processed like any other and is the last of its
+event. The input then closes, the table is drained, and the end-of-event record
+closes the event (section 3.2).
+
+2.3 TLAST on a first beat
+-------------------------
+
+``s_axis_tlast`` high on a beat that the block takes as a first beat is a
+protocol error. The beat is transferred and discarded, ``CNT_PROTOCOL`` is
+incremented, and the event ends as if its last segment had carried TLAST. Its
+end-of-event record has bit 64 set. The next beat is taken as a first beat. An
+event that had accepted no segment before the error ends with an end-of-event
+record whose counts are all 0.
+
+This rule aligns a sender that has lost its beat alignment again by the end of
+its event. The usual cause is a compute reset between the two beats of a
+segment while the sender is not reset. The block then takes the waiting second
+beat as a first beat, pairs every later beat with the wrong partner, and sees
+the sender's TLAST on a presumed first beat. The records of an event whose
+end-of-event record has bit 64 set must be taken as invalid. From the next event
+on, beats are paired correctly.
+
+3 Record output
+===============
+
+3.1 Records
+-----------
+
+Every record is one beat with ``m_axis_tvalid`` high for one cycle. The output
+has no TREADY, so the receiver must take a beat in every cycle in which
+``m_axis_tvalid`` is high. At most one record leaves per cycle.
+``m_axis_tlast`` is high only with the end-of-event record. ``m_axis_tdata``
+and ``m_axis_tlast`` have no meaning while ``m_axis_tvalid`` is low.
+
+Each segment gets one decision, and the decisions lead to the records in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Decision
+     - Record
+     - When
+   * - Merge
+     - Merged track (type 1)
+     - At the latency
+   * - Looper
+     - Looper link (type 2)
+     - At the latency
+   * - Overflow
+     - Single (type 3) with bit 116 set
+     - At the latency
+   * - Insert
+     - None at once. The segment leaves later in the merged track or
+       looper link of the segment that consumes it, or as a single (type
+       3, bit 116 clear) from the drain
+     - With that later record
+
+A record at the latency is registered at the 14th edge after the edge that
+accepted its segment's second beat, and it is valid in the cycle that follows.
+The latency is 14 cycles for every merged track, looper link and overflow
+record. These records leave in the order in which their segments arrived.
+
+3.2 End of event
+----------------
+
+The drain of an event starts once the beat that ended the event has been taken,
+every stage of the pipeline is empty and every write is in the table. At that
+point the last segment has left in its own record, or it is stored in the
+table. The drain then sends every stored segment as a single record with bit
+116 clear, bucket by bucket from 0 to 255 and in way order within a bucket, at
+most one a cycle. The end-of-event record follows the last of them. The input
+opens again in the slot after the end-of-event record.
+
+The drain time is counted from the edge that accepts the beat that ended the
+event to the edge that registers the end-of-event record. It is at most 560
+cycles when no bucket holds more than two segments, and at most 832 cycles with
+every way full.
+
+Records of the pipeline and of the drain meet as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Last segment merges, loops or overflows
+     - Its record leaves before the first drained record
+   * - Last segment inserts
+     - It leaves as a drained single record of the same event
+   * - Last segment follows an idle input, so that the pipeline ahead of
+       it is empty
+     - The drain still waits until that segment has been decided and
+       written, and the segment leaves in the same event
+   * - First beat of the next event
+     - Not taken before the slot after the end-of-event record, so every
+       record of the next event follows that record
+
+3.3 Event accounting
+--------------------
+
+The end-of-event record counts the segments accepted in the event, the merged
+tracks, the looper links and the single records, drained and overflow, modulo
+2\ :sup:`16`. A discarded beat (section 2.3) is not a segment. The table is
+empty at the start of every event, because it was drained or cleared, and every
+merged track and looper link consumes two segments. The counts of every event
+therefore satisfy the following relation, modulo 2\ :sup:`16`::
+
+    segments = 2 * merged + 2 * loopers + singles
+
+4 Table behaviour
+=================
+
+Each segment is decided from the table state that every earlier segment left,
+in arrival order, as the Balkhash-TMU block specification, sections 4.3 and
+4.4, defines. This holds for any spacing of the segments and for any number of
+segments of one bucket in flight, so a sequential reference model predicts
+every record exactly. Requests that meet on one bucket or one way have the
+outcomes in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Segments of one bucket one, two or three slots apart, with or
+       without other segments between
+     - Each segment is decided as if every earlier segment had been fully
+       processed. For example, a segment one slot behind an insert into
+       its bucket can pair with the inserted segment
+   * - Inserts into one bucket in consecutive slots
+     - Each takes the lowest way that is still invalid, so the ways fill
+       from 0 upward
+   * - A match and an insert on one way, match first
+     - The way freed by the match is invalid for the insert, which takes
+       it if no lower way is invalid
+   * - A match and an insert on one way, insert first
+     - The match consumes the inserted segment, and its record carries
+       that segment's ID and way
+   * - Every way of the bucket valid and no passing pair
+     - Overflow record, table unchanged
+
+At most one segment is decided per slot, so no two writes to one way meet in
+one cycle.
+
+5 Configuration
+===============
+
+5.1 Update
+----------
+
+The configuration consists of ``CUT_CURV``, ``CUT_SLOPE``, ``HASH_SHIFT`` and
+``Z0_WINDOW``. Every write to one of them, and the release of ``hresetn``,
+sends all four to the compute domain as one update. A write that arrives while
+an earlier update is still in transfer updates the register at once, and a
+further update with the current values of all four is sent when the earlier
+transfer ends. The last values written are therefore always transferred, and
+values that were overwritten in between may never become active.
+
+``STATUS`` bit 0 is 1 while an update is in transfer, from the write or the
+release of ``hresetn`` until the compute domain has captured it. During an
+event a captured update is pending until the end-of-event record, so bit 0
+reading 0 means that the update is captured, not that it is active. A register
+read returns the value written, which can differ from the active configuration
+for the rest of an event. No register shows the active configuration.
+
+5.2 Activation
+--------------
+
+The compute domain holds the latest update that it has captured as pending, and
+makes it active only while the table is empty and the input closed. This
+happens at the end-of-event record, at the end of the configuration transfer
+that follows a compute reset (section 8.1), and between events. Between events
+means from the end-of-event record, or from the opening of the input after a
+compute reset, until the first beat of the next event is taken. An update
+captured between events becomes active before the next beat is taken, with
+``s_axis_tready`` held low for the few cycles that this takes. A configuration
+therefore applies to whole events.
+
+Configuration writes meet events as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write during an event
+     - Pending, and active from the next event. The event in progress
+       keeps the old values to its end
+   * - Write between events, captured before the next first beat is taken
+     - Active for the next event
+   * - Update captured in the cycle in which the next event's first beat
+       is taken
+     - The order is free. The event uses either the old or the new
+       values, and the same values for all its segments
+   * - Several writes between events
+     - An event that starts between two of them uses the values captured
+       before its first beat. Software writes every register that it
+       changes, waits until ``STATUS`` bit 0 reads 0, and only then sends
+       the first beat
+   * - Fabric reset during an event
+     - The registers read their reset values at once. The reset values
+       become active from the next event
+   * - Fabric reset between events
+     - The reset values are active for the next event
+   * - Fabric reset in any cycle of an update transfer
+     - The compute domain captures the earlier update whole or not at
+       all, and then the reset values. No mix of old and new fields
+       becomes active
+   * - Write while ``rst_n`` is low, or during the clearing after it
+     - The written values reach the compute domain with the fresh
+       transfer that follows the reset, or as an update of their own.
+       They are active for every event whose first beat is sent after
+       ``STATUS`` bit 0 reads 0
+   * - Compute reset with an update pending
+     - The pending update is discarded. The fresh transfer carries the
+       current register values, so no write is lost
+
+6 Counters and snapshot
+=======================
+
+The compute domain counts the events of the Balkhash-TMU block specification,
+section 5.6, in seven 32-bit counters that wrap. A compute reset clears them,
+and a fabric reset does not. ``CNT_SEGMENTS`` is incremented at the edge that
+accepts a second beat and ``CNT_PROTOCOL`` at the edge that accepts a
+discarded beat. The record counters are incremented at the edge that registers
+their record in the output register.
+
+A write of any value to ``SNAPSHOT`` starts a snapshot when ``STATUS`` bit 1 is
+0. Bit 1 then reads 1 until the copies in ``CNT_SEGMENTS`` to ``CNT_PROTOCOL``
+have been updated. The snapshot takes the seven counters at one edge of
+``clk``, which lies after the write and before bit 1 returns to 0, and the
+seven copies change together at one edge of ``hclk``. Snapshots meet counting
+and resets as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Snapshot while counting
+     - The seven copies hold every count made up to the snapshot edge and
+       none after it
+   * - Write to ``SNAPSHOT`` while bit 1 is 1
+     - Ignored. No second snapshot is queued
+   * - Read of a copy while bit 1 is 1
+     - Returns the old or the new copy. Software reads the copies after
+       bit 1 reads 0
+   * - Snapshot started while ``rst_n`` is low
+     - Bit 1 stays 1 until the compute reset is released. The copies then
+       hold counts made after the release
+   * - ``rst_n`` asserted during a snapshot
+     - The order is free. The copies hold either all seven values from
+       before the reset or all seven from after its release
+   * - ``hresetn`` asserted during a snapshot
+     - The snapshot is abandoned, bit 1 reads 0, and the copies read 0
+       until the next snapshot
+
+7 AHB-Lite slave
+================
+
+7.1 Transfers
+-------------
+
+The slave takes a transfer when ``hsel`` is high, ``htrans`` is NONSEQ or SEQ
+and ``hready`` is high in its address phase. IDLE and BUSY transfers and
+cycles with ``hsel`` low have no effect. The slave decodes ``haddr[11:2]`` and
+ignores ``haddr[1:0]`` and ``hsize``, so a write of any size writes all 32 bits
+of the word with ``hwdata``. ``hreadyout`` is always high and ``hresp`` always
+OKAY, so every transfer ends after its data phase with no wait state, also
+for read-only and unlisted addresses. ``hrdata`` carries the read data in the
+data phase of a read and has no meaning otherwise.
+
+7.2 Registers
+-------------
+
+The registers behave as in the following table. Offsets, fields and reset
+values are those of the Balkhash-TMU block specification, section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 32 28
+
+   * - Offset
+     - Name
+     - Read
+     - Write
+   * - 0x000
+     - ``IDENT``
+     - Identity and ``WAYS``
+     - Ignored
+   * - 0x004
+     - ``STATUS``
+     - Bit 0 update in transfer, bit 1 snapshot in progress
+     - Ignored
+   * - 0x010
+     - ``CUT_CURV``
+     - Field, other bits 0
+     - Writes the field and sends an update
+   * - 0x014
+     - ``CUT_SLOPE``
+     - Field, other bits 0
+     - Writes the field and sends an update
+   * - 0x018
+     - ``HASH_SHIFT``
+     - Fields, other bits 0
+     - Writes the fields and sends an update
+   * - 0x01C
+     - ``Z0_WINDOW``
+     - Field, other bits 0
+     - Writes the field and sends an update
+   * - 0x020
+     - ``SNAPSHOT``
+     - 0
+     - Starts a snapshot unless one is in progress
+   * - 0x040 to 0x058
+     - ``CNT_SEGMENTS`` to ``CNT_PROTOCOL``
+     - Copy from the last snapshot, 0 after a fabric reset
+     - Ignored
+   * - Other
+     - Unlisted
+     - 0
+     - Ignored
+
+7.3 Accesses in consecutive cycles
+----------------------------------
+
+Accesses in consecutive cycles have the outcomes in the following table. "The
+next cycle" means that the second access has its address phase in the data
+phase of the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Write, then a read of the same address in the next cycle
+     - The read returns the written value, with the bits that no field
+       covers as 0
+   * - Write of a configuration register, then a read of ``STATUS`` in
+       the next cycle
+     - Bit 0 reads 1
+   * - Write of ``SNAPSHOT`` that starts a snapshot, then a read of
+       ``STATUS`` in the next cycle
+     - Bit 1 reads 1
+   * - Read, then a write of the same address in the next cycle
+     - The read returns the old value
+   * - Two writes to one register in consecutive cycles
+     - The second value stays, and it is transferred (section 5.1)
+
+8 Resets
+========
+
+8.1 Compute reset
+-----------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer on ``clk``, which ``test_mode`` bypasses. It must stay low for at
+least 4 cycles of ``clk``, with ``clk`` running. While it is low,
+``s_axis_tready`` and ``m_axis_tvalid`` are low. ``m_axis_tvalid`` falls when
+``rst_n`` is asserted, so a record in flight is lost. An event in progress is
+lost with every record that it has not yet sent, and it has no end-of-event
+record. The counters, the pending update and the active configuration are
+cleared.
+
+After the release, the block clears the table in 256 cycles and requests a
+fresh transfer of all four configuration registers, during which ``STATUS``
+bit 0 reads 1. The input opens when clearing has ended and that configuration
+is active. It therefore opens no earlier than 256 cycles after the release, and
+stays closed as long as ``hresetn`` is low. The exact cycle is not fixed, and
+the sender waits for ``s_axis_tready``. The first beat after the opening is
+taken as a first beat. The fabric registers, the snapshot copies and the
+AHB-Lite slave are not affected by a compute reset.
+
+8.2 Fabric reset
+----------------
+
+``hresetn`` is asserted asynchronously and released synchronously to ``hclk``.
+It drives the fabric flops directly and must stay low for at least 2 cycles of
+``hclk``, with ``hclk`` running. While it is low, ``hreadyout`` is high,
+``hresp`` is OKAY, ``hrdata`` is 0 and no transfer is taken. A transfer whose
+data phase is cut by the assertion has no effect. The first cycle after the
+release is the ``hclk`` cycle in which ``hresetn`` is first high. A transfer
+whose address phase is in that cycle is served, because the fabric flops leave
+reset before the edge that ends it.
+
+A fabric reset returns every register to its reset value and sends the reset
+values of the configuration to the compute domain as an update. ``STATUS``
+reads 0 during the reset, and bit 0 reads 1 from the first cycle after the
+release until that update has been captured. The snapshot copies read 0 until
+the next snapshot. The compute domain keeps processing during a fabric reset
+with its active configuration, its counters and its table.
+
+8.3 Accesses and transfers around resets
+----------------------------------------
+
+Requests around the resets have the outcomes in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - AHB-Lite transfer in the first cycle after the release of
+       ``hresetn``
+     - Served. A configuration write there follows the reset-value
+       update, and the written values become the active ones (section
+       5.2)
+   * - Read in the cycle after that write, same address
+     - Returns the written value
+   * - AHB-Lite transfer while ``rst_n`` is low, or in the first cycle
+       after its release
+     - Served as usual. Configuration updates wait for the compute domain
+       (section 5.2)
+   * - Segment beat in the first ``clk`` cycle after the release of
+       ``rst_n``
+     - Not taken, because the input is closed
+   * - Both resets asserted, and released in either order
+     - The input opens once both are released, clearing has ended and the
+       register values are active. After a power-up these are the reset
+       values
+   * - Either reset asserted in any cycle of a transfer between the
+       clocks
+     - Each half of the handshake returns to idle with its own reset. The
+       outcomes are those of sections 5.2 and 6
+
+9 Test ports
+============
+
+``scan_en`` and ``test_mode`` are held low in functional operation, and
+``scan_in`` and ``scan_out`` then have no meaning. In test mode
+(``test_mode`` high) ``rst_n`` drives the compute flops directly. Eight scan
+chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
+``clk`` and chain 7 is on ``hclk``. ``scan_en`` high selects shift, in which
+both clocks run at up to 25 MHz, and enables every clock gate. The macros are
+not part of any chain.
