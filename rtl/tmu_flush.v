@@ -1,0 +1,304 @@
+// ============================================================================
+// tmu_flush.v : clearing, drain, end of event and configuration
+// ============================================================================
+
+module tmu_flush #(
+    parameter WAYS = 3
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 phase,
+
+    // input events
+    input  wire                 first_accept,
+    input  wire                 segment_accept,
+    input  wire                 last_accept,
+    input  wire                 protocol_error,
+    input  wire                 pipeline_busy,
+    output wire                 input_enable,
+
+    // records entering the output register
+    input  wire                 record_merge,
+    input  wire                 record_looper,
+    input  wire                 record_overflow,
+
+    // configuration
+    input  wire                 config_strobe,
+    input  wire [55:0]          config_compute,
+    output reg                  config_refresh,
+    output wire                 config_load,
+    output wire [15:0]          cut_curv,
+    output wire [15:0]          cut_slope,
+    output reg  [3:0]           shift_center,
+    output reg  [3:0]           shift_radius,
+    output reg  [15:0]          z0_window,
+
+    // table access
+    output wire                 clear_active,
+    output reg  [7:0]           clear_bucket,
+    output wire                 drain_active,
+    output wire                 drain_read,
+    output wire [7:0]           drain_bucket,
+    output wire                 cap_hold,
+    input  wire [WAYS*64-1:0]   read_data_64,
+    input  wire [WAYS*32-1:0]   read_data_32,
+
+    // drained record
+    output wire                 drain_emit,
+    output wire [1:0]           drain_way,
+    output wire [7:0]           drain_record_bucket,
+    output reg  [63:0]          drain_word_64,
+    output reg  [31:0]          drain_word_32,
+
+    // end-of-event record
+    output wire                 end_of_event,
+    output reg  [15:0]          event_segments,
+    output reg  [15:0]          event_merged,
+    output reg  [15:0]          event_loopers,
+    output reg  [15:0]          event_singles,
+    output reg                  event_protocol
+);
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    localparam STATE_CLEAR = 2'd0;
+    localparam STATE_OPEN  = 2'd1;
+    localparam STATE_WAIT  = 2'd2;
+    localparam STATE_DRAIN = 2'd3;
+
+    reg [1:0] state;
+    reg       event_started;
+    reg       end_of_event_slot;
+    reg       pending_valid;
+    reg       active_valid;
+    reg [8:0] drain_counter;
+    reg       drain_issued;
+    reg       drain_pending;
+    reg [7:0] drain_issued_bucket;
+    reg [7:0] drain_pending_bucket;
+    reg [7:0] cap_bucket;
+    reg       cap_drain;
+    reg [WAYS-1:0] emitted;
+
+    assign clear_active = (state == STATE_CLEAR);
+    assign drain_active = (state == STATE_DRAIN);
+    assign drain_bucket = drain_counter[7:0];
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+
+    reg [55:0] pending_config;
+
+    assign cut_curv  = pending_config[15:0];
+    assign cut_slope = pending_config[31:16];
+
+    // An update is taken only with the table empty and the input closed,
+    // which holds in the open state before the first beat of an event.
+    wire activation_due = (state == STATE_OPEN) && !event_started && pending_valid;
+
+    assign config_load = activation_due;
+
+    assign input_enable = (state == STATE_OPEN) && !end_of_event_slot && active_valid && !activation_due;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            config_refresh <= 1'b1;
+            pending_valid  <= 1'b0;
+            pending_config <= 56'd0;
+            active_valid   <= 1'b0;
+            shift_center   <= 4'd0;
+            shift_radius   <= 4'd0;
+            z0_window      <= 16'd0;
+        end else begin
+            if (config_strobe) begin
+                config_refresh <= 1'b0;
+                pending_config <= config_compute;
+            end
+            if (config_strobe)
+                pending_valid <= 1'b1;
+            else if (activation_due)
+                pending_valid <= 1'b0;
+            if (activation_due) begin
+                active_valid <= 1'b1;
+                shift_center <= pending_config[35:32];
+                shift_radius <= pending_config[39:36];
+                z0_window    <= pending_config[55:40];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Drain capture and emission
+    // ------------------------------------------------------------------------
+
+    reg [WAYS-1:0] cap_valid_bits;
+    integer w;
+    integer e;
+    integer d;
+
+    always @(*) begin
+        for (w = 0; w < WAYS; w = w + 1)
+            cap_valid_bits[w] = read_data_32[w*32 + 31];
+    end
+
+    wire [WAYS-1:0] remaining = cap_drain ? (cap_valid_bits & ~emitted) : {WAYS{1'b0}};
+
+    reg [2:0]      remaining_count;
+    reg [1:0]      emit_way;
+    reg [WAYS-1:0] emit_mask;
+    reg            emit_found;
+
+    always @(*) begin
+        remaining_count = 3'd0;
+        emit_way        = 2'd0;
+        emit_mask       = {WAYS{1'b0}};
+        emit_found      = 1'b0;
+        for (e = 0; e < WAYS; e = e + 1) begin
+            remaining_count = remaining_count + {2'b00, remaining[e]};
+            if (remaining[e] && !emit_found) begin
+                emit_way     = e[1:0];
+                emit_mask[e] = 1'b1;
+                emit_found   = 1'b1;
+            end
+        end
+    end
+
+    // The capture waits while two or more records of the previous bucket are
+    // still to leave. The macro holds the new bucket at its output meanwhile.
+    assign cap_hold = drain_active && (remaining_count > 3'd1);
+
+    wire cap_load = drain_pending && !cap_hold;
+
+    // A read is issued only if the bucket still in the macro output will be
+    // captured by the next read edge.
+    assign drain_read = drain_active && phase && !drain_counter[8]
+                     && (!drain_pending || remaining_count <= 3'd2);
+
+    assign drain_emit = drain_active && emit_found;
+
+    assign end_of_event = drain_active && drain_counter[8] && !drain_issued && !drain_pending && !emit_found;
+
+    assign drain_way           = emit_way;
+    assign drain_record_bucket = cap_bucket;
+
+    always @(*) begin
+        drain_word_64 = 64'd0;
+        drain_word_32 = 32'd0;
+        for (d = 0; d < WAYS; d = d + 1) begin
+            if (emit_way == d[1:0]) begin
+                drain_word_64 = read_data_64[d*64 +: 64];
+                drain_word_32 = read_data_32[d*32 +: 32];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+
+    wire event_end = last_accept || protocol_error;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state                <= STATE_CLEAR;
+            clear_bucket         <= 8'd0;
+            event_started        <= 1'b0;
+            end_of_event_slot    <= 1'b0;
+            drain_counter        <= 9'd0;
+            drain_issued         <= 1'b0;
+            drain_pending        <= 1'b0;
+            drain_issued_bucket  <= 8'd0;
+            drain_pending_bucket <= 8'd0;
+            cap_bucket           <= 8'd0;
+            cap_drain            <= 1'b0;
+            emitted              <= {WAYS{1'b0}};
+        end else begin
+            // The input stays closed to the end of the slot that carries
+            // the end-of-event record.
+            if (end_of_event)
+                end_of_event_slot <= 1'b1;
+            else if (phase)
+                end_of_event_slot <= 1'b0;
+
+            case (state)
+                STATE_CLEAR: begin
+                    clear_bucket <= clear_bucket + 8'd1;
+                    if (clear_bucket == 8'd255)
+                        state <= STATE_OPEN;
+                end
+                STATE_OPEN: begin
+                    if (first_accept)
+                        event_started <= 1'b1;
+                    if (event_end)
+                        state <= STATE_WAIT;
+                end
+                STATE_WAIT: begin
+                    if (!pipeline_busy)
+                        state <= STATE_DRAIN;
+                end
+                default: begin
+                    if (end_of_event) begin
+                        state         <= STATE_OPEN;
+                        event_started <= 1'b0;
+                        drain_counter <= 9'd0;
+                        cap_drain     <= 1'b0;
+                    end
+                end
+            endcase
+
+            drain_issued <= drain_read;
+            if (drain_read) begin
+                drain_counter       <= drain_counter + 9'd1;
+                drain_issued_bucket <= drain_bucket;
+            end
+
+            if (drain_issued) begin
+                drain_pending        <= 1'b1;
+                drain_pending_bucket <= drain_issued_bucket;
+            end else if (cap_load) begin
+                drain_pending <= 1'b0;
+            end
+
+            if (cap_load) begin
+                cap_drain  <= 1'b1;
+                cap_bucket <= drain_pending_bucket;
+                emitted    <= {WAYS{1'b0}};
+            end else if (drain_emit) begin
+                emitted <= emitted | emit_mask;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Event counts
+    // ------------------------------------------------------------------------
+
+    wire [15:0] singles_increment = {15'd0, record_overflow} + {15'd0, drain_emit};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_segments <= 16'd0;
+            event_merged   <= 16'd0;
+            event_loopers  <= 16'd0;
+            event_singles  <= 16'd0;
+            event_protocol <= 1'b0;
+        end else if (end_of_event) begin
+            event_segments <= 16'd0;
+            event_merged   <= 16'd0;
+            event_loopers  <= 16'd0;
+            event_singles  <= 16'd0;
+            event_protocol <= 1'b0;
+        end else begin
+            event_segments <= event_segments + {15'd0, segment_accept};
+            event_merged   <= event_merged + {15'd0, record_merge};
+            event_loopers  <= event_loopers + {15'd0, record_looper};
+            event_singles  <= event_singles + singles_increment;
+            if (protocol_error)
+                event_protocol <= 1'b1;
+        end
+    end
+
+endmodule
