@@ -314,6 +314,9 @@ the second beat only in the second cycle of a slot. A sender that keeps
 ``s_axis_tvalid`` high therefore has one segment accepted every two cycles
 within an event.
 
+``s_axis_tready`` does not depend on ``s_axis_tvalid``, and the sender may
+pause between the two beats of a segment.
+
 ``s_axis_tlast`` is read with the second beat. With it, the segment is the last
 of its event. The input then closes until the event is drained, and opens again
 in the slot after the end-of-event record.
@@ -325,6 +328,11 @@ set, and the next beat is taken as a first beat. A sender that lost its beat
 alignment, for example after a compute reset between the two beats of a
 segment, is therefore aligned again at the end of its event, and the records of
 that event must be taken as invalid.
+
+A protocol error in an event with no accepted segment gives an end-of-event
+record whose counts are all 0. Because the table is empty at the start of every
+event, the counts of each end-of-event record satisfy segments = 2 x merged +
+2 x loopers + singles, modulo 2\ :sup:`16`.
 
 5.2 Pipeline and latency
 ------------------------
@@ -418,12 +426,31 @@ therefore applies to whole events. Software that writes the configuration
 between events and waits until STATUS bit 0 reads 0 before the first beat of the
 next event has the new values applied to that event.
 
+STATUS bit 0 is 1 from a configuration write, or from the release of the fabric
+reset, until the compute domain has captured the update, not until it becomes
+active. A write made while an earlier update is still in transfer changes the
+register at once and is followed by another update with all four current
+values, so the last values written are always sent and intermediate ones may
+never become active. Where an update is captured in the same cycle as the first
+beat of the next event is accepted, the order is free, and the whole event uses
+either the old or the new values. A compute reset discards a pending update.
+
 5.6 Counters
 ------------
 
 The compute domain counts the events in the following table, in 32-bit counters
 that wrap. A compute reset clears them. Software reads them through a snapshot,
 which copies all seven counters at one instant to the fabric registers.
+
+``CNT_SEGMENTS`` counts at the edge that accepts a second beat,
+``CNT_PROTOCOL`` at the edge that accepts the discarded beat, and the record
+counters at the edge that registers their record into the output register. A
+snapshot copies all seven counters at one ``clk`` edge between the ``SNAPSHOT``
+write and the fall of STATUS bit 1, and all seven copies change at one ``hclk``
+edge. A read of a copy while bit 1 is 1 returns either the old or the new copy.
+A write of ``SNAPSHOT`` while one is in progress is ignored. If ``rst_n`` is
+asserted during a snapshot, the copies are all from before the reset or all
+from after it, and the order is free. A fabric reset abandons the snapshot.
 
 ======================  ======================================================
 Counter                 Counted
@@ -467,6 +494,11 @@ Offset   Name                Access  Reset         Fields
 
 Bits that a field does not cover read 0. ``SNAPSHOT`` reads 0. A read in the
 cycle after a write to the same address returns the written value.
+
+A transfer is taken when ``hsel`` is high, ``htrans`` is NONSEQ or SEQ and
+``hready`` is high. Writes to read-only registers are ignored. While
+``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is
+0, and a data phase cut off by the reset has no effect.
 
 7 Clocks, resets and modes
 ==========================
