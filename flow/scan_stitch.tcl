@@ -1,0 +1,156 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# ============================================================================
+
+source flow/stage.tcl
+open_stage 6_gplace
+
+set block [ord::get_db_block]
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} { set input [$inst findITerm A] }
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock
+# ----------------------------------------------------------------------------
+set flops [dict create]
+set domain [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    set clock [clock_root [$inst findITerm CLK]]
+    if {$clock ni $scan_chain_clocks} {
+        error "scan_stitch: [$inst getName] is clocked from '$clock'"
+    }
+    dict lappend flops $clock $inst
+    dict set domain $inst $clock
+}
+
+# A first synchronizer stage is named so, or takes its D from a flop of the
+# other clock or from a tie cell (reset synchronizer). No chain may end on
+# one, because its output would then also drive a port.
+set first_stages {}
+dict for {inst clock} $domain {
+    if {[string match $first_stage_pattern [$inst getName]]} {
+        lappend first_stages $inst
+        continue
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set source [$other getInst]
+        if {[dict exists $domain $source] && [dict get $domain $source] ne $clock} {
+            lappend first_stages $inst
+        } elseif {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+            lappend first_stages $inst
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Chains by location
+# ----------------------------------------------------------------------------
+# Flops of one clock are cut into strips of equal count from west to east,
+# and each strip is walked in bands from south to north, alternating direction.
+set band_height 20.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc snake {insts band} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        set along [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $along $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+set strips [dict create]
+foreach clock [lsort -unique $scan_chain_clocks] {
+    set count [llength [lsearch -all $scan_chain_clocks $clock]]
+    set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+        [dict get $flops $clock]]
+    set total [llength $by_x]
+    for {set strip 0} {$strip < $count} {incr strip} {
+        set first [expr {$strip * $total / $count}]
+        set last  [expr {($strip + 1) * $total / $count - 1}]
+        dict lappend strips $clock [snake [lrange $by_x $first $last] [expr {$band_height * $dbu}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+set report {}
+set index 0
+foreach clock $scan_chain_clocks {
+    set chain [lindex [dict get $strips $clock] 0]
+    dict set strips $clock [lrange [dict get $strips $clock] 1 end]
+
+    # End the chain on a flop that is not a first synchronizer stage.
+    set end [expr {[llength $chain] - 1}]
+    while {$end >= 0 && [lindex $chain $end] in $first_stages} { incr end -1 }
+    if {$end < 0} { error "scan_stitch: chain $index holds only synchronizer stages" }
+    set tail [lindex $chain $end]
+    set chain [concat [lreplace $chain $end $end] [list $tail]]
+
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $net
+    }
+    foreach inst $chain {
+        [$inst findITerm SCD] connect $net
+        set net [output_net $inst]
+    }
+
+    # scan_out is tied low in the RTL; the tie goes once nothing else reads it.
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set tie_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+        set readers [lmap iterm [$tie_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {![llength $readers]} {
+            foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $tie_net
+        }
+    }
+
+    lappend report [format "chain %d  %-4s  %5d flops  %s .. %s" $index $clock [llength $chain] \
+        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+}
+puts [join $report \n]
+
+save_stage 7_stitch

@@ -1,0 +1,94 @@
+# ============================================================================
+# settings.tcl : layout settings of balkhash_tmu, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views and run
+# ----------------------------------------------------------------------------
+set design         balkhash_tmu
+set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef       $platform_dir/lef/sg13g2_tech.lef
+set cell_lef       $platform_dir/lef/sg13g2_stdcell.lef
+set macro_64       RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_32       RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_masters  [list $macro_64 $macro_32]
+set corner_libs    [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $sram_dir/lib/${macro_64}_slow_1p08V_125C.lib \
+               $sram_dir/lib/${macro_32}_slow_1p08V_125C.lib] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $sram_dir/lib/${macro_64}_fast_1p32V_m55C.lib \
+               $sram_dir/lib/${macro_32}_fast_1p32V_m55C.lib]]
+set sdc_file       constraints/balkhash_tmu.sdc
+set flow_dir       [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set thread_count   8
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization 0.53
+set core_aspect        1.6
+set core_margin        10.0
+set site_name          CoreSite
+set site_width         0.48
+set row_height         3.78
+
+# Macro slices, one for each way, stacked from the south core edge
+set way_pattern        {^way\\?\[(\d+)}
+set way_count          3
+set macro_orientation  MX
+set macro_gap          20.0
+set channel_height     80.0
+set macro_halo_x       10.0
+set macro_halo_y       4.0
+set row_min_width      10.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set north_pin_layer    Metal2
+set west_pin_layer     Metal3
+set north_pin_count    261
+set west_pin_count     108
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layers      Metal2-Metal5
+set top_signal_layer   Metal5
+set macro_cross_layer  Metal5
+set unused_layers      {TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.44
+set strap_tm1_width    6.0
+set strap_tm1_pitch    60.0
+set strap_tm1_offset   20.0
+set macro_strap_width  2.0
+set macro_strap_pitch  25.0
+set macro_strap_offset 6.0
+set macro_grid_halo    {2.0 1.0}
+set supply_pin_layer   TopMetal1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_twins [dict create \
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1 \
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2]
+set scan_enable_port   scan_en
+set scan_chain_clocks  {clk clk clk clk clk clk clk hclk}
+set first_stage_pattern {*first_stage*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.62
+set place_seed         1
+set setup_goal_ns      -0.36

@@ -1,0 +1,88 @@
+# ============================================================================
+# stage.tcl : opening and saving a layout stage
+# ============================================================================
+
+source flow/settings.tcl
+
+proc read_timing_views {} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib [dict get $::corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# A constraint that warns (a name that matches nothing) stops the flow.
+proc read_constraints {} {
+    with_output_to_variable messages { read_sdc $::sdc_file }
+    puts -nonewline $messages
+    if {[regexp -line {^.*WARNING.*$} $messages line]} {
+        error "constraints: $line"
+    }
+}
+
+proc open_stage {name} {
+    set_thread_count $::thread_count
+    read_db $::flow_dir/$name.odb
+    read_timing_views
+    read_constraints
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+}
+
+# Every endpoint is timed. rst_n alone has no input delay: it is asynchronous
+# and bounded by set_max_delay.
+proc check_constraints {} {
+    with_output_to_variable messages { check_setup -verbose }
+    puts -nonewline $messages
+    set faults [regsub -all {Warning: There is 1 input port missing set_input_delay.\n  rst_n\n} $messages ""]
+    if {[string trim $faults] ne ""} {
+        error "constraints: check_setup is not clean"
+    }
+}
+
+# Macros lie inside the core, on the manufacturing grid, apart from each other.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set grid  [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {![$inst isPlaced]} { error "macro $name is not placed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} { error "macro $name is off the manufacturing grid" }
+        foreach {other x0 y0 x1 y1} $boxes {
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+proc save_stage {name} {
+    write_db  $::flow_dir/$name.odb
+    write_def $::flow_dir/$name.def
+}
+
+# Every supply pin of every cell and macro is on a supply net.
+proc check_supply_pins {} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "supply: [llength $loose] supply pins unconnected, such as [lrange $loose 0 4]"
+    }
+}
