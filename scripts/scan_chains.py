@@ -109,26 +109,28 @@ def clock_of(flop, cells, drivers):
 
 
 def trace_chain(index, cells, drivers):
-    """Flops from scan_in to scan_out, and the parity of the path."""
+    """Flops from scan_in to scan_out, the parity of the path, and what is
+    wrong with it, if anything."""
     flops = []
     parity = False
-    seen = set()
+    problem = None
     kind, name, inverted = source_of(f"scan_out[{index}]", cells, drivers)
     while True:
         parity ^= inverted
         if kind == "port":
             if name != f"scan_in[{index}]":
-                raise TraceError(f"chain {index} starts at port {name}")
+                problem = f"chain {index} starts at {name}, not scan_in[{index}]"
             break
         if kind != "flop":
-            raise TraceError(f"chain {index} is broken at {name}")
-        if name in seen:
-            raise TraceError(f"chain {index} loops at {name}")
-        seen.add(name)
+            problem = f"chain {index} is broken at {name}"
+            break
+        if name in flops:
+            problem = f"chain {index} loops at {name}"
+            break
         flops.append(name)
         kind, name, inverted = source_of(cells[name][1]["SCD"], cells, drivers)
     flops.reverse()
-    return flops, parity
+    return flops, parity, problem
 
 
 def trace(netlist, plusargs):
@@ -140,11 +142,9 @@ def trace(netlist, plusargs):
 
     print(f"{'chain':<6}{'clock':<7}{'flops':>7}  {'inverted':<9}first .. last")
     for index in range(CHAINS):
-        try:
-            flops, parity = trace_chain(index, cells, drivers)
-        except TraceError as error:
-            errors.append(str(error))
-            continue
+        flops, parity, problem = trace_chain(index, cells, drivers)
+        if problem:
+            errors.append(problem)
         clocks = {}
         for flop in flops:
             clocks.setdefault(clock_of(flop, cells, drivers), []).append(flop)
@@ -157,6 +157,8 @@ def trace(netlist, plusargs):
         if shared:
             errors.append(f"chain {index} shares {len(shared)} flops with another chain")
         on_chain |= set(flops)
+        if not flops:
+            continue
         print(f"{index:<6}{expected:<7}{len(flops):>7}  {'yes' if parity else 'no':<9}"
               f"{flops[0]} .. {flops[-1]}")
         words += [f"+length{index}={len(flops)}", f"+invert{index}={int(parity)}"]
@@ -182,8 +184,8 @@ def swap(netlist, copy):
     The positions differ, so both chains change length, and each then holds
     flops of the other clock."""
     cells, drivers = read_netlist(netlist)
-    chain_6, _ = trace_chain(6, cells, drivers)
-    chain_7, _ = trace_chain(7, cells, drivers)
+    chain_6 = trace_chain(6, cells, drivers)[0]
+    chain_7 = trace_chain(7, cells, drivers)[0]
     first = chain_6[len(chain_6) // 2]
     second = chain_7[len(chain_7) // 4]
     first_net = cells[first][1]["SCD"]
