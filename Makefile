@@ -3,6 +3,7 @@
 # ============================================================================
 
 include tools/tools.mk
+include tools/dft.mk
 
 DESIGN     = balkhash_tmu
 WAYS      ?= 3
@@ -13,7 +14,7 @@ SETTINGS   = flow/settings.tcl flow/stage.tcl
 STAMP      = scripts/stamp.sh
 export FLOW_DIR
 
-.PHONY: all synth floorplan place netlist ci check-floorplan check-floorplan-fails \
+.PHONY: model sim function all synth floorplan place netlist ci check-floorplan check-floorplan-fails \
         check-guards-fails equiv early picture way-counts clean FORCE
 
 all: place
@@ -86,10 +87,38 @@ early: $(FLOW_DIR)/8_place.odb
 picture: $(FLOW_DIR)/8_place.odb
 	klayout -zz -r scripts/picture.py -rd def=$(FLOW_DIR)/8_place.def -rd png=$(FLOW_DIR)/8_place.png > $(FLOW_DIR)/picture.log 2>&1
 
-# Continuous integration: the flow to placement and every check on it
+# ----------------------------------------------------------------------------
+# Model and testbench
+# ----------------------------------------------------------------------------
+TB_DIR    ?= build/tb
+TEST      ?= workload
+SEED      ?= 1
+KIT_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+model:
+	python3 tests/cases/generate_cases.py
+
+# The same compile as sign-off's bench check, with the kit's macro models.
+sim:
+	mkdir -p $(TB_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module tb_balkhash_tmu -Mdir $(TB_DIR) \
+	    +define+FUNCTIONAL tb/tb_balkhash_tmu.sv $(RTL) \
+	    $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	    $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/models/sg13g2_slgcp_1.v > $(TB_DIR)/build.log 2>&1
+	$(TB_DIR)/Vtb_balkhash_tmu +test=$(TEST) +seed=$(SEED) +period_ns=7.142
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run in CI
+# ----------------------------------------------------------------------------
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+
+# Continuous integration: the function checks, the flow to placement and
+# every check on it
 ci:
-	$(MAKE) place
-	status=0; \
+	status=0; $(MAKE) function || status=1; \
+	$(MAKE) place || exit 1; \
 	for check in check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
 	    $(MAKE) $$check || { echo "ci: $$check failed"; status=1; }; \
 	done; \
