@@ -102,16 +102,20 @@ set_input_delay {*}$at_clk  -min [expr {0.01 * $clk_period}]  $test_controls
 set_input_delay {*}$at_hclk -max [expr {0.25 * $hclk_period}] -add_delay $test_controls
 set_input_delay {*}$at_hclk -min [expr {0.01 * $hclk_period}] -add_delay $test_controls
 
-# The budget against one clock holds for that clock's registers only. The
-# arrival counted from the other clock describes no real transfer.
-set_false_path -from [get_clocks hclk] -through $test_controls -to [get_clocks clk]
-# Likewise for the compute budget at fabric registers.
-set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks hclk]
+if {$sdc_mode eq "flow"} {
+    # With functional periods the budget against one clock holds for that
+    # clock's registers only. The arrival counted from the other clock
+    # describes no real transfer. In shift mode both clocks run at 40 ns from
+    # the tester, and both arrivals are timed as they are.
+    set_false_path -from [get_clocks hclk] -through $test_controls -to [get_clocks clk]
+    # Likewise for the compute budget at fabric registers.
+    set_false_path -from [get_clocks clk] -through $test_controls -to [get_clocks hclk]
+}
 
 if {$sdc_mode eq "flow"} {
     # Test inputs switch only between shift and capture, and shift runs at
-    # 40 ns. The flow times them over five clk and two hclk periods, the
-    # most that fit in 40 ns, rather than over one functional period.
+    # 40 ns, where sign-off times them in mode shift. The flow times them over
+    # five clk and two hclk periods, the most that fit in 40 ns.
     set_multicycle_path 5 -setup -from $test_controls -to [get_clocks clk]
     # Hold stays at the launch edge.
     set_multicycle_path 4 -hold  -from $test_controls -to [get_clocks clk]
@@ -133,10 +137,12 @@ set_false_path -hold -from [get_ports rst_n]
 # clk and hclk are asynchronous. Every crossing goes through a two-flop
 # synchronizer or carries data held stable by the handshake, so only its
 # delay is bounded.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# The bound starts at registers, because the test inputs that carry an
+# arrival from each clock are budgeted as inputs, not as crossings.
+set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 # No hold relation between asynchronous clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 # Same bound for the crossings into the compute domain.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 # No hold relation between asynchronous clocks.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]
