@@ -264,7 +264,9 @@ release of ``hresetn`` until the compute domain has captured it. During an
 event a captured update is pending until the end-of-event record, so bit 0
 reading 0 means that the update is captured, not that it is active. A register
 read returns the value written, which can differ from the active configuration
-for the rest of an event. No register shows the active configuration.
+for the rest of an event. No register shows the active configuration. The
+time until bit 0 reads 0 is bounded in the Balkhash-TMU block specification,
+section 5.5, for each way in which an update starts.
 
 5.2 Activation
 --------------
@@ -333,8 +335,9 @@ A write of any value to ``SNAPSHOT`` starts a snapshot when ``STATUS`` bit 1 is
 0. Bit 1 then reads 1 until the copies in ``CNT_SEGMENTS`` to ``CNT_PROTOCOL``
 have been updated. The snapshot takes the seven counters at one edge of
 ``clk``, which lies after the write and before bit 1 returns to 0, and the
-seven copies change together at one edge of ``hclk``. Snapshots meet counting
-and resets as in the following table.
+seven copies change together at one edge of ``hclk``. The time until bit 1
+reads 0 is bounded in the Balkhash-TMU block specification, section 5.6.
+Snapshots meet counting and resets as in the following table.
 
 .. list-table::
    :header-rows: 1

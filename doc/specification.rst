@@ -435,6 +435,55 @@ never become active. Where an update is captured in the same cycle as the first
 beat of the next event is accepted, the order is free, and the whole event uses
 either the old or the new values. A compute reset discards a pending update.
 
+An update takes the times in the following table, in cycles of ``hclk``. Cycle
+0 is the cycle given in the table, and the time ends at the address phase of
+the first read of STATUS that returns bit 0 as 0. The bounds hold with
+``hresetn`` high and with ``rst_n`` high for at least 6 cycles, except for the
+reset that starts the update. The typical times were measured in simulation at
+the nominal periods.
+
+=======================================  =================================  ========  =====
+Start                                    Cycle 0                            Typical   Bound
+=======================================  =================================  ========  =====
+Configuration write, handshake idle      Data phase of the write            5         7
+Configuration write, update in transfer  Data phase of the write            10 to 12  17
+Release of ``hresetn``                   First cycle with ``hresetn`` high  11        13
+Release of ``rst_n``, handshake idle     Cycle in which ``rst_n`` rises     8         11
+=======================================  =================================  ========  =====
+
+The handshake is idle from 5 cycles after the first read of STATUS that returns
+bit 0 as 0, as long as no write or reset follows. The request falls one cycle
+after bit 0 does, and the acknowledge then follows it back through both
+synchronizers within that time. A write made before the handshake is idle is
+sent when it becomes idle, which gives the bound of 17 cycles. For the release
+of ``rst_n`` the handshake must be idle when ``rst_n`` falls. The refresh request
+of a compute reset reaches the fabric half at most 4 cycles after ``rst_n``
+falls, so after a reset of the minimum length bit 0 can still read 0 in the
+first 4 cycles after the release, before it reads 1 for the refresh.
+
+The bounds allow for every synchronizer flop on the path resolving one cycle
+late. The write bound is built up as in the following table, with
+``clk`` at 7.142 ns and ``hclk`` at 15.15 ns.
+
+=====================================================  ==================  ==================
+Step                                                   Resolved at once    Resolved late
+=====================================================  ==================  ==================
+Send pulse registered                                  end of cycle 0      end of cycle 0
+Request registered                                     end of cycle 1      end of cycle 1
+Request synchronized, update captured, acknowledge     4 clk, 28.6 ns      5 clk, 35.7 ns
+Acknowledge sampled by ``hclk``                        end of cycle 3      end of cycle 4
+Acknowledge synchronized, bit 0 reads 0                cycle 5             cycle 7
+=====================================================  ==================  ==================
+
+After the release of ``hresetn`` the fabric half holds its request for its
+guard of 7 cycles, so the request is registered at the end of cycle 7 instead
+of cycle 1, and the bound is 13. After the release of ``rst_n`` the compute half
+takes 2 cycles of ``clk`` (3 if late) through the reset synchronizer, its guard
+of 10 cycles, and 2 more to capture and acknowledge, which is at most 107.1 ns.
+The request is already synchronized by then. The acknowledge is therefore
+sampled by the end of cycle 8, and bit 0 reads 0 from cycle 10, or from cycle
+11 when the acknowledge synchronizer resolves late.
+
 5.6 Counters
 ------------
 
@@ -451,6 +500,19 @@ edge. A read of a copy while bit 1 is 1 returns either the old or the new copy.
 A write of ``SNAPSHOT`` while one is in progress is ignored. If ``rst_n`` is
 asserted during a snapshot, the copies are all from before the reset or all
 from after it, and the order is free. A fabric reset abandons the snapshot.
+
+A snapshot takes at most 13 cycles of ``hclk``, typically 9 or 10. The time is
+counted from the data phase of the ``SNAPSHOT`` write (cycle 0) to the address
+phase of the first read of STATUS that returns bit 1 as 0. The bound holds when
+the write is made at least 7 cycles after the release of ``hresetn`` and at least
+6 cycles after the release of ``rst_n``, and no reset is asserted until the
+snapshot ends. Bit 1 covers the whole handshake, so the snapshot ends only
+when the acknowledge has returned to 0. The request is registered at the end of
+cycle 2. The acknowledge rises at most 35.7 ns later and is synchronized from
+cycle 8 at the latest, the request falls at the end of that cycle, and the
+acknowledge falls at most 28.6 ns later and is synchronized from cycle 13 at
+the latest. These are the same steps as for the configuration update, with
+every synchronizer flop resolving late.
 
 ======================  ======================================================
 Counter                 Counted
@@ -568,6 +630,9 @@ Figure                          Meaning
 ``cycles_per_segment X``        Cycles per accepted segment within events, with
                                 the sender always valid
 ``drain_cycles D``              The longest drain of the run
+``config_transfer_hclk N``      The longest configuration update time from an
+                                idle handshake, in ``hclk`` cycles
+``snapshot_transfer_hclk N``    The longest snapshot time, in ``hclk`` cycles
 ==============================  ================================================
 
 9 Floorplan and power

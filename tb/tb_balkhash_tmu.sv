@@ -35,6 +35,21 @@ module tb_balkhash_tmu;
 
     localparam logic [11:0] STATUS_ADDRESS = 12'h004;
 
+    // Transfer bounds in hclk cycles, from the block specification
+    localparam int CONFIG_WRITE_LIMIT   = 7;
+    localparam int CONFIG_QUEUED_LIMIT  = 17;
+    localparam int CONFIG_FABRIC_LIMIT  = 13;
+    localparam int CONFIG_COMPUTE_LIMIT = 11;
+    localparam int SNAPSHOT_LIMIT       = 13;
+    localparam int RETURN_CYCLES        = 5;
+    localparam int FABRIC_GUARD_CYCLES  = 7;
+    localparam int COMPUTE_SETTLE       = 6;
+    localparam int UNKNOWN              = 1 << 30;
+
+    localparam int START_WRITE   = 0;
+    localparam int START_FABRIC  = 1;
+    localparam int START_COMPUTE = 2;
+
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
@@ -359,6 +374,177 @@ module tb_balkhash_tmu;
     end
 
     // ------------------------------------------------------------------------
+    // Transfer times
+    // ------------------------------------------------------------------------
+
+    // Every STATUS poll of wait_status is timed against the latest start of a
+    // transfer. A start is held to its bound only in the state that the
+    // specification gives for it, and is otherwise measured with no bound.
+    int          hcycle          = 0;
+    logic [31:0] poll_mask       = '0;
+
+    bit          bus_write       = 1'b0;
+    bit          bus_read        = 1'b0;
+    logic [9:0]  bus_word        = '0;
+    bit          fabric_down     = 1'b1;
+    bit          compute_down    = 1'b0;
+    bit          compute_was_idle = 1'b0;
+    int          fabric_release  = -UNKNOWN;
+    int          compute_release = -UNKNOWN;
+
+    bit          config_open     = 1'b0;
+    bit          config_busy_seen = 1'b0;
+    int          config_kind     = START_WRITE;
+    int          config_start    = 0;
+    int          config_limit    = 0;
+    int          config_idle_from = UNKNOWN;
+    int          config_longest  = -1;
+    int          config_checked  = 0;
+    int          config_free     = 0;
+
+    bit          snapshot_active = 1'b0;
+    bit          snapshot_busy_seen = 1'b0;
+    int          snapshot_start  = 0;
+    int          snapshot_limit  = 0;
+    int          snapshot_longest = -1;
+    int          snapshot_checked = 0;
+    int          snapshot_free   = 0;
+
+    function automatic string start_name(input int kind);
+        case (kind)
+            START_WRITE:  return "configuration write";
+            START_FABRIC: return "release of hresetn";
+            default:      return "release of rst_n";
+        endcase
+    endfunction
+
+    task automatic config_begin(input int kind, input int start);
+        int limit;
+        limit = 0;
+        if (kind == START_COMPUTE)
+            limit = compute_was_idle ? CONFIG_COMPUTE_LIMIT : 0;
+        else if (!compute_down && start >= compute_release + COMPUTE_SETTLE) begin
+            if (kind == START_FABRIC)
+                limit = CONFIG_FABRIC_LIMIT;
+            else if (config_idle_from != UNKNOWN)
+                limit = start >= config_idle_from ? CONFIG_WRITE_LIMIT : CONFIG_QUEUED_LIMIT;
+        end
+        config_kind      = kind;
+        config_start     = start;
+        config_limit     = limit;
+        config_open      = 1'b1;
+        config_busy_seen = 1'b0;
+        config_idle_from = limit > 0 ? start + limit + RETURN_CYCLES : UNKNOWN;
+    endtask
+
+    // STATUS read with its address phase in cycle address_cycle
+    task automatic time_transfers(input int address_cycle, input logic [31:0] value);
+        int time_taken;
+
+        // the refresh may reach the fabric half after the first reads
+        if (poll_mask[0] && config_open
+            && !(config_kind == START_COMPUTE && address_cycle < config_start + 4)) begin
+            if (value[0]) begin
+                config_busy_seen = 1'b1;
+            end else begin
+                time_taken = address_cycle - config_start;
+                if (config_limit > 0 && (config_busy_seen || time_taken <= config_limit)) begin
+                    config_checked++;
+                    if (time_taken > config_limit)
+                        report($sformatf("configuration transfer of %0d hclk cycles after a %s, bound %0d",
+                                         time_taken, start_name(config_kind), config_limit));
+                end else begin
+                    config_free++;
+                end
+                if (config_busy_seen && config_kind == START_WRITE
+                    && config_limit == CONFIG_WRITE_LIMIT && time_taken > config_longest)
+                    config_longest = time_taken;
+                config_open = 1'b0;
+                if (!compute_down)
+                    config_idle_from = address_cycle + RETURN_CYCLES;
+            end
+        end
+
+        if (poll_mask[1] && snapshot_active) begin
+            if (value[1]) begin
+                snapshot_busy_seen = 1'b1;
+            end else begin
+                time_taken = address_cycle - snapshot_start;
+                if (snapshot_limit > 0 && (snapshot_busy_seen || time_taken <= snapshot_limit)) begin
+                    snapshot_checked++;
+                    if (time_taken > snapshot_limit)
+                        report($sformatf("snapshot of %0d hclk cycles, bound %0d",
+                                         time_taken, snapshot_limit));
+                    if (snapshot_busy_seen && time_taken > snapshot_longest)
+                        snapshot_longest = time_taken;
+                end else begin
+                    snapshot_free++;
+                end
+                snapshot_active = 1'b0;
+            end
+        end
+    endtask
+
+    // The cycle that ends at this edge is hcycle.
+    always @(posedge hclk) begin
+
+        // compute reset, seen from the fabric side
+        if (!rst_n && !compute_down) begin
+            compute_down     = 1'b1;
+            compute_was_idle = config_idle_from != UNKNOWN && hcycle >= config_idle_from
+                               && !fabric_down;
+            config_idle_from = UNKNOWN;
+            if (config_open)
+                config_limit = 0;
+            if (snapshot_active)
+                snapshot_limit = 0;
+        end else if (rst_n && compute_down) begin
+            compute_down    = 1'b0;
+            compute_release = hcycle;
+            config_begin(START_COMPUTE, hcycle);
+        end
+
+        if (!hresetn) begin
+            fabric_down      = 1'b1;
+            bus_write        = 1'b0;
+            bus_read         = 1'b0;
+            snapshot_active  = 1'b0;
+            compute_was_idle = 1'b0;
+        end else begin
+            if (fabric_down) begin
+                fabric_down    = 1'b0;
+                fabric_release = hcycle;
+                config_begin(START_FABRIC, hcycle);
+            end
+
+            // data phase ending here
+            if (bus_write && bus_word >= 10'h004 && bus_word <= 10'h007) begin
+                if (compute_down)
+                    compute_was_idle = 1'b0;
+                config_begin(START_WRITE, hcycle);
+            end
+            if (bus_write && bus_word == 10'h008
+                && (!snapshot_active || (snapshot_limit > 0
+                                         && hcycle > snapshot_start + snapshot_limit))) begin
+                snapshot_active    = 1'b1;
+                snapshot_busy_seen = 1'b0;
+                snapshot_start     = hcycle;
+                snapshot_limit     = !compute_down && hcycle >= compute_release + COMPUTE_SETTLE
+                                     && hcycle >= fabric_release + FABRIC_GUARD_CYCLES
+                                     ? SNAPSHOT_LIMIT : 0;
+            end
+            if (bus_read && bus_word == STATUS_ADDRESS[11:2])
+                time_transfers(hcycle - 1, hrdata);
+
+            // address phase ending here
+            bus_write = hsel && htrans[1] && hready && hwrite;
+            bus_read  = hsel && htrans[1] && hready && !hwrite;
+            bus_word  = haddr[11:2];
+        end
+        hcycle++;
+    end
+
+    // ------------------------------------------------------------------------
     // Segment beats
     // ------------------------------------------------------------------------
 
@@ -476,19 +662,6 @@ module tb_balkhash_tmu;
         end
     endtask
 
-    task automatic ahb_read_status(output logic [31:0] value);
-        chain_arg[0]          = '0;
-        chain_arg[0][11:0]    = STATUS_ADDRESS;
-        chain_arg[0][14:12]   = 3'b010;
-        chain_arg[0][17:16]   = 2'b10;
-        chain_arg[0][18]      = 1'b1;
-        chain_value[0]        = '0;
-        chain_mask[0]         = '0;
-        chain_other[0]        = '0;
-        run_transfers(1);
-        value = last_read;
-    endtask
-
     // ------------------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------------------
@@ -565,17 +738,41 @@ module tb_balkhash_tmu;
         clk_aligned = 1'b1;
     endtask
 
+    // STATUS is read in every cycle, so the fall of a bit is seen to the
+    // cycle and the monitor can time the transfer.
     task automatic wait_status(input logic [31:0] mask);
-        logic [31:0] value;
         int polls = 0;
+        bit clear = 1'b0;
+
         while (ahb_busy || fabric_busy)
             @(negedge hclk);
-        do begin
-            ahb_read_status(value);
+        if ($realtime != fabric_release_time)
+            @(negedge hclk);
+        poll_mask = mask;
+        hsel   = 1'b1;
+        haddr  = STATUS_ADDRESS;
+        hsize  = 3'b010;
+        hwrite = 1'b0;
+        htrans = 2'b10;
+        hready = 1'b1;
+        hwdata = 32'hDEAD_BEEF;
+        @(posedge hclk);
+
+        while (!clear) begin
+            @(negedge hclk);
+            @(posedge hclk);
+            clear = (hrdata & mask) == 0;
             polls++;
-            if (polls > WAIT_LIMIT / 4)
-                abort($sformatf("STATUS stays %08h", value));
-        end while ((value & mask) != 0);
+            if (polls > WAIT_LIMIT)
+                abort($sformatf("STATUS stays %08h", hrdata));
+        end
+
+        // the read taken at the last edge still has its data phase
+        @(negedge hclk);
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        @(posedge hclk);
+        poll_mask = '0;
         clk_aligned = 1'b0;
     endtask
 
@@ -711,6 +908,17 @@ module tb_balkhash_tmu;
 
         if (drain_max >= 0)
             $display("FIGURE drain_cycles %0d", drain_max);
+
+        if (test_name == "config" || test_name == "ahb") begin
+            if (config_longest < 0 || snapshot_longest < 0)
+                report("no transfer timed from its start");
+            else begin
+                $display("FIGURE config_transfer_hclk %0d", config_longest);
+                $display("FIGURE snapshot_transfer_hclk %0d", snapshot_longest);
+            end
+        end
+        $display("transfers within bounds: %0d configuration, %0d snapshot; timed with no bound: %0d, %0d",
+                 config_checked, snapshot_checked, config_free, snapshot_free);
 
         $display("%0d records checked, %0d latencies, %0d beats accepted, %0d errors, %0.1f us",
                  expected_index - 1, latency_count, beat_index, errors, $realtime / 1000.0);

@@ -588,6 +588,16 @@ def config_sensitive_event(scenario, rng, count=24):
     return segments
 
 
+def timed_writes(scenario, name):
+    """Single writes, each waited for, at every phase of the fabric guard."""
+    scenario.reset(fabric=True, fabric_cycles=2)
+    scenario.wait_status(STATUS_UPDATE)
+    for offset in range(8):
+        scenario.idle(5 + offset, fabric=True)
+        scenario.write(name, 0x0040 + 3 * offset)
+        scenario.wait_status(STATUS_UPDATE)
+
+
 def test_config():
     rng = random.Random(404)
     scenario = Scenario("config", 300)
@@ -644,6 +654,14 @@ def test_config():
     scenario.set_config(cut_curv=0x0040, cut_slope=0x0040,
                         hash_shift=0x0404, z0_window=0x0100)
     scenario.event(base, jitter=True)
+
+    # transfer times after a fabric reset and after a compute reset
+    timed_writes(scenario, "CUT_SLOPE")
+    scenario.event(base)
+    scenario.reset(compute=True, compute_cycles=8)
+    scenario.wait_status(STATUS_UPDATE)
+    scenario.event(base)
+    scenario.take_snapshot()
     return scenario
 
 
@@ -697,6 +715,9 @@ def test_ahb():
     scenario.ahb(ADDRESS["STATUS"], False, mask=STATUS_SNAPSHOT,
                  expect=STATUS_SNAPSHOT)
     scenario.wait_status(STATUS_SNAPSHOT)
+
+    # transfer times after a fabric reset
+    timed_writes(scenario, "Z0_WINDOW")
 
     # byte and halfword sizes still write the whole word
     scenario.write("CUT_CURV", 0x00007E55, hsize=0)
@@ -807,6 +828,66 @@ def test_overflow():
     scenario.event(segments)
     scenario.take_snapshot()
     return scenario
+
+
+def newton_terms(vsum):
+    lz = bm.leading_zeros_11(vsum)
+    m = (vsum << lz) & 0x7FF
+    y0 = 16384 + 64 * bm.SEED_TABLE[(m >> 2) & 0xFF]
+    e = 65536 - bm.product_u16(m, y0, 10)
+    return lz, y0, e
+
+
+def y1_boundary_distance(vsum):
+    """How far y0 * e lies below (negative) or above its rounding boundary."""
+    _, y0, e = newton_terms(vsum)
+    return (y0 * e) % 32768 - 16384
+
+
+# y0 is a multiple of 64, so y0 * e never lies less than 64 below the boundary
+# and bits 0 to 5 of the product never decide the rounding. Normalized sums
+# within 256 of the boundary, on either side or on it.
+Y1_BOUNDARY_SUMS = sorted(
+    vsum for vsum in range(1024, 2047)
+    if -256 <= y1_boundary_distance(vsum) <= 256)
+
+
+def shifted_weights(va, vb, y1_offset):
+    lz, y0, e = newton_terms(va + vb)
+    y1 = bm.sat_u16(bm.round_half_up(y0 * e, 15) + y1_offset)
+    return (bm.product_u16(vb << lz, y1, 10),
+            bm.product_u16(va << lz, y1, 10))
+
+
+def merge_moves_with_y1(first, second):
+    """True when y1 one step off changes every merged field of the record."""
+    true_k = bm.channel_weights(first["vk"], second["vk"])
+    true_s = bm.channel_weights(first["vs"], second["vs"])
+    for offset in (-1, 1):
+        wk = shifted_weights(first["vk"], second["vk"], offset)
+        ws = shifted_weights(first["vs"], second["vs"], offset)
+        for name, weights, truth in (("k", wk, true_k), ("s", ws, true_s),
+                                     ("z0", ws, true_s)):
+            if (bm.merged_value(first[name], second[name], *weights)
+                    == bm.merged_value(first[name], second[name], *truth)):
+                return False
+    return True
+
+
+def rounding_pair(config, rng, sum_k, sum_s):
+    """A merging pair whose variance sums are sum_k and sum_s."""
+    key = keys_for_bucket(rng.randrange(256), rng, 1)[0]
+    while True:
+        vk = rng.randint(sum_k - 1023, 1023)
+        vs = rng.randint(sum_s - 1023, 1023)
+        values = {name: rng.choice((1, -1)) * rng.randint(20000, 32000)
+                  for name in ("k", "s", "z0")}
+        first = placed_segment(config, *key, rng, vk=vk, vs=vs, **values)
+        second = dict(first, vk=sum_k - vk, vs=sum_s - vs)
+        for name in ("k", "s", "z0"):
+            second[name] = clip16(first[name] + rng.randint(-200, 200))
+        if merge_moves_with_y1(first, second):
+            return first, second
 
 
 def test_arith():
@@ -931,6 +1012,18 @@ def test_arith():
             second["vs"] = rng.randint(0, 1023)
             segments += [first, second] if rng.random() < 0.8 else [first]
         scenario.event(segments)
+
+    # y1 at its closest to the rounding boundary, both channels
+    scenario.set_config(cut_curv=0xFFFF, cut_slope=0xFFFF, hash_shift=0x0404,
+                        z0_window=0xFFFF)
+    config = scenario.config()
+    rng = random.Random(818)
+    pairs = []
+    for sum_k, sum_s in zip(Y1_BOUNDARY_SUMS,
+                            Y1_BOUNDARY_SUMS[3:] + Y1_BOUNDARY_SUMS[:3]):
+        pairs += [rounding_pair(config, rng, sum_k, sum_s),
+                  rounding_pair(config, rng, sum_s, sum_k)]
+    pair_event(pairs)
     scenario.take_snapshot()
     return scenario
 
