@@ -14,7 +14,7 @@ SETTINGS   = flow/settings.tcl flow/stage.tcl
 STAMP      = scripts/stamp.sh
 export FLOW_DIR
 
-.PHONY: model sim function all synth floorplan place netlist ci check-floorplan check-floorplan-fails \
+.PHONY: model sim function all synth floorplan place cts grt route eco gds netlist ci check-floorplan check-floorplan-fails \
         check-guards-fails equiv early picture way-counts clean FORCE
 
 all: place
@@ -50,9 +50,27 @@ $(eval $(call stage,5_grid,4_pins.odb,power_grid))
 $(eval $(call stage,6_gplace,5_grid.odb,global_place))
 $(eval $(call stage,7_stitch,6_gplace.odb,scan_stitch))
 $(eval $(call stage,8_place,7_stitch.odb,place))
+$(eval $(call stage,9_cts,8_place.odb,clock_tree))
+$(eval $(call stage,10_grt,9_cts.odb,global_route))
+$(eval $(call stage,11_route,10_grt.odb,detail_route))
+$(eval $(call stage,12_eco,11_route.odb,eco))
 
 floorplan: $(FLOW_DIR)/5_grid.odb
 place: $(FLOW_DIR)/8_place.odb
+cts: $(FLOW_DIR)/9_cts.odb
+grt: $(FLOW_DIR)/10_grt.odb
+route: $(FLOW_DIR)/11_route.odb
+eco: $(FLOW_DIR)/12_eco.odb
+
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+FINAL = $(FLOW_DIR)/12_eco
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FINAL).odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(FINAL).def -rd gds=$@ > $(FLOW_DIR)/final_gds.log 2>&1
 
 netlist: $(FLOW_DIR)/8_place.v
 
@@ -117,12 +135,13 @@ function:
 # Continuous integration: the function checks, the flow to placement and
 # every check on it
 ci:
-	status=0; $(MAKE) function || status=1; \
-	$(MAKE) place || exit 1; \
-	for check in check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
-	    $(MAKE) $$check || { echo "ci: $$check failed"; status=1; }; \
+	passed=0; failed=0; \
+	for check in function place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
+	    if $(MAKE) $$check; then passed=$$((passed + 1)); \
+	    else echo "ci: $$check failed"; failed=$$((failed + 1)); fi; \
 	done; \
-	exit $$status
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Sizing trial
