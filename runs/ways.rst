@@ -11,7 +11,7 @@ WAYS trial synthesis
 
 The RTL was synthesized at ``WAYS`` = 2, 3 and 4 with ``make way-counts``, at
 the slow corner with the register policy of the flow. The figures are
-gatesyn's own, from ``cells.rpt`` and the note at the end of each run, and
+synthesis's own, from ``cells.rpt`` and the note at the end of each run, and
 rest on its estimate of the layout.
 
 2 Results
