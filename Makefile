@@ -54,18 +54,19 @@ $(eval $(call stage,9_cts,8_place.odb,clock_tree))
 $(eval $(call stage,10_grt,9_cts.odb,global_route))
 $(eval $(call stage,11_route,10_grt.odb,detail_route))
 $(eval $(call stage,12_eco,11_route.odb,eco))
+$(eval $(call stage,13_shift,12_eco.odb,eco_shift))
 
 floorplan: $(FLOW_DIR)/5_grid.odb
 place: $(FLOW_DIR)/8_place.odb
 cts: $(FLOW_DIR)/9_cts.odb
 grt: $(FLOW_DIR)/10_grt.odb
 route: $(FLOW_DIR)/11_route.odb
-eco: $(FLOW_DIR)/12_eco.odb
+eco: $(FLOW_DIR)/13_shift.odb
 
 # ----------------------------------------------------------------------------
 # Routed layout
 # ----------------------------------------------------------------------------
-FINAL = $(FLOW_DIR)/12_eco
+FINAL = $(FLOW_DIR)/13_shift
 
 gds: $(FLOW_DIR)/final.gds
 

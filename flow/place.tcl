@@ -12,14 +12,18 @@ check_macros
 # New scan nets join the placement before repair.
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 
+# Every port that switches gets its own buffer.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
 # Setup repair after legal placement, since the placer's own repair strung
 # long rebuffer chains (over 5,000 cells) on side paths and the scan enable.
+# Logic is kept as built, which keeps the equivalence proof short.
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose
 

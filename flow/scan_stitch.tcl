@@ -65,6 +65,21 @@ dict for {inst clock} $domain {
     }
 }
 
+# A chain ends on a flop whose reset pin is driven by a reset net, so that
+# scan_out is known after reset in functional operation. Flops without a
+# reset in the RTL have their reset pin tied high.
+proc has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [set net [$reset getNet]] eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return [expr {![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]}]
+        }
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Chains by location
 # ----------------------------------------------------------------------------
@@ -116,10 +131,22 @@ foreach clock $scan_chain_clocks {
     set chain [lindex [dict get $strips $clock] 0]
     dict set strips $clock [lrange [dict get $strips $clock] 1 end]
 
-    # End the chain on a flop that is not a first synchronizer stage.
-    set end [expr {[llength $chain] - 1}]
-    while {$end >= 0 && [lindex $chain $end] in $first_stages} { incr end -1 }
-    if {$end < 0} { error "scan_stitch: chain $index holds only synchronizer stages" }
+    # End the chain on the flop nearest its last one that has a reset and is
+    # not a first synchronizer stage, so the moved link stays short.
+    lassign [[lindex $chain end] getLocation] last_x last_y
+    set end -1
+    set best_distance 0
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $chain $position]
+        if {$inst in $first_stages || ![has_reset $inst]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$end < 0 || $distance < $best_distance} {
+            set end $position
+            set best_distance $distance
+        }
+    }
+    if {$end < 0} { error "scan_stitch: chain $index has no flop with a reset to end on" }
     set tail [lindex $chain $end]
     set chain [concat [lreplace $chain $end $end] [list $tail]]
 
@@ -147,8 +174,8 @@ foreach clock $scan_chain_clocks {
         }
     }
 
-    lappend report [format "chain %d  %-4s  %5d flops  %s .. %s" $index $clock [llength $chain] \
-        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    lappend report [format "chain %d  %-4s  %5d flops  %s .. %s (moved %.1f um)" $index $clock \
+        [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName] [expr {double($best_distance) / $dbu}]]
     incr index
 }
 puts [join $report \n]

@@ -92,3 +92,36 @@ set first_stage_pattern {*first_stage*}
 set place_density      0.62
 set place_seed         1
 set setup_goal_ns      -0.36
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set cts_cluster_size    8
+set cts_max_skew        0.15
+set cts_max_sink_slew   0.18
+set cts_max_diameter    60.0
+set setup_margin_ns     0.05
+set hold_margin_ns      0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_adjustments   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set gap_adjustment      0.05
+set bottom_signal_layer Metal2
+set route_seed          1
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set fill_cells          {sg13g2_fill_1 sg13g2_fill_2}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# The flow extracts at nominal RC, and sign-off times the slow corner with 12%
+# more wire capacitance, so the ECO keeps margins against both. Slews are held
+# to 40% of the Liberty limit (1.0 ns), because weak cells on long wires lost
+# 0.4 ns to that extra capacitance on one path alone.
+set eco_setup_margin_ns  0.3
+set eco_cap_margin       20
+set eco_slew_margin      60
+set shift_hold_margin_ns 0.03

@@ -13,10 +13,15 @@ proc read_timing_views {} {
     }
 }
 
-# A constraint that warns (a name that matches nothing) stops the flow.
+# A constraint that warns (a name that matches nothing) stops the flow. Read
+# again behind the tree, each port's first input delay replaces the one of the
+# first reading (STA-9738), and the later -add_delay lines restore the rest.
 proc read_constraints {} {
     with_output_to_variable messages { read_sdc $::sdc_file }
     puts -nonewline $messages
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set messages [regsub -all -line {^.*STA-9738.*$} $messages ""]
+    }
     if {[regexp -line {^.*WARNING.*$} $messages line]} {
         error "constraints: $line"
     }
@@ -85,4 +90,47 @@ proc check_supply_pins {} {
     if {[llength $loose]} {
         error "supply: [llength $loose] supply pins unconnected, such as [lrange $loose 0 4]"
     }
+}
+
+# Timing, electrical and area figures of a stage, in the flow's reports folder
+proc report_stage {name} {
+    set reports $::flow_dir/reports
+    file mkdir $reports
+    report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports/${name}_setup_ends.rpt
+    report_checks -corner slow -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} > $reports/${name}_setup.rpt
+    foreach corner {slow fast} {
+        report_checks -corner $corner -path_delay min -group_path_count 10 -sort_by_slack -format end > $reports/${name}_hold_ends_$corner.rpt
+        report_checks -corner $corner -path_delay min -group_path_count 3 -sort_by_slack -fields {slew cap fanout} > $reports/${name}_hold_$corner.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set core [$block getCoreArea]
+    set fields [list \
+        worst_setup_slow_ns [format %.3f [worst_slack -corner slow -max]] \
+        worst_setup_fast_ns [format %.3f [worst_slack -corner fast -max]] \
+        tns_slow_ns         [format %.3f [total_negative_slack -corner slow -max]] \
+        worst_hold_slow_ns  [format %.3f [worst_slack -corner slow -min]] \
+        worst_hold_fast_ns  [format %.3f [worst_slack -corner fast -min]] \
+        cell_area_um2       [format %.0f $cell_area] \
+        core_area_um2       [format %.0f [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]]
+    set summary [open $reports/${name}_summary.txt w]
+    foreach {key value} $fields { puts $summary [format "%-20s %s" $key $value] }
+    close $summary
+    puts "$name: $fields"
+}
+
+# Extracted parasitics for timing. The timer takes an extraction only through
+# SPEF, so it is written and read back.
+proc extract_for_timing {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::flow_dir/$name.spef
+    read_spef $::flow_dir/$name.spef
 }

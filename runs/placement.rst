@@ -11,9 +11,9 @@ First placement
 
 The full RTL at ``WAYS`` = 3 ran through synthesis, floorplan, scan swap,
 pins, power grid, global placement, scan stitching, repair and detailed
-placement with ``make place``, in about 25 s on 8 threads. ``make ci`` then
-ran the floorplan check, its bad case, the guards of the flow, equivalence and
-sign-off's early run, in under a minute in all. ``runs/placed.png`` is drawn
+placement with ``make place``, in about 30 s on 8 threads. ``make ci`` runs
+the flow, the floorplan check, its bad case, the guards of the flow,
+equivalence and sign-off's early run, in under a minute in all. ``runs/placed.png`` is drawn
 from the placed DEF by ``scripts/picture.py`` (``make picture``): macros in
 orange, scan flops in blue, other cells in grey.
 
@@ -29,16 +29,31 @@ Standard cells with scan        722,788 um2
 Macros                          428,007 um2
 Core                            1,863.84 x 1,164.24 um (1.601:1)
 Utilization at the floorplan    53.03%
-Utilization after repair        55.2% (legalizer's figure)
+Utilization after repair        55.1% (legalizer's figure)
 ==============================  =================================
 
 3 Timing
 ========
 
 Timing at placement is at the slow corner with ideal clocks, scan flops,
-clock gates, 5% derates and 0.21 ns of uncertainty. The first run missed by
-far, and the cause was in the constraints, not in the layout. ``scan_en`` and
-``test_mode`` had input delays against both clocks, and the arrival counted
+clock gates, 5% derates and 0.21 ns of uncertainty. Five changes led from the
+first run to the present one. The figures of each run are given in the
+following table.
+
+====  ==========================================================  =============  ==========  =========================================
+Run   Change                                                      Setup (ns)     TNS (ns)    Notes
+====  ==========================================================  =============  ==========  =========================================
+1     First run                                                   -1.095         -22.8       Test inputs cross clocks at 7.0 ns
+2     Arrival of a test input from the other clock cut            +0.320         0           Latches and delay cells barred
+3     Delay cells freed for later hold repair                     -0.461         -1.82       ``scan_en`` tree over 16 levels deep
+4     Test inputs timed over 40 ns in the flow mode               -0.917         -13.8       5,025 rebuffer cells
+5     No cell changes in global placement, setup repair after     +0.483         0           Equivalence took 6 minutes
+      legal placement
+6     Setup repair keeps logic and pin order                      +0.397         0           Equivalence in 12 s
+====  ==========================================================  =============  ==========  =========================================
+
+The first run missed by far, and the cause was in the constraints. ``scan_en``
+and ``test_mode`` had input delays against both clocks, and the arrival counted
 from ``hclk`` reached compute registers through the crossing bound of 7.0 ns:
 
 .. code-block:: text
@@ -48,31 +63,39 @@ from ``hclk`` reached compute registers through the crossing bound of 7.0 ns:
              7.83   data arrival time
             -1.10   slack (VIOLATED)
 
-The budget against one clock now holds for that clock's registers only, and
-the arrival from the other clock is cut. The figures before and after are
-given in the following table.
+Run 3 changed only the list of barred cells, yet setup moved by 0.8 ns and
+the floorplan check failed on the ``scan_en`` tree: the repair inside the
+timing-driven placer had built it as a chain of rebuffers and inverters more
+than 16 levels deep. Run 4 relaxed the test inputs, and the placer then strung
+5,025 rebuffer cells, most on side paths of the refit. A trial that kept the
+placer off ``scan_en`` alone (``set_dont_touch``) read -1.764 ns and is not
+kept. From run 5 on, the placer weighs nets by timing but changes no cell,
+and repair runs on the legal placement. Run 6 keeps the logic as built during
+setup repair, which costs 0.09 ns and shortens the equivalence proof from
+about 6 minutes to 12 s.
 
-==========================  ==========  ==========
-Figure                      Before      After
-==========================  ==========  ==========
-Worst setup, slow (ns)      -1.095      +0.320
-Total negative, slow (ns)   -22.8       0.000
-Worst hold, fast (ns)       -0.297      -0.296
-Worst hold, slow (ns)       -0.714      -0.714
-==========================  ==========  ==========
+The placer's own estimate, before any repair, read -1.56 ns at the end of the
+incremental placement. After repair and legal placement the worst setup slack
+is +0.397 ns, so the goal of -0.36 ns is met at detailed placement but not by
+the unrepaired global placement. The worst paths are given in the following
+table.
 
-The placer's own timing read -0.107 ns at the end of the first global
-placement and +0.085 ns after the incremental pass that follows stitching.
-At detailed placement the worst setup path runs from ``lane[1].u_lane.c2_dk2[11]`` to
-``u_select.f0_looper`` (arrival 6.28 ns, required 6.60 ns), followed by the
-z0 sums of the refit (``u_refit.f5_z0_a``, 0.34 ns). The placement goal of
--0.36 ns is met. The hold misses are the macro inputs, ``A_DIN`` of the
-256x64 macros first (required 1.00 ns at slow, arrival 0.29 ns). No hold
-repair has run yet, because it follows the clock tree.
+=====================================  ==========================================  ===========
+Start                                  End                                         Slack (ns)
+=====================================  ==========================================  ===========
+``s_axis_tvalid`` (input, 2.9 ns)      ``u_counters.gen_counter[0].count[31]``     +0.397
+``u_refit`` F3 weights                 ``u_refit.f4_wa_curv[14]``                  +0.41
+``u_refit`` F3 weights                 ``u_refit.f4_wa_curv[4]``                   +0.42
+=====================================  ==========================================  ===========
 
-Global placement saw the top 1% of routing demand at 1.09 of capacity, and
-the top 5% at 0.85. Repair added 379 buffers and 948 tie cells, and resized
-55 cells.
+The hold misses are the macro inputs, ``A_DIN`` of the 256x64 macros first
+(required 1.00 ns at slow, arrival 0.29 ns): -0.723 ns at slow and -0.300 ns
+at fast. No hold repair has run yet, because it follows the clock tree.
+
+Global placement saw the top 1% of routing demand at 1.10 of capacity, and
+the top 5% at 0.84 horizontal and 0.90 vertical. Repair added 2,587 buffers
+and 1,621 tie cells and resized 324 cells before setup repair. Utilization
+after repair is 55.1%.
 
 4 Checks
 ========

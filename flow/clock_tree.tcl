@@ -1,0 +1,54 @@
+# ============================================================================
+# clock_tree.tcl : clock trees, then setup and hold repair
+# ============================================================================
+
+source flow/stage.tcl
+open_stage 8_place
+
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters are
+# at most 8 sinks. The skew bound keeps the tree builder from spending skew
+# on data paths, which would unbalance the macro clock pins against their
+# capture and write registers. No buffer distance is given, because any
+# distance allowed (at least 40 rows) doubled the buffers and added 0.9 ns
+# of latency to clk.
+# The sink slew aim is set at the slow corner so that clock pins stay under
+# sign-off's 150 ps at the typical corner. Clusters are kept small across,
+# because a leaf whose sinks lay on both sides of a macro was routed round it
+# and read 181 ps at the typical corner.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+    -max_sink_slew $cts_max_sink_slew -sink_clustering_max_diameter $cts_max_diameter
+
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage 9_cts_tree
+
+# ----------------------------------------------------------------------------
+# Repair at both corners
+# ----------------------------------------------------------------------------
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin_ns
+detailed_placement
+
+# The macro inputs bind hold at the slow corner.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 9_cts
+
+report_clock_skew > $flow_dir/reports/9_cts_skew.rpt
+
+save_stage 9_cts

@@ -1,0 +1,12 @@
+date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_area_um2,cell_area_um2,note
+2026-12-22,a733287,8_place,0.397,0.000,-0.723,,,2172751,756618,placement as committed; ideal clocks; hold unrepaired
+2026-12-22,a733287,9_cts,0.274,0.000,0.100,,,2172751,792895,tree without buffer distance; flow estimate
+2026-12-22,a733287,10_grt,-1.298,-6.299,-0.196,1553,,2172751,792895,first global route; no repair on the routes
+2026-12-22,a733287,10_grt,-3.491,-32.515,-0.328,10693,,2172751,789752,way registers held in their channels; reverted
+2026-12-22,a733287,11_route,,,-0.649,1952,0,2172751,805987,setup repair on global routes; hold timed without wires
+2026-12-22,b7b9532,12_eco,-1.275,-8.427,-0.548,,0,2172751,797051,sign-off timing; ECO had repaired without wires
+2026-12-22,b7b9532,12_eco,0.073,0.000,0.134,2305,0,2172751,811349,ECO on extracted wires with port buffers; flow figures
+2026-12-22,b7b9532,13_shift,-0.246,,-0.251,,0,2172751,,sign-off timing; extraction by SPEF and port buffers
+2026-12-22,b7b9532,13_shift,-0.139,-0.167,0.089,1768,0,2172751,828290,sign-off timing; clock clusters of 60 um
+2026-12-22,b7b9532,13_shift,-0.137,-0.165,0.017,1768,0,2172751,821773,sign-off timing; shift hold margin 0.03 ns
+2026-12-22,b7b9532,13_shift,0.042,0.000,0.017,1768,0,2172751,823021,sign-off timing passes; ECO slew repair to 40%
