@@ -14,7 +14,7 @@ SETTINGS   = flow/settings.tcl flow/stage.tcl
 STAMP      = scripts/stamp.sh
 export FLOW_DIR
 
-.PHONY: model sim function all synth floorplan place cts grt route eco gds netlist ci check-floorplan check-floorplan-fails \
+.PHONY: model sim function signoff all synth floorplan place cts grt route eco gds netlist ci check-floorplan check-floorplan-fails \
         check-guards-fails equiv early picture way-counts clean FORCE
 
 all: place
@@ -135,6 +135,20 @@ function:
 
 # Continuous integration: the function checks, the flow to placement and
 # every check on it
+# Full sign-off: the flow to GDS from what is committed, the command on the
+# routed database, then the project's own checks
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails
+
+signoff:
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 ci:
 	passed=0; failed=0; \
 	for check in function place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \

@@ -64,7 +64,7 @@ carry its port timing for the chip.
 
 Pins are placed on the north and west edges only, as the following table
 gives. The full order is in the Balkhash-TMU block specification, section 9.3.
-The outline, and with it the pin positions, is provisional until RTL freeze.
+The outline and the pin positions were fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ The outline, and with it the pin positions, is provisional until RTL freeze.
      - None
 
 The north order is the segment finder's, so that the two streams connect by
-abutment with no crossing. The provisional die is 1,780 by 1,120 um.
+abutment with no crossing. The die is 1,884.00 by 1,186.92 um.
 
 4 Supplies
 ==========

@@ -641,10 +641,8 @@ Figure                          Meaning
 9.1 Outline
 -----------
 
-The outline in this section is provisional. It is fixed at RTL freeze from the
-area of the first full synthesis, and joins the sign-off limits then. Every
-area below is an estimate from the planned units, except the macro areas, which
-are the sizes in the kit's LEF views.
+The outline was fixed at RTL freeze from the area of the full synthesis. The
+planned estimate is kept below for comparison with the measured netlist.
 
 The outline is a rectangle near 1.6:1 with the long edge to the north, sized to
 53% starting utilization. Utilization is the standard-cell area of the
@@ -652,8 +650,8 @@ synthesized netlist with its scan flops, before clock tree synthesis and
 repair, plus the macro area, over the core area. It is measured at the
 floorplan.
 
-The area estimate is built up in the following table. The kit has no full-adder
-cell, so the multipliers dominate the logic.
+The planned estimate is built up in the following table. The kit has no
+full-adder cell, so the multipliers dominate the logic.
 
 ==========================================  ==============  ===============
 Item                                        Cells           Area (um2)
@@ -666,13 +664,25 @@ Standard cells with scan                    about 32,000    about 590,000
 Total                                                       about 1,018,000
 ==========================================  ==============  ===============
 
-At 53% the core needs 1,018,000 / 0.53 = 1,921,000 um2. At 1.6:1 that is
-1,753 by 1,096 um, which is rounded up to a core of 1,760 by 1,100 um (3,667
-sites of 0.48 um by 291 rows of 3.78 um). The utilization of that core is
-1,018,000 / 1,936,000 = 52.6%. The hold padding of section 10.4 (about
-11,000 um2) is added by repair and is not part of the definition, and it brings
-the placed figure to about 53.2%. The die extends the core by 10 um on each
-side for pin access, which gives 1,780 by 1,120 um.
+The synthesized netlist at ``WAYS`` = 3 holds 40,503 cells and 6,255
+registers. With every flop counted as its scan twin its standard cells take
+722,788 um2, against about 590,000 in the estimate. The fixed outline follows
+from that figure, as the following table shows.
+
+====================================  ===================================  ======================
+Quantity                              Arithmetic                           Value
+====================================  ===================================  ======================
+Standard cells with scan flops        measured                             722,788 um2
+Six macros                            LEF sizes                            428,007 um2
+Core area at 53%                      1,150,795 / 0.53                     2,171,311 um2
+Core                                  3,883 sites x 308 rows               1,863.84 x 1,164.24 um
+Aspect ratio                          1,863.84 / 1,164.24                  1.601
+Utilization at the floorplan          1,150,795 / 2,169,957                53.03%
+Die                                   core plus 10.08 and 11.34 um         1,884.00 x 1,186.92 um
+====================================  ===================================  ======================
+
+The hold padding of section 10.4 and the clock trees are added by repair and
+are not part of the definition.
 
 9.2 Macro placement
 -------------------
@@ -693,10 +703,10 @@ Quantity                        Arithmetic                                   Val
 Slice width                     784.48 + 20 + 416.64                         1,221.12 um
 Slice pitch, macro and channel  118.78 + 80                                  198.78 um
 Stack height                    3 x 198.78                                   596.34 um
-Side column width, each         (1,760 - 1,221.12) / 2                       269.44 um
-Logic band above the stack      1,100 - 596.34                               503.66 um
-Area left to standard cells     1,936,000 - 428,007                          1,507,993 um2
-Cell density in that area       590,000 / 1,507,993                          39%
+Side column width, each         (1,863.84 - 1,221.12) / 2                    321.36 um
+Logic band above the stack      1,164.24 - 596.34                            567.90 um
+Area left to standard cells     2,169,957 - 428,007                          1,741,950 um2
+Cell density in that area       722,788 / 1,741,950                          41%
 ==============================  ===========================================  ============
 
 The macros block Metal1 to Metal4, and signals cross them only on Metal5, which
@@ -731,8 +741,8 @@ the order given. The input stream takes the west half of the north edge and the
 output stream the east half. On the west edge the test ports, clocks and resets
 take the south part, up to 45% of the height, and the AHB-Lite ports the north
 half. Each group is spread evenly on the routing tracks, with 20 um kept clear
-at the corners. On the provisional die this gives a pitch of about 6.2 um on
-the north edge, which leaves room for the abutting wires.
+at the corners. On the fixed die this gives a pitch of about 7 um on the
+north edge, which leaves room for the abutting wires.
 
 9.4 Routing layers
 ------------------

@@ -79,14 +79,14 @@ reason = "data held stable from request to acknowledge, captured behind the sync
 # Allowed structures
 # ----------------------------------------------------------------------------
 [[allow]]
-what   = "constant_output"
-names  = ["hreadyout", "hresp"]
-reason = "every transfer completes with no wait state and an OKAY response"
+what   = "unread_input"
+names  = ["hsize", "haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "writes take all 32 bits whatever hsize says, the slave decodes haddr[11:2], and NONSEQ and SEQ are served alike"
 
 [[allow]]
 what   = "unread_input"
-names  = ["hsize", "haddr[0]", "haddr[1]"]
-reason = "writes take all 32 bits whatever hsize says, and the slave decodes haddr[11:2]"
+names  = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field reaches above bit 15"
 
 # ----------------------------------------------------------------------------
 # Power
