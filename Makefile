@@ -15,7 +15,7 @@ STAMP      = scripts/stamp.sh
 export FLOW_DIR
 
 .PHONY: model sim function signoff all synth floorplan place cts grt route eco gds netlist ci check-floorplan check-floorplan-fails \
-        check-guards-fails equiv early picture way-counts clean FORCE
+        check-guards-fails equiv early picture picture-routed way-counts clean FORCE
 
 all: place
 
@@ -72,6 +72,10 @@ gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/final.gds: $(FINAL).odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(FINAL).def -rd gds=$@ > $(FLOW_DIR)/final_gds.log 2>&1
+
+# Placement beside routing density, for runs/
+picture-routed: $(FINAL).odb
+	klayout -zz -r scripts/picture_routed.py -rd def=$(FINAL).def -rd png=runs/routed.png > $(FLOW_DIR)/picture_routed.log 2>&1
 
 netlist: $(FLOW_DIR)/8_place.v
 
@@ -171,3 +175,39 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Stage slack and hand-off views
+# ----------------------------------------------------------------------------
+# Both read the routed layout as the last run left it, and never start the flow.
+# Run make eco gds first.
+PINNED       ?= taskset -c 0-3
+SLACK_DIR     = build/slack
+HANDOFF_DIR   = build/handoff
+COMMIT        = $(shell git describe --always --dirty)
+
+.PHONY: stage-slack stage-slack-fails handoff handoff-fails
+
+stage-slack:
+	mkdir -p $(SLACK_DIR)
+	SLACK_COMMIT=$(COMMIT) $(PINNED) $(LAYOUT) scripts/stage_slack.tcl > $(SLACK_DIR)/stage_slack.log 2>&1 \
+	    || { tail -3 $(SLACK_DIR)/stage_slack.log; exit 1; }
+	tail -1 $(SLACK_DIR)/stage_slack.log
+
+# A layout without parasitics and a stage with no register must stop the table.
+stage-slack-fails:
+	scripts/stage_slack_fails.sh $(FLOW_DIR) "$(PINNED) $(LAYOUT)"
+
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	for view in func shift slow typ fast; do \
+	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF_DIR) $(PINNED) $(LAYOUT) scripts/handoff.tcl \
+	        > $(HANDOFF_DIR)/$$view.log 2>&1 || { tail -3 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FINAL).spef $(HANDOFF_DIR)/$(DESIGN)_nom.spef
+	scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL).def
+
+# An abstract that lacks a port must fail the hand-off check.
+handoff-fails:
+	scripts/check_handoff_fails.sh $(HANDOFF_DIR) $(FINAL).def

@@ -48,16 +48,24 @@ following table.
      - ``balkhash_tmu.v``
      - Routed netlist with the scan chains stitched
    * - Parasitics
-     - ``balkhash_tmu_max.spef``, ``balkhash_tmu_min.spef``
-     - Extraction at maximum RC for the slow corner and minimum RC for
-       the fast corner
+     - ``balkhash_tmu_nom.spef``
+     - Extraction of the routed block at nominal RC, the one the flow
+       makes, for every corner
    * - Constraints
      - ``balkhash_tmu.func.sdc``, ``balkhash_tmu.shift.sdc``
      - One SDC for each mode
 
 The LEF leaves TopMetal2 free over the whole block. The SDC files hold the
-block's own constraints, for timing the block alone, and the Liberty views
-carry its port timing for the chip.
+block's own constraints, for timing the block alone, as read in each mode and
+written out again. The Liberty views carry its port timing for the chip. Each
+is written in a session with its own corner alone, from the constraints of
+mode ``func`` without the ``set_driving_cell`` lines, so that no arc includes
+the slow corner's input driver. Exceptions that name ``-through`` or ``-to``
+points are left out of these views, which can only make their arcs tighter.
+The flow extracts at nominal RC only, so the chip must add its own margin for
+maximum and minimum RC until corner extractions are handed off. ``make
+handoff`` fails unless every view exists, is not empty and is newer than the
+routed layout, and unless the LEF's signal pins equal the netlist's ports.
 
 3 Pins and edges
 ================
@@ -224,9 +232,9 @@ memories are tested only through the functional path. In functional operation
 9 Status
 ========
 
-The block is not signed off yet. The RTL, the testbench and the flow have not
-been run, so no view has been built and no figure in these notes comes from a
-layout. The following items are open:
+The block is not signed off yet. The views are built from the routed database
+of the last run, and no figure in these notes comes from a signed-off layout.
+The following items are open:
 
 * the outline, the macro placement and the pin positions, which are
   provisional until RTL freeze and rest on area estimates
