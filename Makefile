@@ -151,6 +151,8 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) stage-slack SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 ci:

@@ -42,9 +42,22 @@ read_spef -corner $corner $parasitics
 
 # An unannotated driver is timed on estimated wires, which this table must not
 # show as routed.
-with_output_to_variable annotation { report_parasitic_annotation }
+# Unread input ports drive no load, and sign-off writes no parasitics for them.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "stage slack: parasitic annotation report not understood: $annotation"
+}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1 && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+        continue
+    }
+    incr unannotated
 }
 if {$unannotated > 0 || [llength [get_nets *]] == 0} {
     error "stage slack: parasitics missing on $unannotated drivers after reading $parasitics"
