@@ -142,12 +142,13 @@ function:
 # Full sign-off: the flow to GDS from what is committed, the command on the
 # routed database, then the project's own checks
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLAGS ?=
 OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails
 
 signoff:
 	$(MAKE) gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

@@ -98,7 +98,7 @@ The outline and the pin positions were fixed at RTL freeze.
      - None
 
 The north order is the segment finder's, so that the two streams connect by
-abutment with no crossing. The die is 1,884.00 by 1,186.92 um.
+abutment with no crossing. The die is 1,886.40 by 1,186.92 um.
 
 4 Supplies
 ==========

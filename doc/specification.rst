@@ -666,23 +666,25 @@ Total                                                       about 1,018,000
 
 The synthesized netlist at ``WAYS`` = 3 holds 40,503 cells and 6,255
 registers. With every flop counted as its scan twin its standard cells take
-722,788 um2, against about 590,000 in the estimate. The fixed outline follows
+726,092 um2, against about 590,000 in the estimate. The fixed outline follows
 from that figure, as the following table shows.
 
 ====================================  ===================================  ======================
 Quantity                              Arithmetic                           Value
 ====================================  ===================================  ======================
-Standard cells with scan flops        measured                             722,788 um2
+Standard cells with scan flops        measured                             726,092 um2
 Six macros                            LEF sizes                            428,007 um2
-Core area at 53%                      1,150,795 / 0.53                     2,171,311 um2
-Core                                  3,883 sites x 308 rows               1,863.84 x 1,164.24 um
-Aspect ratio                          1,863.84 / 1,164.24                  1.601
-Utilization at the floorplan          1,150,795 / 2,169,957                53.03%
-Die                                   core plus 10.08 and 11.34 um         1,884.00 x 1,186.92 um
+Core area at 53%                      1,154,099 / 0.53                     2,177,545 um2
+Core                                  3,888 sites x 308 rows               1,866.24 x 1,164.24 um
+Aspect ratio                          1,866.24 / 1,164.24                  1.603
+Utilization at the floorplan          1,154,099 / 2,172,751                53.12%
+Die                                   core plus 10.08 and 11.34 um a side  1,886.40 x 1,186.92 um
 ====================================  ===================================  ======================
 
-The hold padding of section 10.4 and the clock trees are added by repair and
-are not part of the definition.
+The core is fixed at these 3,888 sites and 308 rows in the layout settings,
+and the floorplan stops if the netlist moves the utilization more than one
+point from 53%. The hold padding of section 10.4 and the clock trees are added
+by repair and are not part of the definition.
 
 9.2 Macro placement
 -------------------
@@ -703,10 +705,10 @@ Quantity                        Arithmetic                                   Val
 Slice width                     784.48 + 20 + 416.64                         1,221.12 um
 Slice pitch, macro and channel  118.78 + 80                                  198.78 um
 Stack height                    3 x 198.78                                   596.34 um
-Side column width, each         (1,863.84 - 1,221.12) / 2                    321.36 um
+Side column width, each         (1,866.24 - 1,221.12) / 2                    322.56 um
 Logic band above the stack      1,164.24 - 596.34                            567.90 um
-Area left to standard cells     2,169,957 - 428,007                          1,741,950 um2
-Cell density in that area       722,788 / 1,741,950                          41%
+Area left to standard cells     2,172,751 - 428,007                          1,744,744 um2
+Cell density in that area       726,092 / 1,744,744                          42%
 ==============================  ===========================================  ============
 
 The macros block Metal1 to Metal4, and signals cross them only on Metal5, which

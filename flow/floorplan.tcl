@@ -38,15 +38,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_area / $core_width}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# Whole sites and rows, rounded down so the utilization stays at or above the target
-set site_count [expr {int($core_width / $site_width)}]
-set row_count  [expr {int($core_height / $row_height)}]
-set core_width  [expr {$site_count * $site_width}]
-set core_height [expr {$row_count * $row_height}]
+# The outline is frozen, so a netlist that has grown or shrunk shows here
+if {abs($utilization - $target_utilization) > 0.01} {
+    error [format "floorplan: utilization %.2f%% on the frozen outline, target %.0f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+}
+
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
 
@@ -55,8 +56,7 @@ initialize_floorplan -site $site_name \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
 
 # ----------------------------------------------------------------------------
 # Tracks on the cells' grid

@@ -31,6 +31,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
 set target_utilization 0.53
 set core_aspect        1.6
 set core_margin        10.0
+
+# Outline fixed at RTL freeze from the synthesized netlist with scan flops
+set core_sites         3888
+set core_rows          308
 set site_name          CoreSite
 set site_width         0.48
 set row_height         3.78

@@ -150,9 +150,13 @@ for master, x, y, orient in components:
     canvas.shapes(layers[kind]).insert(pya.DBox(x, y, x + width, y + height))
 
 capacity = sum(bin_um * bin_um / pitches[name] for name in signal_layers)
+counts = [0] * len(bands)
+densest = (0.0, 0, 0)
 for (column, row), per_layer in wire_length.items():
     used = sum(per_layer.values()) / capacity
     band = min(len(bands) - 1, int(used * len(bands)))
+    counts[band] += 1
+    densest = max(densest, (used, column, row))
     x = column * bin_um + shift
     y = row * bin_um
     canvas.shapes(layers[f"band{band}"]).insert(pya.DBox(x, y, x + bin_um, y + bin_um))
@@ -179,3 +183,5 @@ view.save_image(globals()["png"], width, height)
 
 total = sum(sum(per_layer.values()) for per_layer in wire_length.values())
 print(f"picture_routed: {len(components)} instances, {total / 1e6:.2f} m of signal wire, wrote {globals()['png']}")
+print("picture_routed: bins by band of 20%: " + ", ".join(str(count) for count in counts))
+print(f"picture_routed: densest bin {densest[0]:.0%} at ({densest[1] * bin_um:.0f}, {densest[2] * bin_um:.0f}) um")

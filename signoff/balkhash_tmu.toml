@@ -160,3 +160,12 @@ sources.VSS = [
     ["TopMetal1", 1770.08, 13.71], ["TopMetal1", 1770.08, 1173.21],
     ["TopMetal1", 1830.08, 13.71], ["TopMetal1", 1830.08, 1173.21],
 ]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+# The kit's extra rules are left out, as at a release. The block has about
+# 41,000 cells on 2.2 mm2, and the extra rules run on one core, which would
+# take well over an hour for each deck run.
+[decks]
+extra_rules = false
