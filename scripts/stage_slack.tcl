@@ -350,6 +350,14 @@ foreach {pattern kind note} {
 # Report
 # ----------------------------------------------------------------------------
 set banner [string repeat = 75]
+
+# Sign-off extracts the slow corner with its maximum RC, the flow at nominal
+if {[string match "*signoff*" $parasitics]} {
+    set parasitics_text "the parasitics that sign-off extracted at maximum RC, so the slacks are sign-off's"
+} else {
+    set parasitics_text "the flow's parasitics at nominal RC. Sign-off times the slow corner with about 12% more wire capacitance, so its slacks are lower"
+}
+
 set file [open $output w]
 puts $file ".. $banner
 .. stage_slack.rst : setup slack by pipeline stage
@@ -365,9 +373,8 @@ Balkhash-TMU setup slack by stage
 1 Stages
 ========
 
-The routed database was timed at the slow corner in mode ``func``, with the
-flow's extracted parasitics at nominal RC and propagated clocks. Sign-off times
-the slow corner with about 12% more wire capacitance, so its slacks are lower.
+The routed database was timed at the slow corner in mode ``func``, with
+propagated clocks and $parasitics_text.
 The row of a stage holds the registers that its edge loads, named in the RTL
 for the stage that reads them, and the clock gates that load them. The macro
 input registers load a read at even edges and a write at odd edges, so their
