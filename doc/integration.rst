@@ -232,15 +232,16 @@ memories are tested only through the functional path. In functional operation
 9 Status
 ========
 
-The block is not signed off yet. The views are built from the routed database
-of the last run, and no figure in these notes comes from a signed-off layout.
-The following items are open:
+The block is signed off. The sign-off command gave SIGNOFF PASS on the routed
+database of commit 37490ec, in modes ``func`` and ``shift`` at the slow,
+typical and fast corners, and the hand-off views were built from that
+database in the same run. The outline, the macro placement and the pin
+positions are fixed. The worst setup slack is +0.042 ns and the worst hold
+slack +0.017 ns, so the block leaves little margin for a change of the chip's
+clock or supply assumptions. The following items were not covered by the
+sign-off run:
 
-* the outline, the macro placement and the pin positions, which are
-  provisional until RTL freeze and rest on area estimates
-* timing at both corners in both modes, with the port budgets above
-* the power figure and the static IR drop against the 3% limit
-* DRC, LVS and antenna checks of the layout
-* the hold padding at the macro inputs, which is sized from the kit's Liberty
-  and is an estimate until the routed sign-off
-* the scan chain lengths, which follow the first placement
+* the kit's extra DRC rules and the density rules
+* the inside of the SRAM macros, which DRC and LVS take as black boxes
+* a SPEF at minimum and maximum RC in the hand-off, which carries the flow's
+  nominal extraction only

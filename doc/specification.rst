@@ -57,6 +57,9 @@ Wrappers            ``tmu_sram_256x64``,        clk      Kit macros and cells
                     ``tmu_reset_sync``
 ==================  ==========================  =======  ==================================================
 
+The RTL is frozen at ``WAYS`` = 3. From the freeze on, every change of the RTL
+names its reason, which is a report, a review finding or a failing test.
+
 ``WAYS`` sets the ways of every bucket and is 3. Each way is one macro pair and
 holds 256 segments, so the table holds 768 segments. The rate is one segment per
 two cycles for any value of ``WAYS``.
