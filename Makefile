@@ -153,7 +153,7 @@ signoff:
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) stage-slack SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/parasitics || status=1; \
 	exit $$status
 
 ci:
@@ -209,6 +209,10 @@ handoff:
 	done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(FINAL).spef $(HANDOFF_DIR)/$(DESIGN)_nom.spef
+	if [ -n "$(HANDOFF_SIGNOFF)" ]; then \
+	    cp $(HANDOFF_SIGNOFF)/slow_1p08V_125C.spef $(HANDOFF_DIR)/$(DESIGN)_max.spef || exit 1; \
+	    cp $(HANDOFF_SIGNOFF)/fast_1p32V_m40C.spef $(HANDOFF_DIR)/$(DESIGN)_min.spef || exit 1; \
+	fi
 	scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL).def
 
 # An abstract that lacks a port must fail the hand-off check.

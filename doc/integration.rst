@@ -48,9 +48,11 @@ following table.
      - ``balkhash_tmu.v``
      - Routed netlist with the scan chains stitched
    * - Parasitics
-     - ``balkhash_tmu_nom.spef``
-     - Extraction of the routed block at nominal RC, the one the flow
-       makes, for every corner
+     - ``balkhash_tmu_max.spef``, ``balkhash_tmu_min.spef``,
+       ``balkhash_tmu_nom.spef``
+     - Sign-off's extractions at maximum RC (slow corner) and minimum RC
+       (fast corner), and the flow's own at nominal RC. ``make signoff``
+       writes all three, ``make handoff`` alone the nominal one
    * - Constraints
      - ``balkhash_tmu.func.sdc``, ``balkhash_tmu.shift.sdc``
      - One SDC for each mode
@@ -243,5 +245,3 @@ sign-off run:
 
 * the kit's extra DRC rules and the density rules
 * the inside of the SRAM macros, which DRC and LVS take as black boxes
-* a SPEF at minimum and maximum RC in the hand-off, which carries the flow's
-  nominal extraction only

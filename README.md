@@ -61,8 +61,6 @@ Known limits of what was checked:
 
 - DRC runs the kit's main rules. The extra rules are left out, as the sign-off
   command allows for blocks over 10,000 cells, and density rules were not run.
-- The hand-off SPEF is the flow's nominal extraction. Sign-off extracts its own
-  at minimum and maximum RC.
 - One mutant survives: a stuck low bit of the Newton-step product that is
   always 0, because every seed is a multiple of 64. No test can observe it.
 - The block is flat, so no timing across levels is needed.
