@@ -103,3 +103,14 @@ The run prints what it leaves out, and these items are not covered by it:
   stability are left to the testbench
 * static IR drop with ideal supplies at the 62 TopMetal1 feed points, and no
   current density
+
+4 Repeat
+========
+
+A second clean clone, of commit 5e2a37f, ran ``make signoff`` without
+``--record``. Between the two commits only documents, the stage-slack text
+and the hand-off target changed, so the flow rebuilt the same database. The
+command ended in SIGNOFF PASS with 30 checks passed, the record check among
+them (21 of 21 figures within 2% of ``runs/signoff.csv``), and every own check
+and the hand-off with sign-off's extractions passed.
+

@@ -18,7 +18,9 @@ the cuts, hash shifts, z0 window and counters. The design is specified in
 
 The following table sets each target of the specification against its
 measurement. Every figure below comes from the whole sign-off run on commit 37490ec, made from a clean clone with
-`make signoff` and recorded in `runs/signoff.rst` and `runs/signoff.csv`.
+`make signoff` and recorded in `runs/signoff.rst` and `runs/signoff.csv`. A
+repeat from a clean clone of commit 5e2a37f passed again, with the record
+check.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
