@@ -154,6 +154,8 @@ signoff:
 	done; \
 	$(MAKE) stage-slack SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) handoff HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) stage-slack-fails || status=1; \
+	$(MAKE) handoff-fails || status=1; \
 	exit $$status
 
 ci:
