@@ -647,6 +647,14 @@ Figure                          Meaning
 The outline was fixed at RTL freeze from the area of the full synthesis. The
 planned estimate is kept below for comparison with the measured netlist.
 
+The planned size is 40,000 standard cells with the six macros. The first
+estimate was about 30,000 cells. The first synthesis at three ways gave
+40,503: the fixed latency of section 5.2 needs a pipeline register on every
+field at every stage, which makes 6,255 registers against the 4,300 of the
+estimate, and the repair buffers and multiplexers around them follow. The
+planned size was corrected to the synthesized count, and the sign-off size
+check allows 1.5 times it, 60,000 cells.
+
 The outline is a rectangle near 1.6:1 with the long edge to the north, sized to
 53% starting utilization. Utilization is the standard-cell area of the
 synthesized netlist with its scan flops, before clock tree synthesis and

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 30,000
-cells = 60000
+# Planned size, corrected from the estimate of about 30,000 cells to the
+# first synthesis at three ways (40,503 cells). Sign-off allows 1.5 times this.
+cells = 40000
 
 [limits]
 ir_drop_pct = 3
@@ -79,3 +80,20 @@ max    = 0
 [[goal]]
 figure = "bench_cycles_per_segment"
 max    = 2.0
+
+# Outline fixed at RTL freeze: core 1,866.24 x 1,164.24 um at 53% starting
+# utilization, die 1,886.40 x 1,186.92 um
+[[goal]]
+figure = "die_width_um"
+min    = 1886.39
+max    = 1886.41
+
+[[goal]]
+figure = "die_height_um"
+min    = 1186.91
+max    = 1186.93
+
+[[goal]]
+figure = "die_area_um2"
+min    = 2238990
+max    = 2239020
