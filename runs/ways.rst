@@ -31,9 +31,11 @@ WAYS    Cells    Registers  Buffers   Macros    Area (um2)     Cells only (um2) 
 3 Choice
 ========
 
-The planned size is about 30,000 cells with six macros. Only ``WAYS`` = 3 has
-six macros, and it stays at 3. Its 40,503 cells are 35% over the planned
-count, below the ceiling of 60,000. With every flop counted as its scan twin
+The first estimate of the size was about 30,000 cells with six macros. Only
+``WAYS`` = 3 has six macros, and it stays at 3. Its 40,503 cells were 35% over
+that estimate, and the specification (section 9.1) has since corrected the
+planned size to 40,000 cells from this synthesis; the size check allows 1.5
+times that, 60,000. With every flop counted as its scan twin
 the standard cells take 722,788 um2, against the 590,000 um2 of the estimate,
 so the core is larger than the 1,760 x 1,100 um first expected (see the
 layout flow document, section 3). ``WAYS`` = 2 is nearer 30,000 cells, but
