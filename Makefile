@@ -153,7 +153,7 @@ signoff:
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) stage-slack SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) handoff HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) stage-slack-fails || status=1; \
 	$(MAKE) handoff-fails || status=1; \
 	exit $$status
@@ -191,7 +191,7 @@ SLACK_DIR     = build/slack
 HANDOFF_DIR   = build/handoff
 COMMIT        = $(shell git describe --always --dirty)
 
-.PHONY: stage-slack stage-slack-fails handoff handoff-fails
+.PHONY: stage-slack stage-slack-fails handoff handoff-fails drc-full-deck
 
 stage-slack:
 	mkdir -p $(SLACK_DIR)
@@ -203,20 +203,47 @@ stage-slack:
 stage-slack-fails:
 	scripts/stage_slack_fails.sh $(FLOW_DIR) "$(PINNED) $(LAYOUT)"
 
+# Every view from the routed database and sign-off's extractions, which a
+# sign-off run in SIGNOFF_OUT left in its parasitics folder.
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/parasitics
+KIT_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+          $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+          $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
 handoff:
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/work
+	cp $(HANDOFF_SIGNOFF)/slow_1p08V_125C.spef $(HANDOFF_DIR)/$(DESIGN)_max.spef
+	cp $(HANDOFF_SIGNOFF)/typ_1p20V_25C.spef $(HANDOFF_DIR)/$(DESIGN)_nom.spef
+	cp $(HANDOFF_SIGNOFF)/fast_1p32V_m40C.spef $(HANDOFF_DIR)/$(DESIGN)_min.spef
 	for view in func shift slow typ fast; do \
 	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF_DIR) $(PINNED) $(LAYOUT) scripts/handoff.tcl \
-	        > $(HANDOFF_DIR)/$$view.log 2>&1 || { tail -3 $(HANDOFF_DIR)/$$view.log; exit 1; }; \
+	        > $(HANDOFF_DIR)/work/$$view.log 2>&1 || { tail -3 $(HANDOFF_DIR)/work/$$view.log; exit 1; }; \
 	done
+	scripts/lef_antenna.py $(HANDOFF_DIR)/work/abstract.lef $(FINAL).def $(HANDOFF_DIR)/$(DESIGN).lef $(KIT_LEF) \
+	    > $(HANDOFF_DIR)/work/lef_antenna.log || { cat $(HANDOFF_DIR)/work/lef_antenna.log; exit 1; }
+	cut -c1-160 $(HANDOFF_DIR)/work/lef_antenna.log
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(FINAL).spef $(HANDOFF_DIR)/$(DESIGN)_nom.spef
-	if [ -n "$(HANDOFF_SIGNOFF)" ]; then \
-	    cp $(HANDOFF_SIGNOFF)/slow_1p08V_125C.spef $(HANDOFF_DIR)/$(DESIGN)_max.spef || exit 1; \
-	    cp $(HANDOFF_SIGNOFF)/fast_1p32V_m40C.spef $(HANDOFF_DIR)/$(DESIGN)_min.spef || exit 1; \
-	fi
-	scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL).def
+	cp runs/stage_slack.rst $(HANDOFF_DIR)/$(DESIGN)_stage_slack.rst
+	scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL).odb $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)
+	scripts/port_budget.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).func.sdc \
+	    's_axis_tdata[0]' 'm_axis_tdata[0]'
 
-# An abstract that lacks a port must fail the hand-off check.
+# Bad copies of the views must fail the hand-off check, each for its reason.
 handoff-fails:
-	scripts/check_handoff_fails.sh $(HANDOFF_DIR) $(FINAL).def
+	scripts/check_handoff_fails.sh $(HANDOFF_DIR) $(FINAL).odb $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# The kit's whole DRC deck, extra rules included
+# ----------------------------------------------------------------------------
+# The drc check alone on the routed layout, from a configuration generated
+# from the sign-off one with the extra rules switched on. It runs in its own
+# output folder and takes over an hour; start it in the background.
+FULL_DECK_TOML = build/deck/$(DESIGN).toml
+FULL_DECK_OUT ?= build/signoff/full_deck
+FULL_DECK_PIN ?= taskset -c 8-11
+
+drc-full-deck: $(FLOW_DIR)/final.gds
+	mkdir -p $(dir $(FULL_DECK_TOML))
+	scripts/full_deck_config.sh signoff/$(DESIGN).toml > $(FULL_DECK_TOML)
+	$(FULL_DECK_PIN) signoff run $(FULL_DECK_TOML) --only drc --out $(FULL_DECK_OUT)

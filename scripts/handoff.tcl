@@ -9,13 +9,27 @@ source flow/settings.tcl
 
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 set work_dir    $handoff_dir/work
+set source_dir  $handoff_dir/provenance
 set database    $flow_dir/13_shift.odb
-set parasitics  $flow_dir/13_shift.spef
-file mkdir $work_dir
+file mkdir $work_dir $source_dir
 
-foreach file [list $database $parasitics] {
-    if {![file exists $file]} { error "handoff: $file is missing" }
+# Each timing view is built from the hand-off copy of one of sign-off's
+# extractions: maximum RC at the slow corner, nominal at the typical one and
+# minimum RC at the fast one.
+set view_spef [dict create \
+    slow $handoff_dir/${design}_max.spef \
+    typ  $handoff_dir/${design}_nom.spef \
+    fast $handoff_dir/${design}_min.spef]
+
+if {![file exists $database]} { error "handoff: $database is missing" }
+
+# A record of the content that a view was built from, for the hand-off check
+proc write_source {name lines} {
+    set target [open $::source_dir/$name.source w]
+    puts $target [join $lines \n]
+    close $target
 }
+proc content {file} { return [lindex [exec sha256sum $file] 0] }
 
 dict set corner_libs typ [list \
     $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -33,9 +47,13 @@ if {$view in {func shift}} {
     foreach lib [dict get $corner_libs slow] { read_liberty -corner slow $lib }
     read_sdc $sdc_file
     write_sdc -no_timestamp $handoff_dir/$design.$view.sdc
+    write_source $design.$view.sdc [list "database [content $database] $database"]
+    # The abstract gets its antenna figures from scripts/lef_antenna.py.
     if {$view eq "func"} {
-        write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+        write_abstract_lef -bloat_occupied_layers $work_dir/abstract.lef
         write_verilog $handoff_dir/$design.v
+        write_source $design.lef [list "database [content $database] $database"]
+        write_source $design.v [list "database [content $database] $database"]
     }
 
 # ----------------------------------------------------------------------------
@@ -45,7 +63,9 @@ if {$view in {func shift}} {
 # resolves to the slow library in every session, so its lines are dropped. One
 # corner is loaded at a time, because with several the views take the slow
 # corner's clock to output.
-} elseif {[dict exists $corner_libs $view]} {
+} elseif {[dict exists $view_spef $view]} {
+    set parasitics [dict get $view_spef $view]
+    if {![file exists $parasitics]} { error "handoff: $parasitics is missing" }
     set source [open $sdc_file]
     set lines [split [read $source] \n]
     close $source
@@ -59,11 +79,30 @@ if {$view in {func shift}} {
     read_sdc $views_sdc
     read_spef -corner $view $parasitics
 
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found 0 unannotated drivers} $annotation]} {
-        error "handoff: parasitics incomplete for the $view view: $annotation"
+    # Every driver must be annotated. Unread input ports drive no load, and
+    # sign-off writes no parasitics for them.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+        error "handoff: parasitic annotation report not understood: $annotation"
+    }
+    set unannotated {}
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} { continue }
+        set port [get_ports -quiet $name]
+        if {[llength $port] == 1 &&
+            [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+            continue
+        }
+        lappend unannotated $name
+    }
+    if {[llength $unannotated] > 0 || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+        error "handoff: parasitics incomplete for the $view view: [lrange $unannotated 0 9]"
     }
     write_timing_model -corner $view -library_name ${design}_$view $handoff_dir/${design}_$view.lib
+    write_source ${design}_$view.lib [list \
+        "database [content $database] $database" \
+        "parasitics [content $parasitics] [file tail $parasitics]"]
 
 } else {
     error "handoff: unknown view $view"
