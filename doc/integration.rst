@@ -16,14 +16,21 @@ corner. The segment finder abuts the block on its north edge, sends it segments
 and takes every record back. The fabric reaches the configuration and the
 counters through an AHB-Lite slave on its own clock. The behaviour at the ports
 is given in the Balkhash-TMU interface, and the design in the Balkhash-TMU
-block specification. The block is not signed off yet (section 9).
+block specification.
+
+The block is signed off at release 1.0. The figures of these notes come from
+the release run recorded in ``runs/release.rst``: ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, which gave
+SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast
+corners, and the project's own checks in the same run. A figure from another
+run names that run.
 
 2 Hand-off views
 ================
 
-The Makefile builds every view with ``make handoff`` into ``build/handoff/``,
-from the routed database of the last complete run. The views are listed in the
-following table.
+``make handoff``, which ``make signoff`` calls, builds every view into
+``build/handoff/`` from the routed database and from the extractions of the
+sign-off run. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -34,47 +41,60 @@ following table.
      - Content
    * - Layout
      - ``balkhash_tmu.gds``
-     - Routed block with the cells and macros merged
+     - Routed block with the cells and macros merged, equal to the GDS that
+       sign-off's DRC and LVS read
    * - Abstract
      - ``balkhash_tmu.lef``
-     - Outline, signal pins, supply pins and obstructions on Metal1 to
-       TopMetal1
+     - Outline, signal pins with antenna figures, supply pins and
+       obstructions on Metal1 to TopMetal1. TopMetal2 is free
    * - Timing
      - ``balkhash_tmu_slow.lib``, ``balkhash_tmu_typ.lib``,
        ``balkhash_tmu_fast.lib``
-     - Liberty at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
-       (1.32 V, -40 C)
+     - Liberty at slow (1.08 V, 125 C) from the maximum-RC extraction,
+       typical (1.2 V, 25 C) from the nominal one and fast (1.32 V, -40 C)
+       from the minimum-RC one
    * - Netlist
      - ``balkhash_tmu.v``
      - Routed netlist with the scan chains stitched
    * - Parasitics
-     - ``balkhash_tmu_max.spef``, ``balkhash_tmu_min.spef``,
-       ``balkhash_tmu_nom.spef``
-     - Sign-off's extractions at maximum RC (slow corner) and minimum RC
-       (fast corner), and the flow's own at nominal RC. ``make signoff``
-       writes all three, ``make handoff`` alone the nominal one
+     - ``balkhash_tmu_max.spef``, ``balkhash_tmu_nom.spef``,
+       ``balkhash_tmu_min.spef``
+     - Sign-off's extractions at maximum, nominal and minimum RC, the files
+       that its timing read
    * - Constraints
      - ``balkhash_tmu.func.sdc``, ``balkhash_tmu.shift.sdc``
-     - One SDC for each mode
+     - One standalone SDC for each mode
+   * - Stage slack
+     - ``balkhash_tmu_stage_slack.rst``
+     - Worst setup slack of each pipeline stage, with every cloned register
+       beside its original and its placed fanout, timed on the maximum-RC
+       extraction (also ``runs/stage_slack.rst``)
 
-The LEF leaves TopMetal2 free over the whole block. The SDC files hold the
-block's own constraints, for timing the block alone, as read in each mode and
-written out again. The Liberty views carry its port timing for the chip. Each
-is written in a session with its own corner alone, from the constraints of
-mode ``func`` without the ``set_driving_cell`` lines, so that no arc includes
-the slow corner's input driver. Exceptions that name ``-through`` or ``-to``
-points are left out of these views, which can only make their arcs tighter.
-The flow extracts at nominal RC only, so the chip must add its own margin for
-maximum and minimum RC until corner extractions are handed off. ``make
-handoff`` fails unless every view exists, is not empty and is newer than the
-routed layout, and unless the LEF's signal pins equal the netlist's ports.
+Each Liberty view is written in a session with its own corner alone, from the
+constraints of mode ``func`` without the ``set_driving_cell`` lines, so that
+no arc includes the port driver and the fast view gets no slow delays.
+Exceptions that name ``-through`` or ``-to`` points are left out of these
+views, which can only make their arcs tighter. The maximum and minimum RC of
+the sign-off extraction are its nominal capacitance times 1.12 and 0.88, since
+the kit's extraction rules are nominal only.
+
+``make handoff`` fails on a missing or empty view, and on a stale one: each
+view written from the routed database records that database by content, and
+the GDS, the SPEF files and the slack table must match the routed GDS and
+sign-off's extractions by content. It also fails where a timing view was
+built from another extraction than its own, where the LEF's signal pins differ
+from the netlist's ports or lack antenna figures, where anything of the LEF
+lies on TopMetal2, and where a flop of the netlist is not a scan flop.
+``make handoff-fails`` shows the check rejecting ten spoilt copies, each for
+its reason.
 
 3 Pins and edges
 ================
 
 Pins are placed on the north and west edges only, as the following table
 gives. The full order is in the Balkhash-TMU block specification, section 9.3.
-The outline and the pin positions were fixed at RTL freeze.
+The outline and the pin positions were fixed at RTL freeze, and the locked
+outline goals hold them in every sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -102,14 +122,48 @@ The outline and the pin positions were fixed at RTL freeze.
 The north order is the segment finder's, so that the two streams connect by
 abutment with no crossing. The die is 1,886.40 by 1,186.92 um.
 
-4 Supplies
-==========
+3.1 Antenna figures
+-------------------
+
+Every signal pin of the abstract carries the antenna figures of what its net
+reaches inside the block, summed from the kit's cell LEF values by
+``scripts/lef_antenna.py``: ``ANTENNAGATEAREA`` on each of the 196 inputs and
+``ANTENNADIFFAREA`` on each of the 173 outputs. Each input reaches one port
+buffer and each output is driven by one. The 22 inputs that the block does not
+read (``hsize``, ``haddr[1:0]``, ``htrans[0]``, ``hwdata[31:16]``) reach no
+gate and carry a gate area of 0.
+
+The block's own antenna check covers the wires inside it only. At its edge the
+chip must still:
+
+* run its antenna check and repair over every net that crosses into the block,
+  with these figures, since the chip's wire to a pin charges the gate of the
+  port buffer behind it;
+* put a diode (``sg13g2_antennanp``) beside the block's input pins, or beside
+  the chip's gates that the block's outputs drive, where its check finds a
+  ratio over the limit. The kit's own antenna deck can pass such a net where
+  only a higher metal joins the driver, so a stricter check of the chip's GDS
+  is advised;
+* tie or drive the 22 unread inputs, which float inside the block.
+
+4 Supplies and IR drop
+======================
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal, and no
 other supply pins. Its supply pins are vertical TopMetal1 straps that run over
-its full height. The chip connects them with its own TopMetal2 straps, which
-cross the block. TopMetal2 is not used by the block. The macros' array supply
+its full height, 31 for each net at a pitch of 60 um. The chip connects them
+with its own TopMetal2 straps, which cross the block. The macros' array supply
 (``VDDARRAY!``) is joined to ``VDD`` inside the block.
+
+The static IR drop inside the block is limited to 3% of the supply on each
+rail (36 mV at 1.2 V), measured from the TopMetal1 pins. Sign-off fed each
+strap at its north and south ends only, 3 um inside the strap, and measured
+0.093% on ``VDD`` and 0.090% on ``VSS`` at 40.73 mW (slow-corner workload
+activity, release run). That is the block's share of the chip's budget: the
+drop of the chip's grid down to those pins adds to it, so the chip's grid must
+stay within the chip's total limit less the block's share at the block's pins.
+A chip that feeds the straps elsewhere than near their ends sees less drop
+inside the block, not more.
 
 5 Clocks and resets
 ===================
@@ -132,7 +186,7 @@ The clocks and resets are given in the following table.
      - Asynchronous to ``clk``. Same uncertainties
    * - ``rst_n``
      - Compute reset, active low, asserted asynchronously and released
-       through a synchronizer inside the block
+       through a two-flop synchronizer inside the block
      - Low for at least 4 cycles of ``clk``, with ``clk`` running. The
        synchronizer is bypassed when ``test_mode`` is high
    * - ``hresetn``
@@ -140,23 +194,33 @@ The clocks and resets are given in the following table.
      - Released synchronously to ``hclk`` by the chip. Low for at least 2
        cycles of ``hclk``, with ``hclk`` running
 
-Either reset can be asserted alone and in any cycle, and they can be released
-in either order. After a compute reset the block clears its table in 256
-cycles and takes a fresh copy of the fabric registers, so ``s_axis_tready``
-stays low until ``hresetn`` has also been released and that copy is active.
-The segment finder must wait for ``s_axis_tready`` after a reset. If ``rst_n``
-is asserted between the two beats of a segment and the finder is not reset with
-it, the block aligns the beats again at the end of the finder's event, and the
-end-of-event record marks that event's records invalid (Balkhash-TMU
-interface, section 2.3).
+The minimum lengths are the ones that the bench run ``+test=reset_min``
+applies, and it passes in the release run's bench check. Either reset can be
+asserted alone and in any cycle, and they can be released in either order.
+After a compute reset the block clears its table in 256 cycles and takes a
+fresh copy of the fabric registers, so ``s_axis_tready`` stays low until
+``hresetn`` has also been released and that copy is active. The segment finder
+must wait for ``s_axis_tready`` after a reset. If ``rst_n`` is asserted between
+the two beats of a segment and the finder is not reset with it, the block
+aligns the beats again at the end of the finder's event, and the end-of-event
+record marks that event's records invalid (Balkhash-TMU interface, section
+2.3).
+
+The clock tree's insertion delay from the ``clk`` pin to the registers is
+1.604 to 2.085 ns in the slow view, 1.020 to 1.341 ns in the typical view and
+0.680 to 0.935 ns in the fast view, read at a clock transition of 0.1 ns
+(``max_clock_tree_path`` and ``min_clock_tree_path`` of the views, release
+run). The chip's tree must bring ``clk`` to the block's pin early by about
+this delay against the segment finder's registers, as the budgets of section
+6 assume.
 
 6 Timing budgets
 ================
 
-Every budget is an external delay counted from the mean clock arrival at the
-block's registers, and the block's Liberty views carry its clock insertion
-delay. The chip's share of each port path is given in the following table.
-``test_mode`` is constant in each mode and has no budget.
+Every budget is an external delay counted from the clock's arrival at the
+block's registers, as sign-off counts it. The chip's share of each port path
+is given in the following table. ``test_mode`` is constant in each mode and
+has no budget.
 
 .. list-table::
    :header-rows: 1
@@ -203,45 +267,126 @@ delay. The chip's share of each port path is given in the following table.
      - None
      - Driven by ``sg13g2_buf_4``
 
-The block keeps about 3.8 ns of each stream path inside, so the segment
-finder's own port registers and the wire across the abutment must fit in the
-2.9 ns. The derivation is in the Balkhash-TMU block specification, section 10.
+``scripts/port_budget.py`` holds every stream port of the slow view to these
+budgets, at a transition of 0.1 ns and a load of 10 fF. Its release-run output
+is in ``runs/release.rst``; the following table gives one input, one output
+and the tightest port of each kind. "From pin" is the view's arc plus 2.9 ns,
+the form for a clock that reaches the block's pin and the neighbour's
+registers at once; "from registers" adds the clock insertion to an input's
+arc and takes it from an output's, the form of the block's sign-off. Both are
+held to 7.142 ns less the setup uncertainty, 6.932 ns.
 
-7 IR drop
-=========
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 16 12 18 16
 
-The static IR drop inside the block is limited to 3% of the supply on each
-rail (36 mV at 1.2 V), measured from the TopMetal1 pins. This is the block's
-share of the chip's budget, because the drop of the chip's grid down to those
-pins adds to it. The chip's grid must therefore stay within the chip's total
-limit less 3% at the block's pins. The block's own figure will come from its
-sign-off at the power of its workload, and none exists yet.
+   * - Port
+     - Arc (ns)
+     - From pin (ns)
+     - Slack
+     - From registers (ns)
+     - Slack
+   * - ``s_axis_tdata[0]``
+     - -0.871
+     - 2.029
+     - 4.903
+     - 4.114
+     - 2.818
+   * - ``m_axis_tdata[0]``
+     - 2.879
+     - 5.779
+     - 1.153
+     - 4.175
+     - 2.757
+   * - ``s_axis_tvalid``
+     - 1.845
+     - 4.745
+     - 2.187
+     - 6.830
+     - 0.102
+   * - ``s_axis_tready``
+     - 4.130
+     - 7.030
+     - -0.098
+     - 5.425
+     - 1.507
+
+Every stream port fits counted from the registers, as sign-off found. Counted
+from the pin, ``s_axis_tready`` misses by 0.098 ns: a chip whose tree does not
+bring ``clk`` to the block early by its insertion delay loses that time on
+every output, and must then give ``s_axis_tready`` less than 2.9 ns.
+
+7 AHB-Lite writes are word writes
+=================================
+
+The slave decodes ``haddr[11:2]`` only and does not read ``hsize``,
+``haddr[1:0]`` or ``htrans[0]``. Every write takes all 32 bits of ``hwdata``
+into the register, whatever ``hsize`` says, so a byte or halfword write
+overwrites the whole register with whatever the other lanes of ``hwdata``
+carry. The fabric must write each register as a word (``hsize`` = 2, word
+aligned). Reads return the whole word. NONSEQ and SEQ transfers are served
+alike. No register field lies above bit 15, so ``hwdata[31:16]`` is not read
+either.
 
 8 Scan and test mode
 ====================
 
-Full scan covers every flop of both clock domains in eight chains, from
-``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7
-on ``hclk``, so no chain crosses the domains. The chains are stitched by
-location after the first placement, and their lengths are known only then.
+Full scan covers every flop of both clock domains, 6,255 scan flops in eight
+chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk``
+and chain 7 on ``hclk``, so no chain crosses the domains. The chain lengths,
+which ``make scan-sim`` shifted end to end through the routed netlist in the
+release run, are given in the following table.
+
+=======  ======  ======
+Chain    Clock   Flops
+=======  ======  ======
+0        clk     836
+1        clk     837
+2        clk     836
+3        clk     837
+4        clk     836
+5        clk     837
+6        clk     837
+7        hclk    399
+=======  ======  ======
+
 In test mode ``test_mode`` is high, which bypasses the reset synchronizer so
 that ``rst_n`` controls every compute flop directly. ``scan_en`` selects shift
-and enables every clock gate. Shift runs at up to 25 MHz on both clocks. The
-macros are not in the chains, and their BIST inputs are tied inactive, so the
-memories are tested only through the functional path. In functional operation
-``scan_en`` and ``test_mode`` are held low.
+and enables every clock gate. Shift runs at up to 25 MHz on both clocks, and
+sign-off timed mode ``shift`` at 40 ns. In functional operation ``scan_en``
+and ``test_mode`` are held low.
 
-9 Status
-========
+What the macros get in test, from the RTL: the six SRAM macros are not in the
+chains, and their BIST ports are tied inactive (``A_BIST_EN`` low), so the
+block offers no memory BIST. Their address, data and control inputs come from
+scan flops and their outputs go to scan flops, so ATPG can treat each macro as
+a black box with controllable inputs and observable outputs, but the macro's
+contents are not preserved: the enables and write strobes shift with the
+chains, so a shift writes random data. ``A_DLY`` is tied to 1 as the macro's
+datasheet asks. The memories are tested only through the functional path,
+for example by writing and reading back the table through events.
 
-The block is signed off. The sign-off command gave SIGNOFF PASS on the routed
-database of commit 37490ec, in modes ``func`` and ``shift`` at the slow,
-typical and fast corners, and the hand-off views were built from that
-database in the same run. The outline, the macro placement and the pin
-positions are fixed. The worst setup slack is +0.042 ns and the worst hold
-slack +0.017 ns, so the block leaves little margin for a change of the chip's
-clock or supply assumptions. The following items were not covered by the
-sign-off run:
+9 Margins and what sign-off did not check
+==========================================
 
-* the kit's extra DRC rules and the density rules
-* the inside of the SRAM macros, which DRC and LVS take as black boxes
+The block keeps the following margins at sign-off (release run): worst setup
+slack +0.042 ns at 7.142 ns, slow corner, 5% on-chip variation, worst hold
+slack +0.017 ns over both modes and all three corners, and an IR drop of
+0.093% of the 3% allowed. The setup and hold margins are thin: they leave
+little room for a change of the chip's clock uncertainty, supply or
+temperature assumptions, and the chip's timing of the block must use the
+views of section 2 with the uncertainties of section 5.
+
+The sign-off run did not check:
+
+* the inside of the SRAM macros, which DRC and LVS take as black boxes;
+* the kit's density rules, which were not run;
+* the kit's extra DRC rules, which the command leaves out of a release above
+  10,000 cells. They ran once on the same routed database in a run of their
+  own, whose outcome ``runs/drc_full_deck.rst`` gives;
+* 495 of 20,238 compare points of the RTL against the netlist, among them the
+  lanes' squares, which rest on 20,000 random cycles rather than a proof;
+* glitch power, since the power figure comes from activity without cell
+  delays;
+* the antenna ratio of nets that cross the block's edge (section 3.1), and the
+  chip's own grid down to the block's pins (section 4).
