@@ -14,3 +14,4 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,2383197,13_shift,0.042,0.000,0.017,1768,0,2172751,823026,sign-off drc and lvs pass at first run; kit's extra rules left out
 2026-12-23,37490ec,signoff,0.042,0.000,0.017,1768,0,2172751,823026,clean clone; make signoff; SIGNOFF PASS in both modes; own checks pass
 2026-12-23,5e2a37f,signoff,0.042,0.000,0.017,1768,0,2172751,823026,clean clone; make signoff again; SIGNOFF PASS with the record check, 30 passed
+2026-12-23,d0b057a,signoff,0.042,0.000,0.017,1768,0,2172751,823026,clean clone; make signoff at the corrected limits; SIGNOFF PASS 29 (lock N/A: clone outside the project's place); hand-off from sign-off's extractions

@@ -114,3 +114,76 @@ command ended in SIGNOFF PASS with 30 checks passed, the record check among
 them (21 of 21 figures within 2% of ``runs/signoff.csv``), and every own check
 and the hand-off with sign-off's extractions passed.
 
+5 Closure run at the corrected limits
+=====================================
+
+The locked limits changed: the planned size is now 40,000 cells (the size
+check allows 60,000), and the outline fixed at RTL freeze is held by three
+goals on the die's width, height and area. The hand-off now builds its timing
+views from sign-off's extractions and puts antenna figures on every pin of the
+abstract. A clean clone of commit d0b057a ran ``make signoff`` without
+``--record`` in about 12 minutes on 8 cores. The flow rebuilt the same routed
+database, byte for byte (sha256 54e6a61f...), and the command ended in SIGNOFF
+PASS. The clone stood outside the project's usual place, so the lock check
+found no locked files to compare and printed N/A; ``signoff run
+signoff/balkhash_tmu.toml --only lock`` in the working tree of the same
+content passed 2 of 2, and the release run (``runs/release.rst``) compared the
+lock as part of the whole run. The verdict lines were as follows.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 21 s
+   PASS  placement    3 of 3 items passed, 42 s
+   PASS  coverage     3 of 3 items passed, 43 s
+   PASS  antenna      1 of 1 items passed, 54 s
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  crossings    10 of 10 items passed, 77 s
+   PASS  grid         7 of 7 items passed, 77 s
+   PASS  macros       11 of 11 items passed, 102 s
+   PASS  electrical   19 of 19 items passed, 134 s
+   PASS  parasitics   3 of 3 items passed, 134 s
+   PASS  slack        42 of 42 items passed, 137 s
+   PASS  corners      12 of 12 items passed, 143 s
+   PASS  power        4 of 4 items passed, 223 s
+   PASS  gatesim      24 of 24 items passed, 254 s
+   PASS  constrained  19 of 19 items passed, 256 s
+   PASS  clocks       16 of 16 items passed, 257 s
+   PASS  exceptions   3 of 3 items passed, 258 s
+   PASS  sdc          23 of 23 items passed, 260 s
+   PASS  mutants      2 of 2 items passed, 265 s
+   PASS  routing      6 of 6 items passed, 311 s
+   PASS  rtl          7 of 7 items passed, 337 s
+   PASS  ir           2 of 2 items passed, 346 s
+   PASS  lvs          11 of 11 items passed, 525 s
+   PASS  drc          3 of 3 items passed, 526 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS balkhash_tmu: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The project's own checks ran after it in the same target and passed:
+
+.. code-block:: text
+
+   floorplan: 29 passed, 0 failed
+   scan-sim: PASS, 8 chains, lengths 836 837 836 837 836 837 837 399
+   scan-sim-fails: PASS, swapped netlist rejected by the trace (4 errors) and the shift (chains 6 7)
+   xcheck: PASS, rtl: 1454 clk and 684 hclk cycles, 6 records; netlist: 1454 clk and 684 hclk cycles, 6 records
+   xcheck-fails: PASS, RTL without the reset of u_ingest.held rejected: s_axis_tready to 3924, m_axis_tvalid to 666
+   stage slack: wrote runs/stage_slack.rst, worst 0.041 ns over 7700 endpoints
+   stage-slack-fails: 3 passed, 0 failed (no SPEF, a one-net SPEF, a stage with no register)
+   handoff: 12 views of the routed database 54e6a61fc4ca, 369 ports equal to the LEF pins, 369 with antenna figures, VDD and VSS on TopMetal1, TopMetal2 free, slow, typical and fast views from maximum, nominal and minimum RC, 6255 scan flops
+   note: 1 stream ports exceed the budget counted from the clock pin, worst s_axis_tready by 0.098 ns: s_axis_tready
+   port budget: PASS, 130 stream inputs and 131 stream outputs fit from the registers' clock, and the named ports from the clock pin too
+   handoff-fails: 10 rejected as expected, 0 not
+
+The figures equal those of sections 1 and 2: the record check found all 21
+within 2% of ``runs/signoff.csv``. The margins stay at +0.042 ns of setup and
++0.017 ns of hold, as before.
