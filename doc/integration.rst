@@ -383,7 +383,7 @@ The sign-off run did not check:
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
   10,000 cells. They ran once on the same routed database in a run of their
-  own, whose outcome ``runs/drc_full_deck.rst`` gives;
+  own, and no rule of the 862 marked the block (``runs/drc_full_deck.rst``);
 * 495 of 20,238 compare points of the RTL against the netlist, among them the
   lanes' squares, which rest on 20,000 random cycles rather than a proof;
 * glitch power, since the power figure comes from activity without cell

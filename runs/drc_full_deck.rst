@@ -1,0 +1,73 @@
+.. ===========================================================================
+.. drc_full_deck.rst : the kit's whole DRC deck on the routed block
+.. ===========================================================================
+
+=========================================
+DRC with the kit's extra rules
+=========================================
+
+1 Run
+=====
+
+The sign-off configuration leaves the kit's extra DRC rules out, as the
+command allows for blocks over 10,000 cells and does at a release. They ran
+once on the routed block with ``make drc-full-deck``, from the working tree
+before the target was committed (it was committed unchanged in 5972448): the
+drc check alone,
+from a configuration that ``scripts/full_deck_config.sh`` generates from the
+sign-off one with ``extra_rules = true`` and a patience of 4, in its own
+output folder (``build/signoff/full_deck``), in the background on four cores
+(8 to 11) while other work went on.
+
+The run read ``build/flow/13_shift.def`` with sha256 2717d8f0e9b241d3...,
+the same file, byte for byte, as the routed DEF of the closure run on commit
+d0b057a (``runs/signoff.rst``, section 5); the flow files were those of that
+commit. Its GDS was streamed from that DEF by the same target. It differs
+from the closure run's GDS in its bytes, by the time stamps of its records,
+and KLayout's layout compare (``LayoutDiff``) found the two geometrically
+identical. The check first held the GDS to the database (0 missing shapes,
+0 differing cells).
+
+2 Outcome
+=========
+
+The run finished and passed: no time-out and no crash. Its lines were as
+follows.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3053 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL balkhash_tmu (not signed off): 1 passed; not run: lock, design, ... (every other check)
+
+The deck item reads "ran 862 KLayout rules", and every report database holds
+no marker. The rules and times of each part of the deck are given in the
+following table, from the report databases and the logs of the run.
+
+==============  =====  =======  ===========
+Part            Rules  Markers  Time (s)
+==============  =====  =======  ===========
+Front end       41     0        238
+Back end        540    0        228
+Wells           9      0        271
+Extra, part 0   179    0        2,883
+Extra, part 1   1      0        417
+Extra, part 2   1      0        491
+Extra, part 3   1      0        491
+Extra, part 4   2      0        2,608
+Extra, part 5   88     0        288
+Total           862    0        3,053 wall
+==============  =====  =======  ===========
+
+The extra rules add 272 rules to the 590 of the main deck, and none of them
+marks the block. So no marker had to be fixed or listed.
+
+3 Not checked
+=============
+
+* The density rules, which need fill and were not run.
+* The inside of the six SRAM macros, which the deck takes as black boxes.
+* The run is not part of the release run: ``make signoff`` does not start it,
+  since it takes about 51 minutes on one core a part. It must be run again
+  with ``make drc-full-deck`` after any change of the layout.
