@@ -19,7 +19,7 @@ is given in the Balkhash-TMU interface, and the design in the Balkhash-TMU
 block specification.
 
 The block is signed off at release 1.0. The figures of these notes come from
-the release run recorded in ``runs/release.rst``: ``make signoff
+the release run recorded in "Balkhash-TMU release 1.0", section 1: ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, which gave
 SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast
 corners, and the project's own checks in the same run. A figure from another
@@ -68,7 +68,7 @@ sign-off run. The views are listed in the following table.
      - ``balkhash_tmu_stage_slack.rst``
      - Worst setup slack of each pipeline stage, with every cloned register
        beside its original and its placed fanout, timed on the maximum-RC
-       extraction (also ``runs/stage_slack.rst``)
+       extraction (also committed as the record "Balkhash-TMU setup slack by stage")
 
 Each Liberty view is written in a session with its own corner alone, from the
 constraints of mode ``func`` without the ``set_driving_cell`` lines, so that
@@ -269,7 +269,7 @@ has no budget.
 
 ``scripts/port_budget.py`` holds every stream port of the slow view to these
 budgets, at a transition of 0.1 ns and a load of 10 fF. Its release-run output
-is in ``runs/release.rst``; the following table gives one input, one output
+is in "Balkhash-TMU release 1.0", section 2; the following table gives one input, one output
 and the tightest port of each kind. "From pin" is the view's arc plus 2.9 ns,
 the form for a clock that reaches the block's pin and the neighbour's
 registers at once; "from registers" adds the clock insertion to an input's
@@ -383,7 +383,8 @@ The sign-off run did not check:
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
   10,000 cells. They ran once on the same routed database in a run of their
-  own, and no rule of the 862 marked the block (``runs/drc_full_deck.rst``);
+  own, and no rule of the 862 marked the block ("DRC with the kit's extra
+  rules", section 2);
 * 495 of 20,238 compare points of the RTL against the netlist, among them the
   lanes' squares, which rest on 20,000 random cycles rather than a proof;
 * glitch power, since the power figure comes from activity without cell

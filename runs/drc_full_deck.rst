@@ -21,7 +21,7 @@ output folder (``build/signoff/full_deck``), in the background on four cores
 
 The run read ``build/flow/13_shift.def`` with sha256 2717d8f0e9b241d3...,
 the same file, byte for byte, as the routed DEF of the closure run on commit
-d0b057a (``runs/signoff.rst``, section 5); the flow files were those of that
+d0b057a ("Whole sign-off of the routed block", section 5); the flow files were those of that
 commit. Its GDS was streamed from that DEF by the same target. It differs
 from the closure run's GDS in its bytes, by the time stamps of its records,
 and KLayout's layout compare (``LayoutDiff``) found the two geometrically

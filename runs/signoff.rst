@@ -127,7 +127,7 @@ database, byte for byte (sha256 54e6a61f...), and the command ended in SIGNOFF
 PASS. The clone stood outside the project's usual place, so the lock check
 found no locked files to compare and printed N/A; ``signoff run
 signoff/balkhash_tmu.toml --only lock`` in the working tree of the same
-content passed 2 of 2, and the release run (``runs/release.rst``) compared the
+content passed 2 of 2, and the release run ("Balkhash-TMU release 1.0", section 1) compared the
 lock as part of the whole run. The verdict lines were as follows.
 
 .. code-block:: text
