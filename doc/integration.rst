@@ -128,10 +128,11 @@ abutment with no crossing. The die is 1,886.40 by 1,186.92 um.
 Every signal pin of the abstract carries the antenna figures of what its net
 reaches inside the block, summed from the kit's cell LEF values by
 ``scripts/lef_antenna.py``: ``ANTENNAGATEAREA`` on each of the 196 inputs and
-``ANTENNADIFFAREA`` on each of the 173 outputs. Each input reaches one port
-buffer and each output is driven by one. The 22 inputs that the block does not
-read (``hsize``, ``haddr[1:0]``, ``htrans[0]``, ``hwdata[31:16]``) reach no
-gate and carry a gate area of 0.
+``ANTENNADIFFAREA`` on each of the 173 outputs. In the routed DEF each read
+input reaches one cell, a port buffer (for one input, a hold delay cell that
+repair put in its place), and each output is driven by one buffer. The 22
+inputs that the block does not read (``hsize``, ``haddr[1:0]``, ``htrans[0]``,
+``hwdata[31:16]``) reach no cell and carry a gate area of 0.
 
 The block's own antenna check covers the wires inside it only. At its edge the
 chip must still:
@@ -144,7 +145,8 @@ chip must still:
   ratio over the limit. The kit's own antenna deck can pass such a net where
   only a higher metal joins the driver, so a stricter check of the chip's GDS
   is advised;
-* tie or drive the 22 unread inputs, which float inside the block.
+* drive the 22 unread inputs as the bus requires; they reach no cell inside
+  the block, so their nets need no antenna repair on the block's account.
 
 4 Supplies and IR drop
 ======================
@@ -158,12 +160,13 @@ with its own TopMetal2 straps, which cross the block. The macros' array supply
 The static IR drop inside the block is limited to 3% of the supply on each
 rail (36 mV at 1.2 V), measured from the TopMetal1 pins. Sign-off fed each
 strap at its north and south ends only, 3 um inside the strap, and measured
-0.093% on ``VDD`` and 0.090% on ``VSS`` at 40.73 mW (slow-corner workload
-activity, release run). That is the block's share of the chip's budget: the
+0.093% on ``VDD`` and 0.090% on ``VSS`` at 40.73 mW (the workload's power at the
+typical corner, release run). That is the block's share of the chip's budget: the
 drop of the chip's grid down to those pins adds to it, so the chip's grid must
 stay within the chip's total limit less the block's share at the block's pins.
-A chip that feeds the straps elsewhere than near their ends sees less drop
-inside the block, not more.
+A chip whose TopMetal2 straps cross the block and feed the TopMetal1 straps
+along their length sees less drop inside the block than this figure; one that
+feeds them at one end only would see more, and was not analysed.
 
 5 Clocks and resets
 ===================
@@ -372,7 +375,7 @@ for example by writing and reading back the table through events.
 The block keeps the following margins at sign-off (release run): worst setup
 slack +0.042 ns at 7.142 ns, slow corner, 5% on-chip variation, worst hold
 slack +0.017 ns over both modes and all three corners, and an IR drop of
-0.093% of the 3% allowed. The setup and hold margins are thin: they leave
+0.093% against the 3% allowed. The setup and hold margins are thin: they leave
 little room for a change of the chip's clock uncertainty, supply or
 temperature assumptions, and the chip's timing of the block must use the
 views of section 2 with the uncertainties of section 5.
@@ -383,7 +386,7 @@ The sign-off run did not check:
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
   10,000 cells. They ran once on the same routed database in a run of their
-  own, and no rule of the 862 marked the block ("DRC with the kit's extra
+  own, and none of the 862 rules, 272 of them extra, marked the block ("DRC with the kit's extra
   rules", section 2);
 * 495 of 20,238 compare points of the RTL against the netlist, among them the
   lanes' squares, which rest on 20,000 random cycles rather than a proof;
