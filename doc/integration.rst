@@ -130,7 +130,7 @@ reaches inside the block, summed from the kit's cell LEF values by
 ``scripts/lef_antenna.py``: ``ANTENNAGATEAREA`` on each of the 196 inputs and
 ``ANTENNADIFFAREA`` on each of the 173 outputs. In the routed DEF each read
 input reaches one cell, a port buffer (for one input, a hold delay cell that
-repair put in its place), and each output is driven by one buffer. The 22
+repair put ahead of its buffer), and each output is driven by one buffer. The 22
 inputs that the block does not read (``hsize``, ``haddr[1:0]``, ``htrans[0]``,
 ``hwdata[31:16]``) reach no cell and carry a gate area of 0.
 

@@ -83,7 +83,8 @@ Known limits of what was checked:
 - The margins are thin, at +0.042 ns of setup and +0.017 ns of hold.
 - At the release the drc check runs the kit's main rules only, as the command
   does above 10,000 cells; the extra rules ran once in a run of their own
-  (`runs/drc_full_deck.rst`). The density rules were not run.
+  (`runs/drc_full_deck.rst`): 862 rules, no marker. The density rules were
+  not run.
 - The SRAM macros are black boxes in DRC and LVS.
 - 495 of 20,238 compare points of the RTL against the netlist rest on 20,000
   random cycles, not on a proof.
@@ -92,6 +93,9 @@ Known limits of what was checked:
 - Counted from the clock pin, without the clock insertion that the chip's tree
   must balance, `s_axis_tready` misses its 2.9 ns budget by 0.098 ns in the slow
   view (`doc/integration.rst`, section 6).
+- The table's ordering has no formal model check; the sequential reference
+  model and the hazard tests of the bench cover it.
+- The hand-off views were built and checked, not read back by a chip flow.
 - The block is flat, so no timing across levels is needed.
 
 ## Use
