@@ -180,3 +180,19 @@ Worst stage in the slack table  F4, +0.041 ns         F4, +0.041 ns
   flow. Counted from the clock pin, without the clock insertion, the slow view
   puts ``s_axis_tready`` 0.098 ns over its 2.9 ns budget; counted as sign-off
   counts, from the registers' clock, every stream port fits.
+
+5 Repeat on the final commit and CI
+===================================
+
+After the records above, only documents changed: the README, the
+integration notes and these records. A clean clone of the resulting commit
+7cdab2d ran ``taskset -c 0-7 make signoff SIGNOFF_FLAGS=--release`` again in
+the same way. The flow rebuilt the same routed database (sha256
+54e6a61f...), the command ended in ``SIGNOFF PASS balkhash_tmu: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` with the lock compared
+(``PASS  lock 2 of 2``), its figures line equalled the release run's, and
+every own check passed as in section 2 (``make exit 0``).
+
+``.ci/run`` ran on a clean clone of 7cdab2d with an empty ``HOME`` and only
+``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment,
+on cores 12 to 14. It ended with ``7 passed, 0 failed`` and exit 0.

@@ -17,3 +17,4 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,d0b057a,signoff,0.042,0.000,0.017,1768,0,2172751,823026,clean clone; make signoff at the corrected limits; SIGNOFF PASS 29 (lock N/A: clone outside the project's place); hand-off from sign-off's extractions
 2026-12-23,f37211a,release,0.042,0.000,0.017,1768,0,2172751,823026,clean clone; make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS 30 with lock; own checks and hand-off pass; release 1.0
 2026-12-23,04a3557,drc_full_deck,,,,,0,2172751,823026,make drc-full-deck from the working tree before its target was committed (5972448); flow files and routed DEF as d0b057a; 862 rules with the extra ones; no marker; 3053 s
+2026-12-23,7cdab2d,release,0.042,0.000,0.017,1768,0,2172751,823026,clean clone of the final commit; make signoff SIGNOFF_FLAGS=--release again; SIGNOFF PASS 30; own checks pass; CI 7 passed
