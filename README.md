@@ -16,7 +16,9 @@ Release 1.0 is the signed-off block as chip integration receives it. Its
 figures come from the release run on commit f37211a: `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone, which ended in SIGNOFF PASS and
 passed every one of the project's own checks in the same run
-(`runs/release.rst`). Chip integration starts from `doc/integration.rst`.
+(`runs/release.rst`). A repeat on a clean clone of commit 7cdab2d, after
+which only records changed, gave the same figures and SIGNOFF PASS, and CI
+passed on it. Chip integration starts from `doc/integration.rst`.
 
 ![Routed block: placement (left) and routing density (right)](runs/routed.png)
 
