@@ -134,7 +134,7 @@ lock as part of the whole run. The verdict lines were as follows.
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         [reason paraphrased: no locked files beside the clone, so nothing was compared]
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 6 s
    PASS  bench        16 of 16 items passed, 8 s
