@@ -119,5 +119,6 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make drc-full-deck` | The drc check alone with the kit's extra rules, in `build/signoff/full_deck` (about 51 minutes) |
 
 The runs of the flow are listed in `runs/runs.csv`, with a record of each run
-that decided something in `runs/`. Open sign-off items stand in
-`signoff/pending`.
+that decided something in `runs/`. The list of open sign-off items is
+`tb/pending`, which is locked with the testbench; sign-off allows only one
+such list, so `signoff/pending` is gone.
