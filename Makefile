@@ -247,3 +247,22 @@ drc-full-deck: $(FLOW_DIR)/final.gds
 	mkdir -p $(dir $(FULL_DECK_TOML))
 	scripts/full_deck_config.sh signoff/$(DESIGN).toml > $(FULL_DECK_TOML)
 	$(FULL_DECK_PIN) signoff run $(FULL_DECK_TOML) --only drc --out $(FULL_DECK_OUT)
+
+# ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+# Power of the routed layout by group, the workload's clock-gating figures and
+# the clock nets, from a sign-off run's typical extraction, workload activity
+# and port loads (POWER_RUN, default the last full run). OpenROAD's timer is
+# used: the layout tool's took over half an hour on the per-pin activity.
+POWER_RUN ?= $(SIGNOFF_OUT)
+POWER_OUT ?= build/power/groups
+
+.PHONY: power-groups
+power-groups:
+	mkdir -p $(POWER_OUT)
+	POWER_DEF=$(FINAL).def POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT) \
+	    $(PINNED) openroad -no_splash -exit -threads 4 scripts/power_groups.tcl > $(POWER_OUT)/power_groups.log 2>&1 \
+	    || { tail -3 $(POWER_OUT)/power_groups.log; exit 1; }
+	tail -1 $(POWER_OUT)/power_groups.log
+	cat $(POWER_OUT)/groups.tsv
