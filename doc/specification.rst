@@ -613,7 +613,31 @@ two-flop synchronizers, whose halves each return to idle with their own reset,
 and whose data register has no reset, so that the other domain never captures
 changing data.
 
-7.3 Test
+7.3 Clock gating
+----------------
+
+Registers that load in only some cycles sit behind a clock gate
+(``tmu_clock_gate``, the kit's ``sg13g2_slgcp_1``) whose enable is their load
+condition, and behind it they load in every clock edge that passes. The gated
+groups are the pipeline stages from CAP to OUT, enabled by their valid bits,
+the way slices' command, address, data and capture registers, and, since the
+power measurement of release 1.0 named them as clocked without need, the
+following groups, each with its own gate.
+
+=====================================  ======  =======  ==============================
+Group                                  Clock   Bits     Enable
+=====================================  ======  =======  ==============================
+Each event counter (seven)             clk     32       its count strobe
+Counter snapshot, compute half         clk     224      the snapshot load
+Counter snapshot, fabric copy          hclk    224      the copy at the acknowledge
+Configuration transfer, fabric half    hclk    56       the launch of a transfer
+Configuration capture, compute half    clk     56       the capture behind the request
+Pending configuration                  clk     56       the configuration strobe
+Active hash shifts and z0 window       clk     24       the activation of an update
+Cut clones of each comparator lane     clk     32       the activation of an update
+=====================================  ======  =======  ==============================
+
+7.4 Test
 --------
 
 Full scan covers every flop of both domains in eight chains. Chains 0 to 6 are

@@ -531,6 +531,7 @@ module balkhash_tmu #(
     ) u_flush (
         .clk                 (clk),
         .rst_n               (rst_sync_n),
+        .scan_en             (scan_en),
         .phase               (phase),
         .first_accept        (first_accept),
         .segment_accept      (segment_accept),
@@ -629,6 +630,7 @@ module balkhash_tmu #(
     tmu_counters u_counters (
         .clk            (clk),
         .rst_n          (rst_sync_n),
+        .scan_en        (scan_en),
         .count_segment  (segment_accept),
         .count_merged   (count_merged),
         .count_looper   (count_looper),
@@ -683,7 +685,8 @@ module balkhash_tmu #(
         .rst_n          (rst_sync_n),
         .config_refresh (config_refresh),
         .config_compute (config_compute),
-        .config_strobe  (config_strobe)
+        .config_strobe  (config_strobe),
+        .scan_en        (scan_en)
     );
 
     tmu_cdc_snapshot u_cdc_snapshot (
@@ -694,7 +697,8 @@ module balkhash_tmu #(
         .snapshot_fabric  (snapshot_fabric),
         .clk              (clk),
         .rst_n            (rst_sync_n),
-        .counters_compute (counters)
+        .counters_compute (counters),
+        .scan_en          (scan_en)
     );
 
 endmodule

@@ -15,7 +15,10 @@ module tmu_cdc_config (
     input  wire        rst_n,
     input  wire        config_refresh,
     output reg  [55:0] config_compute,
-    output reg         config_strobe
+    output reg         config_strobe,
+
+    // scan shift
+    input  wire        scan_en
 );
 
     // Each half waits this many of its own cycles after its reset before it
@@ -78,10 +81,19 @@ module tmu_cdc_config (
         end
     end
 
-    // Held from launch until the next idle, so it has no reset.
-    always @(posedge hclk) begin
-        if (launch)
-            transfer_data <= config_fabric;
+    // Held from launch until the next idle, so it has no reset. It is
+    // clocked only in the cycle that launches.
+    wire launch_clk;
+
+    tmu_clock_gate u_launch_gate (
+        .clk         (hclk),
+        .enable      (launch),
+        .test_enable (scan_en),
+        .gated_clk   (launch_clk)
+    );
+
+    always @(posedge launch_clk) begin
+        transfer_data <= config_fabric;
     end
 
     assign config_busy = pending | (request & ~acknowledge_synced);
@@ -113,10 +125,18 @@ module tmu_cdc_config (
         end
     end
 
-    // captured update
-    always @(posedge clk) begin
-        if (capture)
-            config_compute <= transfer_data;
+    // captured update, clocked only in the cycle that captures
+    wire capture_clk;
+
+    tmu_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk) begin
+        config_compute <= transfer_data;
     end
 
 endmodule

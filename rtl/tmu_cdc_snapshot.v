@@ -13,7 +13,10 @@ module tmu_cdc_snapshot (
     // compute half
     input  wire         clk,
     input  wire         rst_n,
-    input  wire [223:0] counters_compute
+    input  wire [223:0] counters_compute,
+
+    // scan shift
+    input  wire         scan_en
 );
 
     // Each half waits this many of its own cycles after its reset before it
@@ -69,11 +72,20 @@ module tmu_cdc_snapshot (
         end
     end
 
-    // fabric copy
-    always @(posedge hclk or negedge hresetn) begin
+    // fabric copy, clocked only in the cycle that copies
+    wire copy_clk;
+
+    tmu_clock_gate u_copy_gate (
+        .clk         (hclk),
+        .enable      (copy),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
+    always @(posedge copy_clk or negedge hresetn) begin
         if (!hresetn)
             snapshot_fabric <= 224'd0;
-        else if (copy)
+        else
             snapshot_fabric <= held;
     end
 
@@ -104,10 +116,19 @@ module tmu_cdc_snapshot (
         end
     end
 
-    // Held from the load until the next request, so it has no reset.
-    always @(posedge clk) begin
-        if (load)
-            held <= counters_compute;
+    // Held from the load until the next request, so it has no reset. It is
+    // clocked only in the cycle that loads.
+    wire held_clk;
+
+    tmu_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held <= counters_compute;
     end
 
 endmodule

@@ -5,6 +5,7 @@
 module tmu_counters (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         count_segment,
     input  wire         count_merged,
     input  wire         count_looper,
@@ -23,11 +24,20 @@ module tmu_counters (
     generate
         for (index = 0; index < 7; index = index + 1) begin : gen_counter
             reg [31:0] count;
+            wire       count_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            // Each counter is clocked only in the cycles that it counts.
+            tmu_clock_gate u_count_gate (
+                .clk         (clk),
+                .enable      (strobes[index]),
+                .test_enable (scan_en),
+                .gated_clk   (count_clk)
+            );
+
+            always @(posedge count_clk or negedge rst_n) begin
                 if (!rst_n)
                     count <= 32'd0;
-                else if (strobes[index])
+                else
                     count <= count + 32'd1;
             end
 

@@ -7,6 +7,7 @@ module tmu_flush #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
     input  wire                 phase,
 
     // input events
@@ -107,26 +108,54 @@ module tmu_flush #(
         if (!rst_n) begin
             config_refresh <= 1'b1;
             pending_valid  <= 1'b0;
-            pending_config <= 56'd0;
             active_valid   <= 1'b0;
-            shift_center   <= 4'd0;
-            shift_radius   <= 4'd0;
-            z0_window      <= 16'd0;
         end else begin
-            if (config_strobe) begin
+            if (config_strobe)
                 config_refresh <= 1'b0;
-                pending_config <= config_compute;
-            end
             if (config_strobe)
                 pending_valid <= 1'b1;
             else if (activation_due)
                 pending_valid <= 1'b0;
-            if (activation_due) begin
+            if (activation_due)
                 active_valid <= 1'b1;
-                shift_center <= pending_config[35:32];
-                shift_radius <= pending_config[39:36];
-                z0_window    <= pending_config[55:40];
-            end
+        end
+    end
+
+    // The pending and active configurations are clocked only in the cycles
+    // that load them.
+    wire pending_clk;
+    wire active_clk;
+
+    tmu_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (config_strobe),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    tmu_clock_gate u_active_gate (
+        .clk         (clk),
+        .enable      (activation_due),
+        .test_enable (scan_en),
+        .gated_clk   (active_clk)
+    );
+
+    always @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_config <= 56'd0;
+        else
+            pending_config <= config_compute;
+    end
+
+    always @(posedge active_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shift_center <= 4'd0;
+            shift_radius <= 4'd0;
+            z0_window    <= 16'd0;
+        end else begin
+            shift_center <= pending_config[35:32];
+            shift_radius <= pending_config[39:36];
+            z0_window    <= pending_config[55:40];
         end
     end
 

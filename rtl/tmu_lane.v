@@ -52,11 +52,16 @@ module tmu_lane (
     reg [15:0] cut_curv_lane;
     reg [15:0] cut_slope_lane;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Clocked only in the cycle that activates a configuration.
+    wire cut_clk;
+
+    tmu_clock_gate u_cut_gate (.clk(clk), .enable(config_load), .test_enable(scan_en), .gated_clk(cut_clk));
+
+    always @(posedge cut_clk or negedge rst_n) begin
         if (!rst_n) begin
             cut_curv_lane  <= 16'd0;
             cut_slope_lane <= 16'd0;
-        end else if (config_load) begin
+        end else begin
             cut_curv_lane  <= cut_curv;
             cut_slope_lane <= cut_slope;
         end
