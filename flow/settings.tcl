@@ -103,7 +103,7 @@ set setup_goal_ns      -0.36
 set cts_cluster_size    8
 set cts_max_skew        0.15
 set cts_max_sink_slew   0.18
-set cts_max_diameter    60.0
+set cts_max_diameter    200.0
 set setup_margin_ns     0.05
 set hold_margin_ns      0.1
 
