@@ -162,6 +162,23 @@ sources.VSS = [
 ]
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+# Power on the workload at the typical corner, 10% below release 1.0's
+# 40.73 mW, with release 1.0's worst setup and hold slack as floors.
+[[goal]]
+figure = "power_mw"
+max    = 36.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.042
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.017
+
+# ----------------------------------------------------------------------------
 # Decks
 # ----------------------------------------------------------------------------
 # The kit's extra rules are left out, as at a release. The block has about
