@@ -276,4 +276,71 @@ foreach name [lsort [array names clock_net]] {
         [expr {$sw*1e3}] [expr {$rate/1e6}]]
 }
 close $out
+# ----------------------------------------------------------------------------
+# Hold cells by what they pad, and scan hops
+# ----------------------------------------------------------------------------
+# Each hold cell is followed through further hold cells to the first other
+# load: a macro pin, a register pin, or anything else.
+proc is_hold {inst} { return [expr {[group_of $inst] eq "hold"}] }
+set out [open $out_dir/hold.tsv w]
+puts $out "pads\tcells\ttotal_mw"
+array set hold_sum {}
+foreach inst [$block getInsts] {
+    if {![is_hold $inst]} continue
+    set kind other
+    set seen 0
+    set frontier [list $inst]
+    while {[llength $frontier] && $seen < 64} {
+        set next {}
+        foreach h $frontier {
+            incr seen
+            foreach out_term [$h getITerms] {
+                if {![$out_term isOutputSignal] || [$out_term getNet] eq "NULL"} continue
+                foreach load [[$out_term getNet] getITerms] {
+                    if {[$load isOutputSignal]} continue
+                    set load_inst [$load getInst]
+                    if {[is_hold $load_inst]} { lappend next $load_inst; continue }
+                    if {[[$load_inst getMaster] isBlock]} {
+                        set kind macro
+                    } elseif {$kind ne "macro" && [is_register [[$load_inst getMaster] getName]]} {
+                        set kind register
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    set p [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
+    if {![info exists hold_sum($kind)]} { set hold_sum($kind) [list 0 0.0] }
+    lassign $hold_sum($kind) n w
+    set hold_sum($kind) [list [incr n] [expr {$w + $p}]]
+}
+foreach kind [lsort [array names hold_sum]] {
+    lassign $hold_sum($kind) n w
+    puts $out [format "%s\t%d\t%.3f" $kind $n [expr {$w*1e3}]]
+}
+close $out
+
+# Scan hops: the straight distance from each flop that feeds a scan input to
+# that input, and the switching power of the nets that carry them.
+set hops 0
+set hop_um 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set scd [$inst findITerm SCD]
+    if {$scd eq "NULL" || [$scd getNet] eq "NULL"} continue
+    set net [$scd getNet]
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} continue
+        lassign [$term getAvgXY] ok x0 y0
+        lassign [$scd getAvgXY] ok x1 y1
+        set hop_um [expr {$hop_um + (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        incr hops
+    }
+}
+set out [open $out_dir/scan.tsv w]
+puts $out "hops\ttotal_um\tmean_um"
+puts $out [format "%d\t%.0f\t%.1f" $hops $hop_um [expr {$hops ? $hop_um / $hops : 0}]]
+close $out
+
 puts [format "power_groups: total %.3f mW over %d instances" [expr {$total*1e3}] [llength [$block getInsts]]]
