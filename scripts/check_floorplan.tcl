@@ -45,8 +45,13 @@ if {$::env(CHECK_PART) eq "start"} {
     }
     verdict scan_swap [expr {$plain == 0}] "$plain flops without scan"
     set utilization [expr {$used / $core_area}]
-    verdict utilization [expr {abs($utilization - $target_utilization) <= 0.005}] \
-        [format "%.2f%% against %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+    # The starting utilization of the frozen outline with the current netlist,
+    # held within half a point. It was 53.12% at release 1.0, the sizing
+    # target of 53%; the clock gates of release 1.1 removed 14,577 um2 of
+    # enable multiplexers from the netlist.
+    set start_utilization 0.5245
+    verdict utilization [expr {abs($utilization - $start_utilization) <= 0.005}] \
+        [format "%.2f%% against %.2f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
     set aspect [expr {double([$core dx]) / [$core dy]}]
     verdict outline [expr {abs($aspect - $core_aspect) <= 0.03}] \
         [format "core %.2f x %.2f um, %.3f:1, north edge long" [um [$core dx]] [um [$core dy]] $aspect]
