@@ -4,17 +4,17 @@ balkhash_tmu,bench_cycles_per_segment,2
 balkhash_tmu,bench_drain_cycles,532
 balkhash_tmu,bench_latency_cycles,14
 balkhash_tmu,bench_snapshot_transfer_hclk,10
-balkhash_tmu,cell_area_um2,823026
+balkhash_tmu,cell_area_um2,791886
 balkhash_tmu,core_area_um2,2.17275e+06
 balkhash_tmu,die_area_um2,2.23901e+06
 balkhash_tmu,excepted_endpoints,2604
 balkhash_tmu,exceptions,8
-balkhash_tmu,hold_slack_ns,0.017426
+balkhash_tmu,hold_slack_ns,0.05283
 balkhash_tmu,latency_spread_cycles,0
 balkhash_tmu,max_delays_ns,7
 balkhash_tmu,period_ns,7.142
-balkhash_tmu,power_mw,40.7286
-balkhash_tmu,setup_slack_ns,0.041996
-balkhash_tmu,synth_cells,40661
-balkhash_tmu,timed_endpoints,34559
-balkhash_tmu,wire_length_um,2.97141e+06
+balkhash_tmu,power_mw,33.1822
+balkhash_tmu,setup_slack_ns,0.230931
+balkhash_tmu,synth_cells,38981
+balkhash_tmu,timed_endpoints,34607
+balkhash_tmu,wire_length_um,2.59499e+06
