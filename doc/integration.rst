@@ -18,12 +18,14 @@ counters through an AHB-Lite slave on its own clock. The behaviour at the ports
 is given in the Balkhash-TMU interface, and the design in the Balkhash-TMU
 block specification.
 
-The block is signed off at release 1.0. The figures of these notes come from
-the release run recorded in "Balkhash-TMU release 1.0", section 1: ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, which gave
-SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast
-corners, and the project's own checks in the same run. A figure from another
-run names that run.
+The block is signed off at release 1.1, which recovered power from release 1.0
+at the same outline, pins, latency and rate. The figures of these notes come
+from the release run recorded in "Balkhash-TMU release 1.1", section 1:
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the release
+commit, which gave SIGNOFF PASS in modes ``func`` and ``shift`` at the slow,
+typical and fast corners, and the project's own checks in the same run. A
+figure from another run names that run; release 1.0's figures are in
+"Balkhash-TMU release 1.0".
 
 2 Hand-off views
 ================
@@ -160,13 +162,43 @@ with its own TopMetal2 straps, which cross the block. The macros' array supply
 The static IR drop inside the block is limited to 3% of the supply on each
 rail (36 mV at 1.2 V), measured from the TopMetal1 pins. Sign-off fed each
 strap at its north and south ends only, 3 um inside the strap, and measured
-0.093% on ``VDD`` and 0.090% on ``VSS`` at 40.73 mW (the workload's power at the
-typical corner, release run). That is the block's share of the chip's budget: the
+0.080% on ``VDD`` and 0.080% on ``VSS`` at 33.18 mW (the workload's power at the
+typical corner, release run; release 1.0: 0.093% and 0.090% at 40.73 mW).
+That is the block's share of the chip's budget: the
 drop of the chip's grid down to those pins adds to it, so the chip's grid must
 stay within the chip's total limit less the block's share at the block's pins.
 A chip whose TopMetal2 straps cross the block and feed the TopMetal1 straps
 along their length sees less drop inside the block than this figure; one that
 feeds them at one end only would see more, and was not analysed.
+
+4.1 Power
+---------
+
+Sign-off's power check runs the bench's workload (``+test=workload``, 53.6 us
+with ``clk`` at 7.142 ns and ``hclk`` at 15.15 ns) on the final netlist and
+computes the power at the typical corner with the nominal extraction. Its
+figures in the release run are given in the following table, beside release
+1.0's.
+
+=============================  ===========  ===========
+Figure                         Release 1.0  Release 1.1
+=============================  ===========  ===========
+Total (mW)                     40.73        33.18
+Macros (mW)                    13.07        13.06
+Registers, sequential (mW)     15.40        10.62
+Clock network (mW)             8.09         5.78
+Combinational logic (mW)       4.17         3.71
+Leakage (mW)                   0.01         0.01
+Energy of the workload (nJ)    2,185        1,780
+=============================  ===========  ===========
+
+The figure depends on the workload: the configuration and snapshot registers,
+the event counters and the pipeline stages are clocked only when they load
+(Balkhash-TMU block specification, section 7.3), so a chip that keeps the
+input stream full draws more in the pipeline, and one that is idle draws
+about the clock tree, the ungated registers and leakage. Glitch power is not
+included. The groups behind these figures are in "Power recovery, release
+1.1".
 
 5 Clocks and resets
 ===================
@@ -210,10 +242,11 @@ record marks that event's records invalid (Balkhash-TMU interface, section
 2.3).
 
 The clock tree's insertion delay from the ``clk`` pin to the registers is
-1.604 to 2.085 ns in the slow view, 1.020 to 1.341 ns in the typical view and
-0.680 to 0.935 ns in the fast view, read at a clock transition of 0.1 ns
+1.501 to 1.807 ns in the slow view, 0.972 to 1.180 ns in the typical view and
+0.661 to 0.818 ns in the fast view, read at a clock transition of 0.1 ns
 (``max_clock_tree_path`` and ``min_clock_tree_path`` of the views, release
-run). The chip's tree must bring ``clk`` to the block's pin early by about
+run; release 1.0: 1.604 to 2.085, 1.020 to 1.341 and 0.680 to 0.935 ns).
+The chip's tree must bring ``clk`` to the block's pin early by about
 this delay against the segment finder's registers, as the budgets of section
 6 assume.
 
@@ -272,7 +305,7 @@ has no budget.
 
 ``scripts/port_budget.py`` holds every stream port of the slow view to these
 budgets, at a transition of 0.1 ns and a load of 10 fF. Its release-run output
-is in "Balkhash-TMU release 1.0", section 2; the following table gives one input, one output
+is in "Balkhash-TMU release 1.1", section 2; the following table gives one input, one output
 and the tightest port of each kind. "From pin" is the view's arc plus 2.9 ns,
 the form for a clock that reaches the block's pin and the neighbour's
 registers at once; "from registers" adds the clock insertion to an input's
@@ -290,34 +323,35 @@ held to 7.142 ns less the setup uncertainty, 6.932 ns.
      - From registers (ns)
      - Slack
    * - ``s_axis_tdata[0]``
-     - -0.871
-     - 2.029
-     - 4.903
-     - 4.114
-     - 2.818
+     - -0.511
+     - 2.389
+     - 4.543
+     - 4.195
+     - 2.737
    * - ``m_axis_tdata[0]``
-     - 2.879
-     - 5.779
-     - 1.153
-     - 4.175
-     - 2.757
+     - 2.718
+     - 5.618
+     - 1.314
+     - 4.117
+     - 2.815
    * - ``s_axis_tvalid``
-     - 1.845
-     - 4.745
-     - 2.187
-     - 6.830
-     - 0.102
+     - 1.477
+     - 4.377
+     - 2.555
+     - 6.184
+     - 0.748
    * - ``s_axis_tready``
-     - 4.130
-     - 7.030
-     - -0.098
-     - 5.425
-     - 1.507
+     - 3.932
+     - 6.832
+     - 0.100
+     - 5.331
+     - 1.601
 
-Every stream port fits counted from the registers, as sign-off found. Counted
-from the pin, ``s_axis_tready`` misses by 0.098 ns: a chip whose tree does not
-bring ``clk`` to the block early by its insertion delay loses that time on
-every output, and must then give ``s_axis_tready`` less than 2.9 ns.
+Every stream port fits in both forms. Counted from the pin, ``s_axis_tready``
+is the tightest at +0.100 ns (in release 1.0 it missed by 0.098 ns): a chip
+whose tree does not bring ``clk`` to the block early by its insertion delay
+loses that time on every output, and ``s_axis_tready`` then has 0.100 ns of
+its 2.9 ns budget to spare.
 
 7 AHB-Lite writes are word writes
 =================================
@@ -373,22 +407,21 @@ for example by writing and reading back the table through events.
 ==========================================
 
 The block keeps the following margins at sign-off (release run): worst setup
-slack +0.042 ns at 7.142 ns, slow corner, 5% on-chip variation, worst hold
-slack +0.017 ns over both modes and all three corners, and an IR drop of
-0.093% against the 3% allowed. The setup and hold margins are thin: they leave
-little room for a change of the chip's clock uncertainty, supply or
-temperature assumptions, and the chip's timing of the block must use the
-views of section 2 with the uncertainties of section 5.
+slack +0.231 ns at 7.142 ns, slow corner, 5% on-chip variation, worst hold
+slack +0.053 ns over both modes and all three corners, and an IR drop of
+0.080% against the 3% allowed. Release 1.0 had +0.042 and +0.017 ns. The hold
+margin is still small: it leaves little room for a change of the chip's clock
+uncertainty, supply or temperature assumptions, and the chip's timing of the
+block must use the views of section 2 with the uncertainties of section 5.
 
 The sign-off run did not check:
 
 * the inside of the SRAM macros, which DRC and LVS take as black boxes;
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
-  10,000 cells. They ran once on the same routed database in a run of their
-  own, and none of the 862 rules, 272 of them extra, marked the block ("DRC with the kit's extra
-  rules", section 2);
-* 495 of 20,238 compare points of the RTL against the netlist, among them the
+  10,000 cells. They ran in a run of their own on each release's routed
+  database ("DRC with the kit's extra rules");
+* 520 of 20,238 compare points of the RTL against the netlist, among them the
   lanes' squares, which rest on 20,000 random cycles rather than a proof;
 * glitch power, since the power figure comes from activity without cell
   delays;

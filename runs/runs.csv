@@ -18,3 +18,9 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,f37211a,release,0.042,0.000,0.017,1768,0,2172751,823026,clean clone; make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS 30 with lock; own checks and hand-off pass; release 1.0
 2026-12-23,04a3557,drc_full_deck,,,,,0,2172751,823026,make drc-full-deck from the working tree before its target was committed (5972448); flow files and routed DEF as d0b057a; 862 rules with the extra ones; no marker; 3053 s
 2026-12-23,7cdab2d,release,0.042,0.000,0.017,1768,0,2172751,823026,clean clone of the final commit; make signoff SIGNOFF_FLAGS=--release again; SIGNOFF PASS 30; own checks pass; CI 7 passed
+2026-12-23,457246a,12_eco,0.273,0.000,-0.009,,,2172751,814112,trial on the release 1.0 netlist: leaf span 120 um; 1533 clk buffers; flow estimates; not kept
+2026-12-23,457246a,12_eco,0.256,0.000,0.129,,,2172751,816233,trial on the release 1.0 netlist: leaf span 200 um; 1309 clk buffers; flow estimates
+2026-12-23,457246a,12_eco,0.256,0.000,0.129,,,2172751,816233,trial on the release 1.0 netlist: leaf span 200 um with gate cloning; no clone made; tree identical
+2026-12-23,e1c1bc2,signoff,0.231,0.000,0.053,,0,2172751,791886,attempt 1: sixteen RTL clock gates and leaf span 200 um; working tree before the goals commit; power 33.18 mW; every check but record passed
+2026-12-23,c06c341,signoff,0.231,0.000,0.053,,0,2172751,791886,make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS 29 with the record written; check-floorplan failed on utilization 52.45% against 53% (reference updated in a92eb07)
+2026-12-23,65e97a8,release,0.231,0.000,0.053,,0,2172751,791886,clean clone; make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS 30 with lock; goals 13 of 13 (power 33.18 mW); own checks and hand-off pass; release 1.1

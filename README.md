@@ -12,46 +12,79 @@ a fixed latency of 14 cycles. An AHB-Lite slave on the 66 MHz fabric clock holds
 the cuts, hash shifts, z0 window and counters. The design is specified in
 `doc/specification.rst`, its ports and registers in `doc/interface.rst`.
 
-Release 1.0 is the signed-off block as chip integration receives it. Its
-figures come from the release run on commit f37211a: `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone, which ended in SIGNOFF PASS and
-passed every one of the project's own checks in the same run
-(`runs/release.rst`). A repeat on a clean clone of commit 7cdab2d, after
-which only records changed, gave the same figures and SIGNOFF PASS, and CI
-passed on it. Chip integration starts from `doc/integration.rst`.
+Release 1.1 is the signed-off block as chip integration receives it. It
+recovers power from release 1.0 at the same outline, floorplan, pins, power
+grid, latency and rate. Its figures come from the release run on commit
+65e97a8: `make signoff SIGNOFF_FLAGS=--release` on a clean clone, which ended
+in SIGNOFF PASS with the lock compared and passed every one of the project's
+own checks in the same run (`runs/release_1_1.rst`). Release 1.0's figures
+come from its release run on commit f37211a (`runs/release.rst`). Chip
+integration starts from `doc/integration.rst`.
 
-![Routed block: placement (left) and routing density (right)](runs/routed.png)
+![Routed block of release 1.1: placement (left) and routing density (right)](runs/routed.png)
 
 ## Targets and results
 
-The following table sets each target of the specification against its
-measurement in the release run on commit f37211a (`runs/release.rst`). The
-figures equal those of the earlier runs in `runs/signoff.rst`, and the record
-check found them within 2% of `runs/signoff.csv`. The row for the kit's extra
-DRC rules comes from its own run (`runs/drc_full_deck.rst`).
+The following table sets each target of the specification and each goal of
+release 1.1 against its measurement in the two release runs: release 1.0 on
+commit f37211a (`runs/release.rst`) and release 1.1 on commit 65e97a8
+(`runs/release_1_1.rst`). The record check of each run found its figures
+within 2% of `runs/signoff.csv` as committed at that release. The rows for the
+kit's extra DRC rules come from runs of their own (`runs/drc_full_deck.rst`).
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Latency, second input beat to output valid | one value, at most 24 cycles | 14 cycles for every merged track, looper link and overflow record in every run | bench check |
-| Sustained rate within an event | 2.0 cycles per segment | 2.000 | bench workload run |
-| End-of-event drain | 560 cycles (two per bucket), 832 (full table) | 532 in the workload, 789 with every way full | bench workload and overflow runs |
-| Compute clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns | worst setup +0.042 ns | slack check |
-| Hold, slow and fast corners, both modes | 0 ns | worst hold +0.017 ns | slack check |
-| Fabric clock | 15.15 ns | met | slack check |
-| Scan shift, both domains | 40 ns | met, eight chains of 836 to 837 flops on `clk` and 399 on `hclk` shifted end to end | slack check, `make scan-sim` |
-| Port budgets | 2.9 ns streams, 6.8 ns AHB-Lite | held in the SDC and met; every stream port also fits from the slow view, tightest `s_axis_tvalid` at +0.102 ns | sdc and slack checks, `scripts/port_budget.py` |
-| Outline | die 1,886.40 x 1,186.92 um, fixed at RTL freeze | die 1,886.40 x 1,186.92 um, core 1,866.24 x 1,164.24 um (1.603:1) at 53.12% | goals check, `make check-floorplan` |
-| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held | routing check, `make check-floorplan` |
-| Static IR drop | 3% per rail | 0.093% on VDD, 0.090% on VSS, at 40.73 mW | ir check |
-| Synthesized cells | 1.5 times the planned 40,000 | 40,661 (six macros, `WAYS` = 3) | size check, `runs/ways.rst` |
-| Coverage | 90% of lines and branches | 100% of lines, 98.9% of branches | coverage check |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | mutants check |
-| DRC, LVS | no marker | no DRC marker on the kit's main rules, LVS clean | drc and lvs checks |
-| DRC, the kit's extra rules | no marker | 862 rules, no marker (run of its own on the same routed layout) | `make drc-full-deck`, `runs/drc_full_deck.rst` |
+| Target | Limit | Release 1.0 (f37211a) | Release 1.1 (65e97a8) | Source |
+|---|---|---|---|---|
+| Power on the workload, typical corner | release 1.1: at most 36.6 mW | 40.73 mW | 33.18 mW | power and goals checks |
+| Latency, second input beat to output valid | one value, at most 24 cycles | 14 cycles | 14 cycles, for every merged track, looper link and overflow record in every run | bench check |
+| Sustained rate within an event | 2.0 cycles per segment | 2.000 | 2.000 | bench workload run |
+| End-of-event drain | 560 cycles (two per bucket), 832 (full table) | 532 and 789 | 532 in the workload, 789 with every way full | bench workload and overflow runs |
+| Compute clock, slow corner, 5% OCV, 0.21 ns uncertainty | 7.142 ns; release 1.1: setup at least +0.042 ns | worst setup +0.042 ns | worst setup +0.231 ns | slack and goals checks |
+| Hold, slow and fast corners, both modes | 0 ns; release 1.1: at least +0.017 ns | worst hold +0.017 ns | worst hold +0.053 ns | slack and goals checks |
+| Fabric clock | 15.15 ns | met | met | slack check |
+| Scan shift, both domains | 40 ns | met | met, eight chains of 836 to 837 flops on `clk` and 399 on `hclk` shifted end to end | slack check, `make scan-sim` |
+| Port budgets | 2.9 ns streams, 6.8 ns AHB-Lite | met; from the slow view's clock pin `s_axis_tready` missed by 0.098 ns | met; from the slow view every stream port fits, from the clock pin too (tightest `s_axis_tready` at +0.100 ns) | sdc and slack checks, `scripts/port_budget.py` |
+| Clock `clk`, slow corner | none | mean insertion 1.776 ns, skew 0.419 ns | mean insertion 1.640 ns, skew 0.283 ns | clocks and slack checks |
+| Outline | die 1,886.40 x 1,186.92 um, fixed at RTL freeze | held, 53.12% at the floorplan | held, 52.45% at the floorplan | goals check, `make check-floorplan` |
+| Routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | held | held | routing check, `make check-floorplan` |
+| Static IR drop | 3% per rail | 0.093% on VDD, 0.090% on VSS | 0.080% on VDD, 0.080% on VSS | ir check |
+| Synthesized cells | 1.5 times the planned 40,000 | 40,661 | 38,981 (six macros, `WAYS` = 3) | size check |
+| Placed cells, cell area | none | 50,623, 823,026 um2 | 46,927, 791,886 um2 | placement check |
+| Coverage | 90% of lines and branches | 100%, 98.9% | 100% of lines, 98.9% of branches | coverage check |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | mutants check |
+| DRC, LVS | no marker | clean | no DRC marker on the kit's main rules, LVS clean | drc and lvs checks |
+| DRC, the kit's extra rules | no marker | 862 rules, no marker | see `runs/drc_full_deck.rst` | `make drc-full-deck` |
 
 The worst setup slack of each pipeline stage, with every cloned register
 beside its original and its placed fanout, is in `runs/stage_slack.rst`,
-timed on sign-off's maximum-RC extraction of the release run's database.
+timed on sign-off's maximum-RC extraction of release 1.1's database.
+
+## Power recovery of release 1.1
+
+`make power-groups` splits sign-off's power of a routed layout into groups
+(macros, clock buffers with their nets, clock gates, register clock pins and
+data, hold cells, repair buffers, logic) on the workload's activity, and gives
+every clock gate's enabled share and the registers that no gate covers. On
+release 1.0 it found the clock pins of the registers, the tree and the gates
+drawing 47% of the block, 1,280 registers on free clocks drawing 6.5 mW
+while loading in few cycles, and clock leaves of 3.1 registers where the
+fanout limit allows 8. Release 1.1 puts sixteen clock gates in the RTL on the
+groups that the report named (specification, section 7.3; review row R18)
+and lets a clock leaf span 200 um instead of 60. The measurement, the causes
+examined, the attempt and the table of figures before and after are in
+`runs/power.rst`.
+
+## Rebuilding release 1.0
+
+Release 1.0 was signed off on commit f37211a; its records end at commit
+ac9e65a, tagged `v1.0` where the tag was carried. From a clean clone beside
+the locked files, with an empty `build/` folder:
+
+    git checkout ac9e65a
+    make signoff SIGNOFF_FLAGS=--release
+
+rebuilds its routed database (sha256 54e6a61f...) and its figures. The lock
+check passes there too: `tb/pending`, which the lock added later, counts as
+empty where it is missing.
 
 ## Hand-off
 
@@ -67,36 +100,39 @@ committed.
 
 ## What is closed and what is open
 
-Closed: the block is signed off at release 1.0. The installed `signoff` command
-gave SIGNOFF PASS with `--release` on the routed database of a clean clone of
-commit f37211a, in both modes at all three corners, with nothing in
-`signoff/pending`, and the project's own checks passed in the same run:
-floorplan and pin order, scan shift through all eight chains, the four-state
-reset check on RTL and netlist, the per-stage slack table and the hand-off
-views with their checks. The RTL is frozen, and the outline is fixed at
-1,866.24 x 1,164.24 um of core (die 1,886.40 x 1,186.92 um), which the locked
-goals hold.
+Closed: the block is signed off at release 1.1. The installed `signoff`
+command gave SIGNOFF PASS with `--release` on the routed database of a clean
+clone of commit 65e97a8, in both modes at all three corners, with the lock
+compared and the goals of release 1.1 met (power at most 36.6 mW, setup and
+hold no worse than release 1.0's), and the project's own checks passed in the
+same run: floorplan and pin order, scan shift through all eight chains, the
+four-state reset check on RTL and netlist, the per-stage slack table and the
+hand-off views with their checks. The outline is fixed at 1,866.24 x 1,164.24
+um of core (die 1,886.40 x 1,186.92 um), which the locked goals hold. The RTL
+is frozen; release 1.1 changed it only where the power report named register
+groups clocked without need.
 
-Open: nothing against the specification or the sign-off command. The
-items below are limits of what was checked, not failures.
+Open: nothing against the specification, the goals or the sign-off command.
+The locked open-items list `tb/pending` lets any item stand, and none is
+open. The items below are limits of what was checked, not failures.
 
 Known limits of what was checked:
 
-- The margins are thin, at +0.042 ns of setup and +0.017 ns of hold.
+- The hold margin is small, at +0.053 ns; setup has +0.231 ns.
 - At the release the drc check runs the kit's main rules only, as the command
-  does above 10,000 cells; the extra rules ran once in a run of their own
-  (`runs/drc_full_deck.rst`): 862 rules, no marker. The density rules were
-  not run.
+  does above 10,000 cells; the extra rules run in a run of their own
+  (`runs/drc_full_deck.rst`). The density rules were not run.
 - The SRAM macros are black boxes in DRC and LVS.
-- 495 of 20,238 compare points of the RTL against the netlist rest on 20,000
+- 520 of 20,238 compare points of the RTL against the netlist rest on 20,000
   random cycles, not on a proof.
 - One mutant survives: a stuck low bit of the Newton-step product that is
   always 0, because every seed is a multiple of 64. No test can observe it.
-- Counted from the clock pin, without the clock insertion that the chip's tree
-  must balance, `s_axis_tready` misses its 2.9 ns budget by 0.098 ns in the slow
-  view (`doc/integration.rst`, section 6).
-- The table's ordering has no formal model check; the sequential reference
-  model and the hazard tests of the bench cover it.
+- The power figure rests on one workload and leaves out glitch power; the
+  groups of `make power-groups` read 1% below sign-off's total.
+- The in-flight hazard logic of the table is verified by simulation: the bench
+  compares every output record with the sequential reference model's, and its
+  hazard run (`+test=hazard`) sends segments into the same bucket one to four
+  slots apart, so that each read meets writes still in flight.
 - The hand-off views were built and checked, not read back by a chip flow.
 - The block is flat, so no timing across levels is needed.
 
@@ -116,9 +152,10 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | The flow to GDS, the whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make stage-slack`, `make handoff` | The per-stage slack table; the hand-off views under `build/handoff/`, after a sign-off run |
 | `make handoff-fails` | The hand-off and port budget checks on ten spoilt copies of the views, each to be rejected |
+| `make power-groups` | Power of the routed layout by group, with the workload's clock-gating figures, from a sign-off run (`POWER_RUN`, default the last full run) |
 | `make drc-full-deck` | The drc check alone with the kit's extra rules, in `build/signoff/full_deck` (about 51 minutes) |
 
 The runs of the flow are listed in `runs/runs.csv`, with a record of each run
 that decided something in `runs/`. The list of open sign-off items is
 `tb/pending`, which is locked with the testbench; sign-off allows only one
-such list, so `signoff/pending` is gone.
+such list, so the project keeps no `signoff/pending`.
