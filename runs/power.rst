@@ -73,6 +73,59 @@ from CAP to OUT passed the clock in 19.2% of the cycles, the output register
 in 14.0%, the refit stages in 4.1 to 5.2%, and the way slices' command,
 address, data and capture registers in 27.6 to 93.3%. These registers drew
 8.76 mW.
+Each gate's registers, the share of cycles in which it passed the clock, and
+the power of its registers were as follows (``gates.tsv``).
+
+.. code-block:: text
+
+   dom  gate                                      regs  enabled   reg_mw
+   clk  lane[0].u_lane.u_c0_gate                    84    0.192    0.162
+   clk  lane[0].u_lane.u_c1_gate                   184    0.192    0.427
+   clk  lane[0].u_lane.u_c2_gate                   180    0.192    0.327
+   clk  lane[1].u_lane.u_c0_gate                    84    0.192    0.160
+   clk  lane[1].u_lane.u_c1_gate                   184    0.192    0.361
+   clk  lane[1].u_lane.u_c2_gate                   180    0.192    0.303
+   clk  lane[2].u_lane.u_c0_gate                    84    0.192    0.162
+   clk  lane[2].u_lane.u_c1_gate                   184    0.192    0.316
+   clk  lane[2].u_lane.u_c2_gate                   180    0.192    0.292
+   clk  u_hash.u_rd_gate                           103    0.192    0.194
+   clk  u_inflight.u_c0_gate                       103    0.192    0.192
+   clk  u_inflight.u_c1_gate                       103    0.192    0.190
+   clk  u_inflight.u_c2_gate                       103    0.192    0.213
+   clk  u_inflight.u_cap_gate                      103    0.192    0.257
+   clk  u_inflight.u_log10_gate                    106    0.192    0.201
+   clk  u_inflight.u_log8_gate                     106    0.192    0.204
+   clk  u_ingest.u_first_gate                      128    0.192    0.326
+   clk  u_ingest.u_i2_gate                         159    0.192    0.313
+   clk  u_ingest.u_second_gate                      31    0.192    0.075
+   clk  u_output.u_data_gate                       128    0.140    0.243
+   clk  u_refit.u_f1_gate                          184    0.052    0.167
+   clk  u_refit.u_f2_gate                          184    0.052    0.100
+   clk  u_refit.u_f3_gate                          184    0.052    0.103
+   clk  u_refit.u_f4_gate                          164    0.052    0.103
+   clk  u_refit.u_f4_weight_gate                    64    0.041    0.034
+   clk  u_refit.u_f5_gate                          132    0.052    0.071
+   clk  u_refit.u_f5_product_gate                  116    0.041    0.067
+   clk  u_refit.u_out_gate                         132    0.052    0.081
+   clk  u_refit.u_recip_curv.u_f1_gate              32    0.041    0.019
+   clk  u_refit.u_recip_curv.u_f2_gate              37    0.041    0.013
+   clk  u_refit.u_recip_curv.u_f3_gate              21    0.041    0.009
+   clk  u_refit.u_recip_slope.u_f1_gate             32    0.041    0.019
+   clk  u_refit.u_recip_slope.u_f2_gate             37    0.041    0.013
+   clk  u_refit.u_recip_slope.u_f3_gate             21    0.041    0.009
+   clk  u_select.u_f0_gate                         206    0.192    0.435
+   clk  way[0].u_way.u_address_gate                  8    0.933    0.060
+   clk  way[0].u_way.u_cap_gate                     96    0.464    0.425
+   clk  way[0].u_way.u_command_gate                104    0.434    0.319
+   clk  way[0].u_way.u_data_gate                    96    0.469    0.289
+   clk  way[1].u_way.u_address_gate                  8    0.800    0.048
+   clk  way[1].u_way.u_cap_gate                     96    0.464    0.341
+   clk  way[1].u_way.u_command_gate                104    0.300    0.224
+   clk  way[1].u_way.u_data_gate                    96    0.335    0.176
+   clk  way[2].u_way.u_address_gate                  8    0.776    0.046
+   clk  way[2].u_way.u_cap_gate                     96    0.464    0.291
+   clk  way[2].u_way.u_command_gate                104    0.276    0.222
+   clk  way[2].u_way.u_data_gate                    96    0.312    0.153
 
 The other 1,280 registers had no gate and drew 6.54 mW, about 5.1 uW each
 against 1.8 uW behind a gate. The groups were as follows.
@@ -222,6 +275,31 @@ utilization row: it held the starting utilization within half a point of the
 53% that sized the outline, and the gates had removed 14,577 um2 of enable
 multiplexers, leaving 52.45%. The row's reference is now that measured
 figure (commit a92eb07); the outline is held by the locked goals.
+
+The sixteen new gates passed the clock in the following shares of the
+workload's cycles (release 1.1's release run). A share of 0.000 is a load or
+two in the whole workload, whose bench run reports one configuration
+transfer and one counter snapshot.
+
+.. code-block:: text
+
+   dom  gate                                          regs  enabled   reg_mw
+   clk  lane[0].u_lane.u_cut_gate                       32    0.000    0.002
+   clk  lane[1].u_lane.u_cut_gate                       32    0.000    0.003
+   clk  lane[2].u_lane.u_cut_gate                       32    0.000    0.003
+   clk  u_cdc_config.u_capture_gate                     56    0.000    0.000
+   clk  u_cdc_snapshot.u_held_gate                     224    0.000    0.005
+   clk  u_counters.gen_counter[0].u_count_gate          32    0.192    0.038
+   clk  u_counters.gen_counter[1].u_count_gate          32    0.041    0.008
+   clk  u_counters.gen_counter[2].u_count_gate          32    0.011    0.002
+   clk  u_counters.gen_counter[3].u_count_gate          32    0.087    0.017
+   clk  u_counters.gen_counter[4].u_count_gate          32    0.000    0.000
+   clk  u_counters.gen_counter[5].u_count_gate          32    0.001    0.000
+   clk  u_counters.gen_counter[6].u_count_gate          32    0.000    0.000
+   clk  u_flush.u_active_gate                           24    0.000    0.002
+   clk  u_flush.u_pending_gate                          56    0.000    0.002
+   hclk u_cdc_config.u_launch_gate                      56    0.000    0.000
+   hclk u_cdc_snapshot.u_copy_gate                     224    0.000    0.000
 
 5 Before and after
 ==================

@@ -133,6 +133,11 @@ Known limits of what was checked:
   compares every output record with the sequential reference model's, and its
   hazard run (`+test=hazard`) sends segments into the same bucket one to four
   slots apart, so that each read meets writes still in flight.
+- The floorplan check's starting-utilization row holds the release 1.1
+  netlist's 52.45% within half a point. It held 53% before and failed on
+  52.45% in the record run, since the clock gates removed 14,577 um2 of enable
+  multiplexers; its reference was moved to the measured figure
+  (`runs/power.rst`, section 4).
 - The hand-off views were built and checked, not read back by a chip flow.
 - The block is flat, so no timing across levels is needed.
 
