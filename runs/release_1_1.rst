@@ -185,3 +185,19 @@ Worst stage in the slack table  F4, +0.041 ns         CAP, +0.217 ns
 * One mutant survives (a bit that is always 0, see the README).
 * The hand-off views were built and checked, and not read back by a chip
   flow.
+
+5 Repeat on a later commit and CI
+=================================
+
+After the records above, only documents and records changed. A clean clone
+of commit 5713f7f ran ``taskset -c 0-7 make signoff SIGNOFF_FLAGS=--release``
+again in the same way. The flow rebuilt the same routed database (sha256
+d29385e4...), the command ended in ``SIGNOFF PASS balkhash_tmu: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` with the lock compared
+(``PASS  lock 3 of 3``), its figures line equalled the release run's, and
+every own check passed as in section 2 (``make`` exit 0).
+
+``.ci/run`` ran on a clean clone of commit 210392d with an empty ``HOME`` and
+only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the
+environment, on cores 12 to 14. It ended with ``7 passed, 0 failed`` and
+exit 0, in 4 minutes 13 seconds.

@@ -24,3 +24,5 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,e1c1bc2,signoff,0.231,0.000,0.053,,0,2172751,791886,attempt 1: sixteen RTL clock gates and leaf span 200 um; working tree before the goals commit; power 33.18 mW; every check but record passed
 2026-12-23,c06c341,signoff,0.231,0.000,0.053,,0,2172751,791886,make signoff SIGNOFF_FLAGS=--record; SIGNOFF PASS 29 with the record written; check-floorplan failed on utilization 52.45% against 53% (reference updated in a92eb07)
 2026-12-23,65e97a8,release,0.231,0.000,0.053,,0,2172751,791886,clean clone; make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS 30 with lock; goals 13 of 13 (power 33.18 mW); own checks and hand-off pass; release 1.1
+2026-12-23,5713f7f,release,0.231,0.000,0.053,,0,2172751,791886,clean clone after the release records; make signoff SIGNOFF_FLAGS=--release again; SIGNOFF PASS 30; same database and figures; own checks pass
+2026-12-23,210392d,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 7 passed 0 failed
