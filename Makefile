@@ -258,7 +258,7 @@ drc-full-deck: $(FLOW_DIR)/final.gds
 POWER_RUN ?= $(SIGNOFF_OUT)
 POWER_OUT ?= build/power/groups
 
-.PHONY: power-groups
+.PHONY: power-groups power-groups-fails
 power-groups:
 	mkdir -p $(POWER_OUT)
 	POWER_DEF=$(FINAL).def POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_OUT) \
@@ -266,3 +266,7 @@ power-groups:
 	    || { tail -3 $(POWER_OUT)/power_groups.log; exit 1; }
 	tail -1 $(POWER_OUT)/power_groups.log
 	cat $(POWER_OUT)/groups.tsv
+
+# A run folder without the workload's activity must stop it.
+power-groups-fails:
+	scripts/power_groups_fails.sh $(FINAL).def $(POWER_RUN) "$(PINNED) openroad -no_splash -exit -threads 4"

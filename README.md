@@ -157,7 +157,7 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | The flow to GDS, the whole sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make stage-slack`, `make handoff` | The per-stage slack table; the hand-off views under `build/handoff/`, after a sign-off run |
 | `make handoff-fails` | The hand-off and port budget checks on ten spoilt copies of the views, each to be rejected |
-| `make power-groups` | Power of the routed layout by group, with the workload's clock-gating figures, from a sign-off run (`POWER_RUN`, default the last full run) |
+| `make power-groups` | Power of the routed layout by group, with the workload's clock-gating figures, from a sign-off run (`POWER_RUN`, default the last full run); `make power-groups-fails` sees it stop on a run folder without activity |
 | `make drc-full-deck` | The drc check alone with the kit's extra rules, in `build/signoff/full_deck` (about 51 minutes) |
 
 The runs of the flow are listed in `runs/runs.csv`, with a record of each run
