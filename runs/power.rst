@@ -33,7 +33,9 @@ sinks, and the length of the scan hops. Its total lies 1.0% below sign-off's
 figure on both databases below (40.33 against 40.73 mW, 33.01 against
 33.18 mW); sign-off's figure stays the one that is judged. The layout tool's
 own timer was tried first and had not finished the per-pin activity after
-half an hour, so the script runs in OpenROAD.
+half an hour, so the script runs in OpenROAD. The script stops on a missing input and
+when its groups do not add up to its total; ``make power-groups-fails`` gives
+it a run folder without the activity file, and it stops.
 
 2 Release 1.0
 =============
