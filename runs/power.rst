@@ -33,9 +33,10 @@ sinks, and the length of the scan hops. Its total lies 1.0% below sign-off's
 figure on both databases below (40.33 against 40.73 mW, 33.01 against
 33.18 mW); sign-off's figure stays the one that is judged. The layout tool's
 own timer was tried first and had not finished the per-pin activity after
-half an hour, so the script runs in OpenROAD. The script stops on a missing input and
-when its groups do not add up to its total; ``make power-groups-fails`` gives
-it a run folder without the activity file, and it stops.
+half an hour, so the script runs in OpenROAD. The script stops on a missing
+input and when its groups do not add up to its total; ``make
+power-groups-fails`` gives it a run folder without the activity file, and it
+stops.
 
 2 Release 1.0
 =============
@@ -43,9 +44,9 @@ it a run folder without the activity file, and it stops.
 The measurement ran on the routed database of release 1.0 (sha256
 54e6a61f...) with the sign-off folder of the repeat release run on commit
 7cdab2d ("Balkhash-TMU release 1.0", section 5), whose database and figures
-equal those of the release run on f37211a. Sign-off's figures of that run were power 40.73 mW, of which macros
-13.07, registers (sequential) 15.40, clock network 8.09, combinational logic
-4.17 and leakage 0.01 mW.
+equal those of the release run on f37211a. Sign-off's figures of that run
+were power 40.73 mW, of which macros 13.07, registers (sequential) 15.40,
+clock network 8.09, combinational logic 4.17 and leakage 0.01 mW.
 
 2.1 By group
 ------------
@@ -70,11 +71,12 @@ gates draw 19.0 mW, 47% of the block.
 2.2 Clock gating of the workload
 --------------------------------
 
-Forty-seven gates of the RTL clocked 4,975 registers. The pipeline stages
-from CAP to OUT passed the clock in 19.2% of the cycles, the output register
-in 14.0%, the refit stages in 4.1 to 5.2%, and the way slices' command,
+Forty-seven gates of the RTL clocked 4,975 registers. The ingest, hash,
+in-flight, lane and select stages passed the clock in 19.2% of the cycles, the
+output register in 14.0%, the refit stages in 4.1 to 5.2%, and the way slices' command,
 address, data and capture registers in 27.6 to 93.3%. These registers drew
 8.76 mW.
+
 Each gate's registers, the share of cycles in which it passed the clock, and
 the power of its registers were as follows (``gates.tsv``).
 
@@ -176,8 +178,8 @@ behind gates switched 2.12 mW, the free ones on ``clk`` 1.89 mW and
    way[2] u_sram_32            2.112       0.248        0.240        0.775
    way[2] u_sram_64            1.543       0.216        0.001        0.467
 
-Every macro is read once for each segment (the read enable is high in 46.4%
-of the cycles); the 32-bit word of a way is written more often than the 64-bit
+Every macro's read enable is high in 46.4% of the cycles, about once for
+each segment at two cycles a segment; the 32-bit word of a way is written more often than the 64-bit
 one. The macros' energy is that of the accesses that the table needs, and the
 RTL is frozen for it, so they were not changed.
 
@@ -199,17 +201,20 @@ Leaf fanout and cluster size
    flow's span limit of 60 um, set against one leaf that had been routed
    round a macro. Trials on the release netlist, judged at the tree and at
    global route: 120 um gave 1,533 buffers on ``clk``, 200 um 1,309, at the
-   same insertion (1.53 to 1.70 ns) and within 0.05 ns of the release's setup
-   at the ECO stage. The span is now 200 um.
+   same insertion (1.53 to 1.70 ns) and within 0.06 ns of the release's setup
+   at the ECO stage, in the flow's estimates. The span is now 200 um.
 
 Tree depth and buffer sizes
-   The builder keeps to one family of cells (buffers and inverters of
-   ``sg13g2_buf_1``'s family) so that every way from a clock to its
-   registers is alike, as sign-off asks. Its depth follows from balancing the
-   branches behind gates against the free ones: it reported the clock reaching
-   a gate about 1 ns before its last register. With more registers behind
-   gates the tree is deeper (up to 13 levels at the builder's count) but has
-   fewer cells. No cell list was forced.
+   The builder reported that it keeps to the family of ``sg13g2_buf_1`` so
+   that every way from a clock to its registers is alike, as sign-off asks.
+   Release 1.0's tree was built of buffers (``buf_2`` 1,413, ``buf_1`` 529,
+   ``buf_8`` 285 on ``clk``); release 1.1's of inverters for the most part
+   (``inv_8`` 601, ``inv_4`` 489), which the builder chose itself. It
+   reported the clock reaching a gate about 1 ns before its last register in
+   both; the branches behind gates are balanced against the free ones, which
+   may explain the depth of 9 to 13 levels for 6,255 registers. With more
+   registers behind gates release 1.1's tree is deeper at the builder's count
+   (13 levels against 10) but has fewer cells. No cell list was forced.
 
 Cloning of clock gates against buffering behind them
    Every gate of release 1.0 drove one buffer and a subtree behind it, which
@@ -223,8 +228,8 @@ Macro input hold
    The flow repairs hold with a margin of 0.1 ns at the tree, at global
    route and at the ECO, at both corners, and 0.03 ns in shift mode. Of
    release 1.0's 2,646 hold cells only 868 padded macro inputs; 1,700 padded
-   register inputs, where the skew between gated and free branches (0.419 ns)
-   left short paths. The ECO alone added 1,050. The hold cells drew 0.30 mW,
+   register inputs, on short paths under a clock skew that sign-off read as
+   0.419 ns. The ECO alone added 1,050. The hold cells drew 0.30 mW,
    0.7%, so their margins were not lowered: a lower margin would cost hold
    slack, which release 1.0 set as a floor.
 
