@@ -194,9 +194,9 @@ Energy of the workload (nJ)    2,185        1,780
 
 The figure depends on the workload: the configuration and snapshot registers,
 the event counters and the pipeline stages are clocked only when they load
-(Balkhash-TMU block specification, section 7.3), so a chip that keeps the
-input stream full draws more in the pipeline, and one that is idle draws
-about the clock tree, the ungated registers and leakage. Glitch power is not
+(Balkhash-TMU block specification, section 7.3), so a fuller input stream
+than the workload's would draw more in the pipeline and the macros, and an
+idle block less. Only the workload was measured. Glitch power is not
 included. The groups behind these figures are in "Power recovery, release
 1.1".
 

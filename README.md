@@ -129,10 +129,10 @@ Known limits of what was checked:
   always 0, because every seed is a multiple of 64. No test can observe it.
 - The power figure rests on one workload and leaves out glitch power; the
   groups of `make power-groups` read 1% below sign-off's total.
-- The in-flight hazard logic of the table is verified by simulation: the bench
-  compares every output record with the sequential reference model's, and its
-  hazard run (`+test=hazard`) sends segments into the same bucket one to four
-  slots apart, so that each read meets writes still in flight.
+- The in-flight hazard logic of the table is checked by simulation only: the
+  bench compares every output record with the sequential reference model's,
+  and its hazard run (`+test=hazard`) sends segments into the same bucket one
+  to four slots apart, so that reads meet writes still in flight.
 - The floorplan check's starting-utilization row holds the release 1.1
   netlist's 52.45% within half a point. It held 53% before and failed on
   52.45% in the record run, since the clock gates removed 14,577 um2 of enable
