@@ -201,3 +201,17 @@ every own check passed as in section 2 (``make`` exit 0).
 only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the
 environment, on cores 12 to 14. It ended with ``7 passed, 0 failed`` and
 exit 0, in 4 minutes 13 seconds.
+
+6 Release 1.0 rebuilt from its commit
+=====================================
+
+To show that release 1.0 still rebuilds from its own commit, a clean clone of
+commit ac9e65a, the last commit of release 1.0, beside the current locked
+files and with an empty ``build/`` folder, ran ``taskset -c 0-7 make signoff
+SIGNOFF_FLAGS=--release``. The flow rebuilt release 1.0's routed database
+(sha256 54e6a61f...), the command ended in ``SIGNOFF PASS balkhash_tmu: 30
+passed; not applicable: frozen, rebuilt, levels, faults`` with ``PASS  lock
+3 of 3``, ``PASS  goals 10 of 10`` and ``PASS  record 21 of 21``, its figures
+line equalled that of release 1.0's release run (power 40.729 mW, setup
++0.041996 ns, hold +0.017426 ns, 40,661 synthesized cells), and every own
+check passed (``make`` exit 0).

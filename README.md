@@ -82,9 +82,12 @@ the locked files, with an empty `build/` folder:
     git checkout ac9e65a
     make signoff SIGNOFF_FLAGS=--release
 
-rebuilds its routed database (sha256 54e6a61f...) and its figures. The lock
-check passes there too: `tb/pending`, which the lock added later, counts as
-empty where it is missing.
+rebuilds its routed database (sha256 54e6a61f...) and its figures. A clean
+clone of ac9e65a ran exactly this after release 1.1 was cut, against the
+current locked files: SIGNOFF PASS, 30 passed, with the lock compared
+(`tb/pending`, which the lock added later, counts as empty where it is
+missing), the same database and the same figures line as release 1.0's
+release run, and every own check passed (`runs/release_1_1.rst`, section 6).
 
 ## Hand-off
 
