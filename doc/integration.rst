@@ -420,7 +420,8 @@ The sign-off run did not check:
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
   10,000 cells. They ran in a run of their own on each release's routed
-  database ("DRC with the kit's extra rules");
+  layout, and none of the 862 rules, 272 of them extra, marked it ("DRC with
+  the kit's extra rules", sections 2 and 4);
 * 520 of 20,238 compare points of the RTL against the netlist, among them the
   lanes' squares, which rest on 20,000 random cycles rather than a proof;
 * glitch power, since the power figure comes from activity without cell

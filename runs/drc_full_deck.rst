@@ -71,3 +71,27 @@ marks the block. So no marker had to be fixed or listed.
 * The run is not part of the release run: ``make signoff`` does not start it,
   since it takes about 51 minutes on one core a part. It must be run again
   with ``make drc-full-deck`` after any change of the layout.
+
+4 Release 1.1
+=============
+
+The run was repeated on release 1.1's routed layout with ``make
+drc-full-deck FULL_DECK_OUT=build/signoff/full_deck_11``, from the working
+tree at commit 65e97a8, in the background on cores 8 to 11 while the release
+run went on beside it. It read ``build/flow/13_shift.def`` with sha256
+ab064bce22cb8b3b..., the same file, byte for byte, as the routed DEF of the
+release run on that commit ("Balkhash-TMU release 1.1"), and the GDS
+streamed from it by the same target. Its lines were as follows.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3480 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL balkhash_tmu (not signed off): 1 passed; not run: lock, design, ... (every other check)
+
+The check held the GDS to the database (0 missing shapes, 0 differing
+cells), the deck item reads "ran 862 KLayout rules", and each of the nine
+report databases (front end, back end, wells and the six parts of the extra
+rules) holds no marker. The run took longer than the first (3,480 s against
+3,053) with the release run sharing the machine.

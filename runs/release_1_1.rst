@@ -171,8 +171,9 @@ Worst stage in the slack table  F4, +0.041 ns         CAP, +0.217 ns
 ================
 
 * The kit's extra DRC rules are not part of a release of over 10,000 cells.
-  They run on release 1.1's routed layout with ``make drc-full-deck`` in a
-  run of their own ("DRC with the kit's extra rules").
+  They ran on release 1.1's routed layout with ``make drc-full-deck`` in a
+  run of their own beside the release run: 862 rules, no marker ("DRC with
+  the kit's extra rules", section 4).
 * The density rules were not run.
 * The inside of the six SRAM macros, black boxes in DRC and LVS.
 * 520 of 20,238 compare points of the RTL check rest on 20,000 random

@@ -52,7 +52,7 @@ kit's extra DRC rules come from runs of their own (`runs/drc_full_deck.rst`).
 | Coverage | 90% of lines and branches | 100%, 98.9% | 100% of lines, 98.9% of branches | coverage check |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | mutants check |
 | DRC, LVS | no marker | clean | no DRC marker on the kit's main rules, LVS clean | drc and lvs checks |
-| DRC, the kit's extra rules | no marker | 862 rules, no marker | see `runs/drc_full_deck.rst` | `make drc-full-deck` |
+| DRC, the kit's extra rules | no marker | 862 rules, no marker | 862 rules, no marker (run of its own on the release run's routed DEF) | `make drc-full-deck`, `runs/drc_full_deck.rst` |
 
 The worst setup slack of each pipeline stage, with every cloned register
 beside its original and its placed fanout, is in `runs/stage_slack.rst`,
