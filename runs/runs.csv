@@ -28,3 +28,4 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,210392d,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 7 passed 0 failed
 2026-12-23,ac9e65a,release,0.042,0.000,0.017,,0,2172751,823026,release 1.0 rebuilt from its last commit after release 1.1; make signoff SIGNOFF_FLAGS=--release on a clean clone; SIGNOFF PASS 30 with the current lock; same database and figures
 2026-12-23,65e97a8,drc_full_deck,,,,,0,2172751,791886,make drc-full-deck on release 1.1's routed DEF (same bytes as the release run's); 862 rules with the extra ones; no marker; 3480 s beside the release run
+2026-12-23,6fb3eb5,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 7 passed 0 failed
