@@ -201,7 +201,7 @@ every own check passed as in section 2 (``make`` exit 0).
 ``.ci/run`` ran on a clean clone of commit 210392d with an empty ``HOME`` and
 only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the
 environment, on cores 12 to 14. It ended with ``7 passed, 0 failed`` and
-exit 0, in 4 minutes 13 seconds. After the records of sections 6 and the whole-deck DRC, it
+exit 0, in 4 minutes 13 seconds. After the records of section 6 and of the whole-deck DRC, it
 ran again in the same way on a clean clone of commit 6fb3eb5, on cores 8 to
 14: ``7 passed, 0 failed``, exit 0, in 2 minutes 56 seconds. Only this record
 changed after that commit.
