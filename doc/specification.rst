@@ -619,8 +619,9 @@ changing data.
 Registers that load in only some cycles sit behind a clock gate
 (``tmu_clock_gate``, the kit's ``sg13g2_slgcp_1``) whose enable is their load
 condition, and behind it they load in every clock edge that passes. The gated
-groups are the pipeline stages from CAP to OUT, enabled by their valid bits,
-the way slices' command, address, data and capture registers, and, since the
+groups are the pipeline stages from I0 to OUT, enabled by the accepted beat
+or by the valid bit of the stage before, the way slices' command, address,
+data and capture registers, and, since the
 power measurement of release 1.0 named them as clocked without need, the
 following groups, each with its own gate.
 
