@@ -33,7 +33,8 @@ sinks, and the length of the scan hops. Its total lies 1.0% below sign-off's
 figure on both databases below (40.33 against 40.73 mW, 33.01 against
 33.18 mW); sign-off's figure stays the one that is judged. The clock group
 and the gates equal sign-off's clock figure within 0.01 mW; the difference
-lies in the registers (0.11 mW) and the other cells (0.26 mW), and its cause
+lies in the registers (0.11 mW), the other cells (0.26 mW) and the macros
+(0.03 mW), and its cause
 was not traced, so the groups serve for shares and comparisons. The layout tool's
 own timer was tried first and had not finished the per-pin activity after
 half an hour, so the script runs in OpenROAD. The script stops on a missing
