@@ -192,10 +192,25 @@ Bits      Field
 47:32     Looper links in the event
 63:48     Single records in the event, flushed and overflow
 64        The event was ended by TLAST on a presumed first beat
+65        At least one overflow record of the event left the block
 127:125   4
 ========  ==============================================================
 
 Only the end-of-event record has ``m_axis_tlast`` set.
+
+Bit 65 lets downstream reconstruction mark an event that lost pairs to a full
+bucket without counting records. It is set by the edge that registers an
+overflow record (a single record with bit 116 set) into the output register,
+and it is cleared by the edge that registers the end-of-event record, so it
+covers exactly the overflow records between the previous end-of-event record
+and this one. Because the input stays closed from the TLAST segment until the
+slot after the end-of-event record, every overflow record in that span belongs
+to the event. The rule holds however the event ends: by TLAST, by a protocol
+error, or by a protocol error in an event with no accepted segment, whose
+bit 65 is 0. Drained singles (bit 116 clear) never set it. A compute reset
+clears it with the event in progress, so after a reset it reports only the
+overflow records that left after the release. Bit 65 is 0 in release 1.1 and
+carries the flag from release 1.2, whose ``IDENT`` version is 2.
 
 4 Arithmetic
 ============
@@ -540,7 +555,7 @@ reads 0 and ignores writes.
 =======  ==================  ======  ============  =================================================
 Offset   Name                Access  Reset         Fields
 =======  ==================  ======  ============  =================================================
-0x000    ``IDENT``           RO      0x544D0103    [31:16] 0x544D, [15:8] version 1, [7:0] ``WAYS``
+0x000    ``IDENT``           RO      0x544D0203    [31:16] 0x544D, [15:8] version, [7:0] ``WAYS``
 0x004    ``STATUS``          RO      0             [0] update not yet taken by the compute domain,
                                                    [1] snapshot in progress
 0x010    ``CUT_CURV``        RW      0x00000040    [15:0] ``cut_curv``
@@ -557,7 +572,9 @@ Offset   Name                Access  Reset         Fields
 0x058    ``CNT_PROTOCOL``    RO      0             Snapshot copy
 =======  ==================  ======  ============  =================================================
 
-Bits that a field does not cover read 0. ``SNAPSHOT`` reads 0. A read in the
+The ``IDENT`` version is 2 from release 1.2, whose end-of-event record carries
+the overflow flag of section 3.2, and 1 in release 1.1, so that software can
+tell the two apart. Bits that a field does not cover read 0. ``SNAPSHOT`` reads 0. A read in the
 cycle after a write to the same address returns the written value.
 
 A transfer is taken when ``hsel`` is high, ``htrans`` is NONSEQ or SEQ and
@@ -638,12 +655,18 @@ Active hash shifts and z0 window       clk     24       the activation of an upd
 Cut clones of each comparator lane     clk     32       the activation of an update
 =====================================  ======  =======  ==============================
 
+Release 1.2's ``overflow_seen`` is the exception: it loads only at an overflow
+or an end-of-event record but is clocked in every cycle, because it was added
+by a metal change, which cannot add a clock gate.
+
 7.4 Test
 --------
 
-Full scan covers every flop of both domains in eight chains. Chains 0 to 6 are
+Full scan covers every flop of both domains in eight chains, spare flops and a
+flop that a metal change took from them aside (section 11.4). Chains 0 to 6 are
 on ``clk`` and chain 7 on ``hclk``. Clock gates take ``scan_en`` as their test
-enable.
+enable. A compute and a fabric reset must follow a scan test before functional
+use.
 
 8 Figures
 =========
@@ -719,7 +742,10 @@ Die                                   core plus 10.08 and 11.34 um a side  1,886
 
 The core is fixed at these 3,888 sites and 308 rows in the layout settings,
 and the floorplan stops if the netlist moves the utilization more than one
-point from 53%. The hold padding of section 10.4 and the clock trees are added
+point from 53%. The floorplan check holds every later netlist, spare cells
+included, at or below 53% with the half point of band that release 1.0 had
+above it. Release 1.1's netlist measured 52.45%, and the base of release 1.2
+with its spare cells 52.83%. The hold padding of section 10.4 and the clock trees are added
 by repair and are not part of the definition.
 
 9.2 Macro placement
@@ -900,3 +926,193 @@ way, 672 cells in all and about 11,000 um2, placed in the channels. The enable
 pins ``A_MEN``, ``A_WEN`` and ``A_REN`` need about 0.16 ns at the slow corner,
 one delay cell each. The two cells add about 1.1 ns to the write path at the
 slow corner, which still leaves more than 4 ns of setup slack into the macro.
+
+11 Spare cells and metal-only changes
+=====================================
+
+11.1 Base and change
+--------------------
+
+Release 1.2 is made in two steps. The base is release 1.1's RTL and flow, with
+groups of spare cells placed in the standard-cell area and fixed before the
+main placement. The change of sections 3.2 and 6 is then wired through spare
+cells on the base's routed layout, in metal and vias alone. Every cell keeps its
+master and its place, and no cell is added or removed, so the base layers of
+release 1.2 are those of the base. The spare cells that the change leaves free
+serve the next change.
+
+11.2 Reach and count
+--------------------
+
+A metal change joins a spare cell to the logic around it, so the wire from the
+nearest group sets its cost. The reach is the largest Manhattan distance from
+a standard-cell site to the nearest group, and it is 175 um. A connection
+through a spare then adds at most about 350 um of wire, about 61 fF at the
+flow's 0.173 fF/um. At the slow corner, with a 0.2 ns input slew, the kit's
+Liberty gives the delays in the following table for that load (estimates).
+
+================  ==========  ===============
+Spare             Delay (ns)  Transition (ns)
+================  ==========  ===============
+``inv_1``         0.40        0.40
+``mux2_1``        0.49        ..
+``nand2_1``       0.55        0.57
+``nor2_1``        0.69        0.79
+================  ==========  ===============
+
+A connection through one spare therefore costs up to 0.7 ns, about 10% of the
+7.142 ns period, so a change is planned on paths with that much setup slack,
+and a long connection takes a NAND form or the group's buffer.
+
+The groups sit on a diamond lattice, 350 um apart along a row and 175 um
+between rows, with alternate rows offset by 175 um, so that the Manhattan
+circles of radius 175 um tile the core. A lattice point that falls on a macro
+or its halo moves to the nearest row beside it, and a group is added wherever a
+site beside the macros is still out of reach. The spare sites script generates
+the sites. The count and cost follow in the following table.
+
+=========================================  ===============
+Item                                       Value
+=========================================  ===============
+Reach, Manhattan                           175 um
+Groups                                     50
+Farthest standard-cell site from a group   174.0 um
+Cells per group                            14
+Area per group                             163.3 um2
+Spare cells                                700
+Spare area                                 8,165 um2
+Share of the core                          0.38%
+Starting utilization without spares        52.45%
+Starting utilization with spares           52.83%
+=========================================  ===============
+
+The starting utilization must stay at or below the 53% at which the outline
+was sized. A reach of 150 um would need 69 groups and about 53.0%, so 175 um is
+the shortest reach that the outline holds. The distances are taken straight
+through the macro rows, which a signal crosses only on Metal5, so a site in the
+channel between the first and second macro rows is up to about 209 um from a
+group that it reaches without crossing a macro.
+
+11.3 Group contents
+-------------------
+
+The mix covers the metal changes that this logic most often needs: a new
+register bit with its set and clear terms, a new source into a record field or
+a read multiplexer, and a constant changed under an address decode, such as a
+version field, which takes an AND and an OR of the decode with the read
+transfer. Each group holds the cells in the following table.
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+``sg13g2_nand2_1``     2      AND and OR terms, decodes
+``sg13g2_nor2_1``      2      AND and OR terms, set and clear of a flag
+``sg13g2_inv_1``       2      Polarity
+``sg13g2_a21oi_1``     1      AND-OR term, such as a gated set
+``sg13g2_o21ai_1``     1      OR-AND term, such as a gated enable
+``sg13g2_mux2_1``      1      A new source into a register's data
+``sg13g2_xor2_1``      1      Compare, parity, a polarity under control
+``sg13g2_buf_2``       1      A long ECO wire or a split load
+``sg13g2_dfrbpq_1``    1      A new state bit, with asynchronous reset
+``sg13g2_tielo``       1      Ties every input of the group
+``sg13g2_tiehi``       1      Holds the flop's reset inactive
+=====================  =====  ==============================================
+
+The flop, the buffer and the ties fill the south row of a group, and the gates
+its north row, about 24 um wide. A group is named ``spare_G``, its tie nets
+``spare_G_low`` and ``spare_G_high``, and its cells ``spare_G_KIND`` or
+``spare_G_KIND_N`` with the kinds ``dff``, ``buf``, ``tielo``, ``tiehi``,
+``nand2``, ``nor2``, ``inv``, ``aoi21``, ``oai21``, ``mux2`` and ``xor2``. A
+spare is free while its inputs are on its group's tie nets.
+
+11.4 Connections
+----------------
+
+Every input of a spare gate and the flop's data input are tied to the group's
+``sg13g2_tielo``, and the flop's ``RESET_B`` to its ``sg13g2_tiehi``. Outputs
+are open. The tied gates never switch, so they draw leakage alone, and the
+structure check needs no entry for them.
+
+A metal change cannot add a clock buffer, so every spare flop is clocked in the
+base. A flop that the clock tree builder took as a sink would get a leaf buffer
+of its own wherever no register lies near, and the first base built so drew
+1.2 mW more than release 1.1. Each spare flop therefore joins, once the tree is
+built, the nearest leaf net with a free fanout slot: a leaf of the
+free-running ``clk`` or ``hclk`` tree within 100 um, else the nearest leaf of a
+gated branch. No tree buffer is added. A spare on a gated leaf runs only while
+that gate is open, so a change takes it only for a register that loads under
+that enable, or a spare on a free-running leaf. The clock tree, its cells,
+places and sinks, then stays as it is through a metal change.
+
+The spare flops are plain flops and sit on no scan chain, because their clock
+and data are not those of the chains until a change takes them. A flop that a
+change takes into use is therefore not scanned, which the change's record
+lists, and full scan of section 7.4 covers every flop but those.
+
+The groups are placed at their sites and fixed before global placement, so no
+later stage moves them. The spare cells are marked dont-touch, so repair
+leaves them as they are.
+
+11.5 Making a change
+--------------------
+
+A change starts as RTL, model and test changes in a patch, and the patched
+copy's testbench must pass before the layout is touched. The layout step runs
+on the base's routed database. For every cell that the change needs, it takes
+the nearest free spare of that type to the pins that the cell joins, frees the
+spare's tied inputs, connects it, destroys the wires of every net whose pins
+changed and reroutes them incrementally, and writes the change's database. No
+cell is added, removed, moved or resized, so a hold miss or an antenna
+violation of a change can be mended only by its routes or the group's buffer
+and inverters. The spare mix holds no delay cell or diode.
+
+The change signs off with a configuration of its own, on the same limits. It
+compares the final layout with the base's routed layout and holds the ports,
+the placement, the base layers, the pins and their order, the outline and the
+clock tree's cells, places and sinks. Only Metal1 to Metal5 and Via1 to Via4 may
+change, and the router may move the wires of neighbouring nets on them, clock
+wires included, which only timing judges. Its goals are no cell added,
+removed, moved or resized, setup slack of at least +0.100 ns, hold slack of at
+least +0.017 ns, at most 33.6 mW on the workload, a latency of exactly 14
+cycles, and the locked rate and outline goals. Its equivalence checks compare
+the final netlist with the patched RTL and its new synthesis.
+
+The base is the last stage of the flow, a functional hold repair after the
+shift stage. The shift stage resizes drivers for slew in mode ``shift``, and in
+the first base that took hold at a macro address input to -0.12 ns at the fast
+corner. The last stage repairs functional hold with a margin of 0.1 ns, and
+0.2 ns at the macro inputs, where sign-off's minimum-RC fast corner reads up to
+0.1 ns less than the flow.
+
+11.6 Release 1.2's change
+-------------------------
+
+The flag of section 3.2 is one register, ``overflow_seen``, on ``clk`` with the
+compute reset, whose next state is (overflow record or flag) and not
+end-of-event record. The end-of-event record takes it at bit 65 through the
+output register's data multiplexer, whose select for the end-of-event record
+is the net that already gates bit 64. The version of section 6 changes the read
+data of ``hrdata[8]`` and ``hrdata[9]`` under the ``IDENT`` decode, after
+their hold multiplexer. The change takes the spare cells in the following
+table.
+
+=====================  =====  ==================================================
+Cell                   Count  Function
+=====================  =====  ==================================================
+``sg13g2_dfrbpq_1``    1      ``overflow_seen``, on a free-running ``clk`` leaf
+``sg13g2_nor2_1``      2      Its next state
+``sg13g2_mux2_1``      1      Bit 65 of the record: the old data, or the flag
+                              for an end-of-event record
+``sg13g2_nand2_1``     1      ``IDENT`` decode, ``haddr[11:6]`` and
+                              ``haddr[5:2]`` zero
+``sg13g2_nor2_1``      1      Read transfer of ``IDENT``
+``sg13g2_nor2_1``      1      ``hrdata[8]`` data cleared for ``IDENT``
+``sg13g2_nor2_1``,     1, 1   ``hrdata[9]`` data set for ``IDENT``
+``sg13g2_inv_1``
+=====================  =====  ==================================================
+
+``overflow_seen`` is clocked in every cycle although it loads only at an
+overflow or an end-of-event record, because a metal change cannot add a clock
+gate. It is not on a scan chain. Like every register, it holds shifted or
+random data after a scan test, so a compute reset must follow a scan test
+before functional use.
