@@ -37,7 +37,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 # ----------------------------------------------------------------------------
 define stage
 $(FLOW_DIR)/$(1).stamp: FORCE | $(FLOW_DIR)/$(2)
-	@$(STAMP) $$@ $(FLOW_DIR)/$(2) flow/$(3).tcl $(SETTINGS) $(SDC)
+	@$(STAMP) $$@ $(FLOW_DIR)/$(2) flow/$(3).tcl $(SETTINGS) $(SDC) $(4)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
 	$(LAYOUT) flow/$(3).tcl > $(FLOW_DIR)/$(1).log 2>&1
@@ -47,28 +47,38 @@ $(eval $(call stage,2_floorplan,1_synth.v,floorplan))
 $(eval $(call stage,3_scan_swap,2_floorplan.odb,scan_swap))
 $(eval $(call stage,4_pins,3_scan_swap.odb,pins))
 $(eval $(call stage,5_grid,4_pins.odb,power_grid))
-$(eval $(call stage,6_gplace,5_grid.odb,global_place))
+$(eval $(call stage,5a_spares,5_grid.odb,spare_cells,flow/spare_sites.tcl))
+$(eval $(call stage,6_gplace,5a_spares.odb,global_place))
 $(eval $(call stage,7_stitch,6_gplace.odb,scan_stitch))
 $(eval $(call stage,8_place,7_stitch.odb,place))
 $(eval $(call stage,9_cts,8_place.odb,clock_tree))
-$(eval $(call stage,10_grt,9_cts.odb,global_route))
+$(eval $(call stage,9a_spare_clocks,9_cts.odb,spare_clocks))
+$(eval $(call stage,10_grt,9a_spare_clocks.odb,global_route))
 $(eval $(call stage,11_route,10_grt.odb,detail_route))
 $(eval $(call stage,12_eco,11_route.odb,eco))
 $(eval $(call stage,13_shift,12_eco.odb,eco_shift))
+$(eval $(call stage,13a_func_hold,13_shift.odb,func_hold))
+$(eval $(call stage,14_spare_eco,13a_func_hold.odb,spare_eco))
 
-floorplan: $(FLOW_DIR)/5_grid.odb
+floorplan: $(FLOW_DIR)/5a_spares.odb
 place: $(FLOW_DIR)/8_place.odb
 cts: $(FLOW_DIR)/9_cts.odb
 grt: $(FLOW_DIR)/10_grt.odb
 route: $(FLOW_DIR)/11_route.odb
-eco: $(FLOW_DIR)/13_shift.odb
+eco: $(FLOW_DIR)/13a_func_hold.odb
+spare-eco: $(FLOW_DIR)/14_spare_eco.odb
 
 # ----------------------------------------------------------------------------
 # Routed layout
 # ----------------------------------------------------------------------------
-FINAL = $(FLOW_DIR)/13_shift
+# The base with its spare cells, and release 1.2's change made on it in metal
+BASE  = $(FLOW_DIR)/13a_func_hold
+FINAL = $(FLOW_DIR)/14_spare_eco
 
-gds: $(FLOW_DIR)/final.gds
+gds: $(FLOW_DIR)/base.gds $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/base.gds: $(BASE).odb scripts/merge_gds.py
+	klayout -zz -r scripts/merge_gds.py -rd def=$(BASE).def -rd gds=$@ > $(FLOW_DIR)/base_gds.log 2>&1
 
 $(FLOW_DIR)/final.gds: $(FINAL).odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(FINAL).def -rd gds=$@ > $(FLOW_DIR)/final_gds.log 2>&1
@@ -91,7 +101,7 @@ $(FLOW_DIR)/8_place.v: $(FLOW_DIR)/8_netlist.stamp
 CHECK_FLOORPLAN = scripts/check_floorplan.sh
 
 check-floorplan: $(FLOW_DIR)/8_place.odb
-	$(CHECK_FLOORPLAN) $(FLOW_DIR)/3_scan_swap.def $(FLOW_DIR)/8_place.def
+	$(CHECK_FLOORPLAN) $(FLOW_DIR)/5a_spares.def $(FLOW_DIR)/8_place.def
 
 # The bad case must fail, and for the reasons it plants.
 check-floorplan-fails: $(FLOW_DIR)/8_place.odb
@@ -146,21 +156,56 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails
 
 signoff:
-	$(MAKE) gds
+	$(MAKE) gds eco-synth
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	(cd $(ECO_ROOT) && signoff run $(ECO_TOML) --out $(ECO_OUT) $(SIGNOFF_FLAGS)) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) stage-slack SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) stage-slack SLACK_SPEF=$(ECO_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) handoff HANDOFF_SIGNOFF=$(ECO_OUT)/parasitics || status=1; \
 	$(MAKE) stage-slack-fails || status=1; \
-	$(MAKE) handoff-fails || status=1; \
+	$(MAKE) handoff-fails HANDOFF_SIGNOFF=$(ECO_OUT)/parasitics || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the patched copy
+# ----------------------------------------------------------------------------
+# The RTL, model and test changes of release 1.2 are a patch, applied to a copy
+# beside the project, so that sign-off there compares the same locked files.
+# The copy shares this project's build folder.
+ECO_ROOT ?= $(CURDIR).eco
+ECO_TOML  = signoff/$(DESIGN)_eco.toml
+ECO_OUT   = build/signoff/eco
+ECO_DFT   = DFT_NETLIST=build/flow/14_spare_eco.v DFT_DIR=build/dft_eco
+
+.PHONY: eco-copy eco-synth eco-function eco-own-checks spare-eco
+
+eco-copy:
+	test "$(abspath $(ECO_ROOT))" != "$(CURDIR)"
+	rm -rf $(ECO_ROOT)
+	eco/apply.sh $(ECO_ROOT)
+	ln -s $(abspath build) $(ECO_ROOT)/build
+
+eco-synth: eco-copy
+	$(MAKE) -C $(ECO_ROOT) synth FLOW_DIR=build/eco_synth
+
+eco-function: eco-copy
+	cd $(ECO_ROOT) && signoff run $(ECO_TOML) --only lock,design,bench --out build/ci/eco_function
+
+# Scan shift and reset checks of the changed netlist, against the patched RTL
+eco-own-checks: $(FINAL).odb
+	status=0; \
+	for check in scan-sim scan-sim-fails xcheck xcheck-fails; do \
+	    $(MAKE) -C $(ECO_ROOT) $$check $(ECO_DFT) || { echo "signoff: $$check of the change failed"; status=1; }; \
+	done; \
 	exit $$status
 
 ci:
 	passed=0; failed=0; \
-	for check in function place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
+	for check in function eco-function place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
 	    if $(MAKE) $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: $$check failed"; failed=$$((failed + 1)); fi; \
 	done; \
@@ -195,7 +240,7 @@ COMMIT        = $(shell git describe --always --dirty)
 
 stage-slack:
 	mkdir -p $(SLACK_DIR)
-	SLACK_COMMIT=$(COMMIT) $(PINNED) $(LAYOUT) scripts/stage_slack.tcl > $(SLACK_DIR)/stage_slack.log 2>&1 \
+	SLACK_COMMIT=$(COMMIT) SLACK_DB=$(FINAL).odb $(PINNED) $(LAYOUT) scripts/stage_slack.tcl > $(SLACK_DIR)/stage_slack.log 2>&1 \
 	    || { tail -3 $(SLACK_DIR)/stage_slack.log; exit 1; }
 	tail -1 $(SLACK_DIR)/stage_slack.log
 
@@ -217,7 +262,7 @@ handoff:
 	cp $(HANDOFF_SIGNOFF)/typ_1p20V_25C.spef $(HANDOFF_DIR)/$(DESIGN)_nom.spef
 	cp $(HANDOFF_SIGNOFF)/fast_1p32V_m40C.spef $(HANDOFF_DIR)/$(DESIGN)_min.spef
 	for view in func shift slow typ fast; do \
-	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF_DIR) $(PINNED) $(LAYOUT) scripts/handoff.tcl \
+	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FINAL).odb $(PINNED) $(LAYOUT) scripts/handoff.tcl \
 	        > $(HANDOFF_DIR)/work/$$view.log 2>&1 || { tail -3 $(HANDOFF_DIR)/work/$$view.log; exit 1; }; \
 	done
 	scripts/lef_antenna.py $(HANDOFF_DIR)/work/abstract.lef $(FINAL).def $(HANDOFF_DIR)/$(DESIGN).lef $(KIT_LEF) \

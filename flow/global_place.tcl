@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/stage.tcl
-open_stage 5_grid
+open_stage 5a_spares
 
 set_routing_layers -signal $signal_layers
 

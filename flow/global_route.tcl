@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 source flow/stage.tcl
-open_stage 9_cts
+open_stage 9a_spare_clocks
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

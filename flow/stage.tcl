@@ -42,6 +42,14 @@ proc check_constraints {} {
     with_output_to_variable messages { check_setup -verbose }
     puts -nonewline $messages
     set faults [regsub -all {Warning: There is 1 input port missing set_input_delay.\n  rst_n\n} $messages ""]
+
+    # Spare flops have no clock until they join the tree's leaves.
+    set spare_clocks [regsub -all -line {^  spare_\d+_dff/CLK\n} $faults ""]
+    set spares [expr {([string length $faults] - [string length $spare_clocks]) > 0}]
+    if {$spares && [regexp {Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.\n} $spare_clocks line count]
+        && $count == [regexp -all -line {^  spare_\d+_dff/CLK$} $faults]} {
+        set faults [string map [list $line ""] $spare_clocks]
+    }
     if {[string trim $faults] ne ""} {
         error "constraints: check_setup is not clean"
     }

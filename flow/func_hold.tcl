@@ -1,0 +1,49 @@
+# ============================================================================
+# func_hold.tcl : functional hold repair after the shift stage
+# ============================================================================
+
+# The shift stage repairs slew and hold in mode shift, and its resized
+# drivers can take functional hold at the macro inputs below zero unseen.
+# Sign-off's fast corner, at minimum RC, also reads about 0.1 ns less hold
+# at those inputs than the flow's nominal extraction. Functional hold is
+# therefore repaired last, with that much more margin at the macros.
+set ::clock_tree_built 1
+source flow/stage.tcl
+open_stage 13_shift
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set reports $flow_dir/reports
+
+extract_for_timing 13a_func_hold_start
+report_stage 13a_func_hold_start
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+set macro_clocks [get_pins *u_macro/A_CLK]
+set_clock_uncertainty -hold [expr {$hold_uncertainty_ns + $macro_hold_margin_ns}] $macro_clocks
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routes and fill again
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $reports/13a_func_hold_drc.rpt \
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
+    -or_seed $route_seed -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/13a_func_hold_antennas.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 13a_func_hold
+set_clock_uncertainty -hold $hold_uncertainty_ns $macro_clocks
+
+extract_for_timing 13a_func_hold
+report_stage 13a_func_hold
