@@ -1,7 +1,7 @@
 # ============================================================================
 # check_floorplan.tcl : placed layout held to floorplan and scan targets
 # ============================================================================
-# Environment: CHECK_DEF, CHECK_PART (start: the DEF after the scan swap;
+# Environment: CHECK_DEF, CHECK_PART (start: the DEF after the spare cells;
 # placed: the placed DEF) and optionally CHECK_SETTINGS.
 
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/settings.tcl"}]
@@ -41,17 +41,15 @@ if {$::env(CHECK_PART) eq "start"} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
-        if {[dict exists $scan_twins [$master getName]]} { incr plain }
+        # Spare flops stay off the chains until a change takes them into use
+        if {[dict exists $scan_twins [$master getName]] && ![string match spare_* [$inst getName]]} { incr plain }
     }
     verdict scan_swap [expr {$plain == 0}] "$plain flops without scan"
     set utilization [expr {$used / $core_area}]
-    # The starting utilization of the frozen outline with the current netlist,
-    # held within half a point. It was 53.12% at release 1.0, the sizing
-    # target of 53%; the clock gates of release 1.1 removed 14,577 um2 of
-    # enable multiplexers from the netlist.
-    set start_utilization 0.5245
-    verdict utilization [expr {abs($utilization - $start_utilization) <= 0.005}] \
-        [format "%.2f%% against %.2f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    # The outline was sized at 53% starting utilization. A later netlist,
+    # spare cells included, must not exceed that by more than half a point.
+    verdict utilization [expr {$utilization <= $target_utilization + 0.005}] \
+        [format "%.2f%%, at most %.2f%% + 0.50" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
     set aspect [expr {double([$core dx]) / [$core dy]}]
     verdict outline [expr {abs($aspect - $core_aspect) <= 0.03}] \
         [format "core %.2f x %.2f um, %.3f:1, north edge long" [um [$core dx]] [um [$core dy]] $aspect]
