@@ -5,6 +5,7 @@
 FLOW_DIR   ?= build/flow
 RTL        ?= $(sort $(wildcard rtl/*.v))
 DFT_DIR    ?= build/dft
+DFT_NETLIST ?= $(FLOW_DIR)/8_place.v
 
 KIT_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -18,15 +19,15 @@ DFT_SIM     = poppy sim --seed 1 --threads 1 --repeat -nospecify -DFUNCTIONAL --
 
 .PHONY: scan-sim scan-sim-fails xcheck xcheck-fails
 
-scan-sim: $(FLOW_DIR)/8_place.v
+scan-sim: $(DFT_NETLIST)
 	@scripts/scan_sim.sh check $(DFT_DIR)/scan_sim $< \
 	    "$(DFT_SIM) --top tb_scan_shift tests/dft/tb_scan_shift.sv $(KIT_MODELS)"
 
-scan-sim-fails: $(FLOW_DIR)/8_place.v
+scan-sim-fails: $(DFT_NETLIST)
 	@scripts/scan_sim.sh fails $(DFT_DIR)/scan_sim_fails $< \
 	    "$(DFT_SIM) --top tb_scan_shift tests/dft/tb_scan_shift.sv $(KIT_MODELS)"
 
-xcheck: $(FLOW_DIR)/8_place.v
+xcheck: $(DFT_NETLIST)
 	@scripts/xcheck.sh check $(DFT_DIR)/xcheck \
 	    "$(DFT_SIM) --top tb_xcheck tests/dft/tb_xcheck.sv $(KIT_MODELS)" $< $(RTL)
 
