@@ -38,6 +38,16 @@ set rewire {
     {u_ahb_regs.hrdata[9]$_DFFE_PN0P_/D}    data_9
 }
 
+# Cells of the base's synthesis that the change names, with their functions
+# (repair may have resized them)
+set anchors {
+    _35594_ sg13g2_a22oi
+    _34157_ sg13g2_inv
+    _34149_ sg13g2_nor4
+    _34141_ sg13g2_or2
+    _34423_ sg13g2_o21ai
+}
+
 # ----------------------------------------------------------------------------
 # Helpers
 # ----------------------------------------------------------------------------
@@ -72,6 +82,18 @@ proc is_free {inst} {
         }
     }
     return 1
+}
+
+# A base from another synthesis must stop the change, not be wired blindly.
+foreach {name function} $anchors {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [regsub {_\d+$} [[$inst getMaster] getName] ""] ne $function} {
+        error "spare_eco: $name is not the $function of the base"
+    }
+}
+set protocol [[pin_of {u_flush.event_protocol$_DFFE_PP0P_/Q}] getNet]
+if {[[pin_of _35594_/B1] getNet] ne $protocol} {
+    error "spare_eco: _35594_ is not the select of the end-of-event record's bit 64"
 }
 
 # ----------------------------------------------------------------------------
