@@ -101,7 +101,7 @@ set setup_goal_ns      -0.36
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 set cts_cluster_size    8
-set max_clock_fanout    8
+set max_fanout    8
 set spare_clock_reach_um 100.0
 set cts_max_skew        0.15
 set cts_max_sink_slew   0.18

@@ -24,7 +24,7 @@ proc nearest_leaf {inst leaves} {
     set best ""
     set best_distance 0
     foreach net $leaves {
-        if {[llength [$net getITerms]] - 1 >= $::max_clock_fanout} continue
+        if {[llength [$net getITerms]] - 1 >= $::max_fanout} continue
         foreach iterm [$net getITerms] {
             lassign [centre [$iterm getInst]] sink_x sink_y
             set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]

@@ -158,8 +158,23 @@ foreach {name kind pins} $change {
 global_route -start_incremental
 
 # Net of each source, read before any pin moves
+# A base net at the fanout limit hands the new load to the input of its
+# buffer, which carries the same signal.
 proc source_net {source} {
-    if {[string first / $source] >= 0} { return [[pin_of $source] getNet] }
+    if {[string first / $source] >= 0} {
+        set net [[pin_of $source] getNet]
+        while {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1 >= $::max_fanout} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                error "spare_eco: [$net getName] of $source is at the fanout limit"
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        return $net
+    }
     set inst [dict get $::chosen $source]
     set output [output_of $inst]
     set net [$output getNet]

@@ -17,12 +17,13 @@ gds   = "build/flow/final.gds"
 # ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
-# Every cell keeps its master and place, the clock tree its cells and sinks,
-# and only the signal routing layers may change.
+# Every cell keeps its master and place and the clock tree its cells and
+# sinks. Sign-off holds the layers that [frozen] names, so the list holds the
+# layers above Metal5, and Metal1 to Metal5 with their vias may change.
 [frozen]
 start  = "build/flow/13a_func_hold.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 is a metal-only change on the base's routed layout"
 
 # ----------------------------------------------------------------------------
