@@ -209,6 +209,15 @@ therefore satisfy the following relation, modulo 2\ :sup:`16`::
 
     segments = 2 * merged + 2 * loopers + singles
 
+From release 1.2 (``IDENT`` version 2), bit 65 of the end-of-event record is 1
+when at least one overflow record (bit 116 set) left the block during the
+event, and 0 otherwise, so an event that lost pairs to a full bucket is marked
+without counting records. It holds for an event ended by TLAST or by a protocol
+error, and reads 0 for an event with no accepted segment. A compute reset
+clears it with the event in progress, so after the release it counts only the
+overflow records that follow. A fabric reset does not touch it. Release 1.1
+(``IDENT`` version 1) sends bit 65 as 0.
+
 4 Table behaviour
 =================
 
@@ -394,7 +403,7 @@ values are those of the Balkhash-TMU block specification, section 6.
      - Write
    * - 0x000
      - ``IDENT``
-     - Identity and ``WAYS``
+     - Identity, version (bits 15:8, 2 from release 1.2) and ``WAYS``
      - Ignored
    * - 0x004
      - ``STATUS``
@@ -468,8 +477,8 @@ least 4 cycles of ``clk``, with ``clk`` running. While it is low,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. ``m_axis_tvalid`` falls when
 ``rst_n`` is asserted, so a record in flight is lost. An event in progress is
 lost with every record that it has not yet sent, and it has no end-of-event
-record. The counters, the pending update and the active configuration are
-cleared.
+record. The counters, the pending update, the active configuration and the
+overflow flag of bit 65 are cleared.
 
 After the release, the block clears the table in 256 cycles and requests a
 fresh transfer of all four configuration registers, during which ``STATUS``
@@ -542,4 +551,7 @@ Requests around the resets have the outcomes in the following table.
 chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
 ``clk`` and chain 7 is on ``hclk``. ``scan_en`` high selects shift, in which
 both clocks run at up to 25 MHz, and enables every clock gate. The macros are
-not part of any chain.
+not part of any chain, nor are the spare flops and, from release 1.2, the
+overflow flag of bit 65, which a metal change made from a spare flop. Every
+register holds shifted data after a scan test, so a compute and a fabric reset
+must follow it before functional use.

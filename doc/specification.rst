@@ -968,30 +968,30 @@ The groups sit on a diamond lattice, 350 um apart along a row and 175 um
 between rows, with alternate rows offset by 175 um, so that the Manhattan
 circles of radius 175 um tile the core. A lattice point that falls on a macro
 or its halo moves to the nearest row beside it, and a group is added wherever a
-site beside the macros is still out of reach. The spare sites script generates
-the sites. The count and cost follow in the following table.
+site is still out of reach. Distances go round the macro block, because a
+signal crosses a macro row only on Metal5, so the channels between macro rows
+reach the rest of the core only at their ends and get groups of their own. The
+spare sites script generates the sites. The count and cost follow in the
+following table.
 
 =========================================  ===============
 Item                                       Value
 =========================================  ===============
 Reach, Manhattan                           175 um
-Groups                                     50
+Groups                                     56
 Farthest standard-cell site from a group   174.0 um
-Cells per group                            14
-Area per group                             163.3 um2
-Spare cells                                700
-Spare area                                 8,165 um2
-Share of the core                          0.38%
+Cells per group                            16
+Area per group                             185.1 um2
+Spare cells                                896
+Spare area                                 10,364 um2
+Share of the core                          0.48%
 Starting utilization without spares        52.45%
-Starting utilization with spares           52.83%
+Starting utilization with spares           52.92%
 =========================================  ===============
 
 The starting utilization must stay at or below the 53% at which the outline
-was sized. A reach of 150 um would need 69 groups and about 53.0%, so 175 um is
-the shortest reach that the outline holds. The distances are taken straight
-through the macro rows, which a signal crosses only on Metal5, so a site in the
-channel between the first and second macro rows is up to about 209 um from a
-group that it reaches without crossing a macro.
+was sized. A reach of 150 um would need about 75 groups and 53.1%, so 175 um
+is the shortest reach that the outline holds.
 
 11.3 Group contents
 -------------------
@@ -1002,27 +1002,30 @@ a read multiplexer, and a constant changed under an address decode, such as a
 version field, which takes an AND and an OR of the decode with the read
 transfer. Each group holds the cells in the following table.
 
-=====================  =====  ==============================================
-Cell                   Count  Use
-=====================  =====  ==============================================
-``sg13g2_nand2_1``     2      AND and OR terms, decodes
-``sg13g2_nor2_1``      2      AND and OR terms, set and clear of a flag
-``sg13g2_inv_1``       2      Polarity
-``sg13g2_a21oi_1``     1      AND-OR term, such as a gated set
-``sg13g2_o21ai_1``     1      OR-AND term, such as a gated enable
-``sg13g2_mux2_1``      1      A new source into a register's data
-``sg13g2_xor2_1``      1      Compare, parity, a polarity under control
-``sg13g2_buf_2``       1      A long ECO wire or a split load
-``sg13g2_dfrbpq_1``    1      A new state bit, with asynchronous reset
-``sg13g2_tielo``       1      Ties every input of the group
-``sg13g2_tiehi``       1      Holds the flop's reset inactive
-=====================  =====  ==============================================
+========================  =====  ==============================================
+Cell                      Count  Use
+========================  =====  ==============================================
+``sg13g2_nand2_1``        2      AND and OR terms, decodes
+``sg13g2_nor2_1``         2      AND and OR terms, set and clear of a flag
+``sg13g2_inv_1``          2      Polarity
+``sg13g2_a21oi_1``        1      AND-OR term, such as a gated set
+``sg13g2_o21ai_1``        1      OR-AND term, such as a gated enable
+``sg13g2_mux2_1``         1      A new source into a register's data
+``sg13g2_xor2_1``         1      Compare, parity, a polarity under control
+``sg13g2_buf_2``          1      A long ECO wire or a split load
+``sg13g2_dlygate4sd3_1``  1      Hold padding on a change's short path
+``sg13g2_antennanp``      1      A diode for a change's long net
+``sg13g2_dfrbpq_1``       1      A new state bit, with asynchronous reset
+``sg13g2_tielo``          1      Ties every input of the group
+``sg13g2_tiehi``          1      Holds the flop's reset inactive
+========================  =====  ==============================================
 
-The flop, the buffer and the ties fill the south row of a group, and the gates
-its north row, about 24 um wide. A group is named ``spare_G``, its tie nets
+The flop, the buffer, the delay cell, the diode and the ties fill the south row
+of a group, and the gates its north row, about 25 um wide. A group is named ``spare_G``, its tie nets
 ``spare_G_low`` and ``spare_G_high``, and its cells ``spare_G_KIND`` or
-``spare_G_KIND_N`` with the kinds ``dff``, ``buf``, ``tielo``, ``tiehi``,
-``nand2``, ``nor2``, ``inv``, ``aoi21``, ``oai21``, ``mux2`` and ``xor2``. A
+``spare_G_KIND_N`` with the kinds ``dff``, ``buf``, ``delay``, ``antenna``,
+``tielo``, ``tiehi``, ``nand2``, ``nor2``, ``inv``, ``aoi21``, ``oai21``,
+``mux2`` and ``xor2``. A
 spare is free while its inputs are on its group's tie nets.
 
 11.4 Connections
@@ -1037,9 +1040,10 @@ A metal change cannot add a clock buffer, so every spare flop is clocked in the
 base. A flop that the clock tree builder took as a sink would get a leaf buffer
 of its own wherever no register lies near, and the first base built so drew
 1.2 mW more than release 1.1. Each spare flop therefore joins, once the tree is
-built, the nearest leaf net with a free fanout slot: a leaf of the
-free-running ``clk`` or ``hclk`` tree within 100 um, else the nearest leaf of a
-gated branch. No tree buffer is added. A spare on a gated leaf runs only while
+built, the nearest leaf net with a free fanout slot of the clock of its
+nearest register: a leaf of that clock's free-running tree within 100 um, else
+the nearest leaf of one of its gated branches. No tree buffer is added, and
+each domain has spare flops where its logic lies. A spare on a gated leaf runs only while
 that gate is open, so a change takes it only for a register that loads under
 that enable, or a spare on a free-running leaf. The clock tree, its cells,
 places and sinks, then stays as it is through a metal change.
@@ -1063,8 +1067,8 @@ the nearest free spare of that type to the pins that the cell joins, frees the
 spare's tied inputs, connects it, destroys the wires of every net whose pins
 changed and reroutes them incrementally, and writes the change's database. No
 cell is added, removed, moved or resized, so a hold miss or an antenna
-violation of a change can be mended only by its routes or the group's buffer
-and inverters. The spare mix holds no delay cell or diode.
+violation of a change is mended by its routes, the group's delay cell or its
+diode.
 
 The change signs off with a configuration of its own, on the same limits. It
 compares the final layout with the base's routed layout and holds the ports,

@@ -14,7 +14,8 @@ set row_pitch [expr {round($row_height * $dbu)}]
 
 # Group rows, south row first
 set spare_rows {
-    {dff sg13g2_dfrbpq_1 buf sg13g2_buf_2 tielo sg13g2_tielo tiehi sg13g2_tiehi}
+    {dff sg13g2_dfrbpq_1 buf sg13g2_buf_2 delay sg13g2_dlygate4sd3_1 antenna sg13g2_antennanp
+     tielo sg13g2_tielo tiehi sg13g2_tiehi}
     {nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
      inv sg13g2_inv_1 inv sg13g2_inv_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1
      mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1}
@@ -47,7 +48,7 @@ foreach spot $spare_sites {
             set index [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
             dict set counts $kind [expr {$index + 1}]
             set name "spare_${group}_${kind}"
-            if {$kind ni {dff buf tielo tiehi}} { append name "_$index" }
+            if {$kind ni {dff buf delay antenna tielo tiehi}} { append name "_$index" }
             set master [[ord::get_db] findMaster $master_name]
             set inst [odb::dbInst_create $block $master $name]
             $inst setOrient $orient

@@ -3,10 +3,12 @@
 # ============================================================================
 
 # A metal change cannot add a clock buffer, so each spare flop joins a leaf
-# net of the built tree that has a free fanout slot. A leaf of a free-running
-# tree is taken where one lies within reach, else the nearest gated leaf, so
-# that no long clock wire breaks the clock slew limit. A spare on a gated leaf
-# runs only while that gate is open.
+# net of the built tree that has a free fanout slot. It takes the clock of the
+# nearest register, so that a change finds flops of each domain where that
+# domain's logic lies. A leaf of the free-running tree is taken where one lies
+# within reach, else the nearest gated leaf of that clock, so that no long
+# clock wire breaks the clock slew limit. A spare on a gated leaf runs only
+# while that gate is open.
 set ::clock_tree_built 1
 source flow/stage.tcl
 open_stage 9_cts
@@ -37,6 +39,31 @@ proc nearest_leaf {inst leaves} {
     list $best $best_distance
 }
 
+# The clock port behind a net, through tree buffers and clock gates
+proc root_of {net} {
+    set start $net
+    if {[dict exists $::roots [$start getName]]} { return [dict get $::roots [$start getName]] }
+    set root ""
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            set root [[lindex [$net getBTerms] 0] getName]
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} { set input [$driver findITerm A] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    dict set ::roots [$start getName] $root
+    return $root
+}
+set roots [dict create]
+
 # Leaves of the trees, named by the tree builder after their root nets
 set free_leaves {}
 set gated_leaves {}
@@ -51,12 +78,19 @@ if {![llength $free_leaves]} { error "spare_clocks: no leaf net of clk or hclk" 
 
 set reach [expr {$spare_clock_reach_um * $dbu}]
 set report {}
-set joined [dict create free 0 gated 0]
+set joined [dict create free 0 gated 0 clk 0 hclk 0]
 foreach inst [$block getInsts] {
     if {![string match spare_*_dff [$inst getName]]} continue
-    lassign [nearest_leaf $inst $free_leaves] best best_distance
+    lassign [nearest_leaf $inst [concat $free_leaves $gated_leaves]] nearest
+    if {$nearest eq ""} { error "spare_clocks: no leaf with a free slot for [$inst getName]" }
+    set clock [root_of $nearest]
+    if {$clock ni {clk hclk}} { error "spare_clocks: [$nearest getName] is not on clk or hclk" }
+    set own_free  [lmap net $free_leaves { expr {[root_of $net] eq $clock ? $net : [continue]} }]
+    set own_gated [lmap net $gated_leaves { expr {[root_of $net] eq $clock ? $net : [continue]} }]
+
+    lassign [nearest_leaf $inst $own_free] best best_distance
     if {$best eq "" || $best_distance > $reach} {
-        lassign [nearest_leaf $inst $gated_leaves] gated gated_distance
+        lassign [nearest_leaf $inst $own_gated] gated gated_distance
         if {$gated ne "" && ($best eq "" || $gated_distance < $best_distance)} {
             set best $gated
             set best_distance $gated_distance
@@ -70,10 +104,11 @@ foreach inst [$block getInsts] {
     $clock_pin connect $best
     $inst setDoNotTouch 1
     dict incr joined [expr {$best in $free_leaves ? "free" : "gated"}]
-    lappend report [format "%-14s %-26s %7.1f um" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    dict incr joined $clock
+    lappend report [format "%-14s %-4s %-26s %7.1f um" [$inst getName] $clock [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 puts [join $report \n]
-puts "spare_clocks: [llength $report] spare flops joined, [dict get $joined free] to free-running leaves, [dict get $joined gated] to gated leaves"
+puts "spare_clocks: [llength $report] spare flops joined, [dict get $joined clk] on clk and [dict get $joined hclk] on hclk, [dict get $joined free] to free-running leaves and [dict get $joined gated] to gated ones"
 
 report_stage 9a_spare_clocks
 save_stage 9a_spare_clocks

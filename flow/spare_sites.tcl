@@ -1,8 +1,8 @@
 # ============================================================================
 # spare_sites.tcl : spare cell group sites, generated
 # ============================================================================
-# Written by scripts/spare_sites.py 175; do not edit. 50 groups,
-# the farthest standard-cell site 174.0 um (Manhattan) from a group.
+# Written by scripts/spare_sites.py 175; do not edit. 56 groups,
+# the farthest standard-cell site 174.0 um (Manhattan, round the macros) from a group.
 
 set spare_reach_um 175
 set spare_sites {
@@ -22,8 +22,11 @@ set spare_sites {
     { 1585.08   186.34}
     {   10.08   361.34}
     {  360.08   361.34}
+    {  440.08   361.34}
     {  710.08   361.34}
+    {  780.08   361.34}
     { 1060.08   361.34}
+    { 1140.08   361.34}
     { 1410.08   361.34}
     { 1760.08   361.34}
     { 1840.08   521.34}
@@ -32,6 +35,9 @@ set spare_sites {
     {  885.08   536.34}
     { 1235.08   536.34}
     { 1585.08   536.34}
+    {  580.08   541.34}
+    {  920.08   541.34}
+    { 1280.08   541.34}
     {   10.08   711.34}
     {  360.08   711.34}
     {  710.08   711.34}

@@ -12,7 +12,7 @@ A spare is free while every input but its clock is on its group's tie nets.
 import re
 import sys
 
-KINDS = ("dff", "nand2", "nor2", "inv", "aoi21", "oai21", "mux2", "xor2", "buf")
+KINDS = ("dff", "nand2", "nor2", "inv", "aoi21", "oai21", "mux2", "xor2", "buf", "delay", "antenna")
 OUTPUTS = {"X", "Y", "Q", "L_HI", "L_LO"}
 
 
