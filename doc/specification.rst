@@ -987,11 +987,12 @@ Spare area                                 10,364 um2
 Share of the core                          0.48%
 Starting utilization without spares        52.45%
 Starting utilization with spares           52.92%
+Spare flops kept at the clock stage        44 of 56
 =========================================  ===============
 
 The starting utilization must stay at or below the 53% at which the outline
-was sized. A reach of 150 um would need about 75 groups and 53.1%, so 175 um
-is the shortest reach that the outline holds.
+was sized. A reach of 150 um would need 70 groups and 53.05%, so 175 um is
+the shortest reach that the outline holds.
 
 11.3 Group contents
 -------------------
@@ -1042,8 +1043,12 @@ of its own wherever no register lies near, and the first base built so drew
 1.2 mW more than release 1.1. Each spare flop therefore joins, once the tree is
 built, the nearest leaf net with a free fanout slot of the clock of its
 nearest register: a leaf of that clock's free-running tree within 100 um, else
-the nearest leaf of one of its gated branches. No tree buffer is added, and
-each domain has spare flops where its logic lies. A spare on a gated leaf runs only while
+the nearest leaf of one of its gated branches. No tree buffer is added, each
+leaf takes one spare at most, and a leaf that clocks a macro takes none, so
+each domain has spare flops where its logic lies. A spare flop with no such
+leaf within 120 um is removed at that stage, because no register lies near it
+and its long clock branch would break the clock slew limit. Its group keeps
+its other cells. A spare on a gated leaf runs only while
 that gate is open, so a change takes it only for a register that loads under
 that enable, or a spare on a free-running leaf. The clock tree, its cells,
 places and sinks, then stays as it is through a metal change.

@@ -4,9 +4,10 @@
 
 # The shift stage repairs slew and hold in mode shift, and its resized
 # drivers can take functional hold at the macro inputs below zero unseen.
-# Sign-off's fast corner, at minimum RC, also reads about 0.1 ns less hold
+# Sign-off's fast corner, at minimum RC, also read up to 0.11 ns less hold
 # at those inputs than the flow's nominal extraction. Functional hold is
-# therefore repaired last, with that much more margin at the macros.
+# therefore repaired last, with 0.05 ns more margin at the macros, which
+# leaves 0.04 ns over that gap.
 set ::clock_tree_built 1
 source flow/stage.tcl
 open_stage 13_shift

@@ -103,13 +103,14 @@ set setup_goal_ns      -0.36
 set cts_cluster_size    8
 set max_fanout    8
 set spare_clock_reach_um 100.0
+set spare_clock_limit_um 120.0
 set cts_max_skew        0.15
 set cts_max_sink_slew   0.18
 set cts_max_diameter    200.0
 set setup_margin_ns     0.05
 set hold_margin_ns      0.1
 set hold_uncertainty_ns 0.05
-set macro_hold_margin_ns 0.1
+set macro_hold_margin_ns 0.05
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -8,7 +8,9 @@
 # domain's logic lies. A leaf of the free-running tree is taken where one lies
 # within reach, else the nearest gated leaf of that clock, so that no long
 # clock wire breaks the clock slew limit. A spare on a gated leaf runs only
-# while that gate is open.
+# while that gate is open. Each leaf takes one spare at most, and a spare flop
+# with no leaf within the limit is removed: no register lies near it, so no
+# change would take it, and its long clock branch would slow the leaf.
 set ::clock_tree_built 1
 source flow/stage.tcl
 open_stage 9_cts
@@ -64,10 +66,20 @@ proc root_of {net} {
 }
 set roots [dict create]
 
-# Leaves of the trees, named by the tree builder after their root nets
+# Leaves of the trees, named by the tree builder after their root nets. A
+# leaf that clocks a macro is left alone, since its edge binds the macro's
+# clock slew and read path.
+proc clocks_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+    }
+    return 0
+}
+
 set free_leaves {}
 set gated_leaves {}
 foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_} [$net getName]] || [clocks_macro $net]} continue
     if {[regexp {^clknet_leaf_\d+_(clk|hclk)$} [$net getName]]} {
         lappend free_leaves $net
     } elseif {[regexp {^clknet_leaf_\d+_} [$net getName]]} {
@@ -77,6 +89,9 @@ foreach net [$block getNets] {
 if {![llength $free_leaves]} { error "spare_clocks: no leaf net of clk or hclk" }
 
 set reach [expr {$spare_clock_reach_um * $dbu}]
+set limit [expr {$spare_clock_limit_um * $dbu}]
+set taken {}
+set removed {}
 set report {}
 set joined [dict create free 0 gated 0 clk 0 hclk 0]
 foreach inst [$block getInsts] {
@@ -85,8 +100,8 @@ foreach inst [$block getInsts] {
     if {$nearest eq ""} { error "spare_clocks: no leaf with a free slot for [$inst getName]" }
     set clock [root_of $nearest]
     if {$clock ni {clk hclk}} { error "spare_clocks: [$nearest getName] is not on clk or hclk" }
-    set own_free  [lmap net $free_leaves { expr {[root_of $net] eq $clock ? $net : [continue]} }]
-    set own_gated [lmap net $gated_leaves { expr {[root_of $net] eq $clock ? $net : [continue]} }]
+    set own_free  [lmap net $free_leaves { expr {[root_of $net] eq $clock && $net ni $taken ? $net : [continue]} }]
+    set own_gated [lmap net $gated_leaves { expr {[root_of $net] eq $clock && $net ni $taken ? $net : [continue]} }]
 
     lassign [nearest_leaf $inst $own_free] best best_distance
     if {$best eq "" || $best_distance > $reach} {
@@ -96,7 +111,14 @@ foreach inst [$block getInsts] {
             set best_distance $gated_distance
         }
     }
-    if {$best eq ""} { error "spare_clocks: no leaf with a free slot for [$inst getName]" }
+    if {$best eq "" || $best_distance > $limit} {
+        lappend removed [$inst getName]
+        lappend report [format "%-14s %-4s removed, no leaf within %g um" [$inst getName] $clock $spare_clock_limit_um]
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        continue
+    }
+    lappend taken $best
 
     set clock_pin [$inst findITerm CLK]
     $inst setDoNotTouch 0
@@ -108,7 +130,7 @@ foreach inst [$block getInsts] {
     lappend report [format "%-14s %-4s %-26s %7.1f um" [$inst getName] $clock [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 puts [join $report \n]
-puts "spare_clocks: [llength $report] spare flops joined, [dict get $joined clk] on clk and [dict get $joined hclk] on hclk, [dict get $joined free] to free-running leaves and [dict get $joined gated] to gated ones"
+puts "spare_clocks: [expr {[llength $report] - [llength $removed]}] spare flops joined, [llength $removed] removed, [dict get $joined clk] on clk and [dict get $joined hclk] on hclk, [dict get $joined free] to free-running leaves and [dict get $joined gated] to gated ones"
 
 report_stage 9a_spare_clocks
 save_stage 9a_spare_clocks

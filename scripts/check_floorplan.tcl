@@ -278,17 +278,19 @@ for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
 set loose [expr {[llength $scan_flops] - [dict size $visited]}]
 verdict chain_cover [expr {$loose == 0}] "$loose of [llength $scan_flops] scan flops on no chain"
 
+# Repair may string inverter pairs along the enable tree, so it is followed
+# deeper than the chains' links.
 set enable_ok 1
 foreach inst $scan_flops {
     set net [[$inst findITerm SCE] getNet]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         if {[$block findBTerm $scan_enable_port] in [$net getBTerms]} break
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq ""} { set net "NULL"; break }
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$net eq "NULL" || $depth >= 16} { set enable_ok 0 }
+    if {$net eq "NULL" || $depth >= 64} { set enable_ok 0 }
 }
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 verdict scan_enable [expr {$enable_ok && [llength [$enable_net getITerms]] <= 8}] \

@@ -79,8 +79,9 @@ if {$view in {func shift}} {
     read_sdc $views_sdc
     read_spef -corner $view $parasitics
 
-    # Every driver must be annotated. Unread input ports drive no load, and
-    # sign-off writes no parasitics for them.
+    # Every driver must be annotated. Unread input ports and open outputs,
+    # such as those of spare cells, drive no load, and sign-off writes no
+    # parasitics for them.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
         error "handoff: parasitic annotation report not understood: $annotation"
@@ -93,6 +94,11 @@ if {$view in {func shift}} {
         if {[llength $port] == 1 &&
             [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
             continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] <= 1} { continue }
         }
         lappend unannotated $name
     }

@@ -42,7 +42,8 @@ read_spef -corner $corner $parasitics
 
 # An unannotated driver is timed on estimated wires, which this table must not
 # show as routed.
-# Unread input ports drive no load, and sign-off writes no parasitics for them.
+# Unread input ports and open outputs, such as those of spare cells, drive no
+# load, and sign-off writes no parasitics for them.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     error "stage slack: parasitic annotation report not understood: $annotation"
@@ -56,6 +57,11 @@ foreach line [split $annotation "\n"] {
     set port [get_ports -quiet $name]
     if {[llength $port] == 1 && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
         continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] <= 1} { continue }
     }
     incr unannotated
 }
