@@ -181,7 +181,7 @@ ECO_TOML  = signoff/$(DESIGN)_eco.toml
 ECO_OUT   = build/signoff/eco
 ECO_DFT   = DFT_NETLIST=build/flow/14_spare_eco.v DFT_DIR=build/dft_eco
 
-.PHONY: eco-copy eco-synth eco-function eco-own-checks spare-eco
+.PHONY: eco-copy eco-synth eco-function eco-own-checks spare-eco spare-map
 
 eco-copy:
 	test "$(abspath $(ECO_ROOT))" != "$(CURDIR)"
@@ -194,6 +194,10 @@ eco-synth: eco-copy
 
 eco-function: eco-copy
 	cd $(ECO_ROOT) && signoff run $(ECO_TOML) --only lock,design,bench --out build/ci/eco_function
+
+# Spare cells still free in the routed layout of the change
+spare-map: $(FINAL).odb
+	python3 scripts/spare_map.py $(FINAL).def $(COMMIT) > runs/spare_map.rst
 
 # Scan shift and reset checks of the changed netlist, against the patched RTL
 eco-own-checks: $(FINAL).odb

@@ -57,7 +57,10 @@ LIB_SOURCES = {
 }
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
-PLAIN_FLOP = re.compile(r"^\s*(sg13g2_df\w*|sg13g2_dl[ahl]\w*|sg13g2_dll\w*)\s", re.M)
+# A flop or latch without scan, and its instance; spare flops stay off the
+# chains, and a metal change that takes one leaves it so.
+PLAIN_FLOP = re.compile(r"^\s*(sg13g2_df\w*|sg13g2_dl[ahl]\w*|sg13g2_dll\w*)\s+(\S+)", re.M)
+SPARE = re.compile(r"\\?spare_\d+_dff$")
 
 
 def content(path):
@@ -227,7 +230,7 @@ def main():
     # ------------------------------------------------------------------------
     # Netlist: scan flops only, chains end on driven ports
     # ------------------------------------------------------------------------
-    plain = sorted(set(PLAIN_FLOP.findall(netlist_text)))
+    plain = sorted({cell for cell, name in PLAIN_FLOP.findall(netlist_text) if not SPARE.match(name)})
     if plain:
         faults.append(f"{DESIGN}.v: flops or latches without scan: {' '.join(plain)}")
     scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w*\s", netlist_text, re.M))

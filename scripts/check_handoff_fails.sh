@@ -102,6 +102,11 @@ prepare flow_slack_table
 spoil ${design}_stage_slack.rst 's/^\.\. parasitics sha256 [0-9a-f]\{8\}/.. parasitics sha256 00000000/' &&
     expect "FAIL  ${design}_stage_slack.rst: not timed with sign-off's maximum-RC extraction" check
 
+# A register off the scan chains that is not a spare flop
+prepare plain_flop
+spoil $design.v '0,/^ *sg13g2_sdfrbpq_1 /s/^\( *\)sg13g2_sdfrbpq_1 /\1sg13g2_dfrbpq_1 /' &&
+    expect "FAIL  $design.v: flops or latches without scan: sg13g2_dfrbpq_1" check
+
 # A missing view
 prepare missing_view
 rm "$case_dir/${design}_typ.lib"
