@@ -18,21 +18,24 @@ counters through an AHB-Lite slave on its own clock. The behaviour at the ports
 is given in the Balkhash-TMU interface, and the design in the Balkhash-TMU
 block specification.
 
-The block is signed off at release 1.1, which recovered power from release 1.0
-at the same outline, pins, latency and rate. The figures of these notes come
-from the release run recorded in "Balkhash-TMU release 1.1", section 1:
-``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the release
-commit, which gave SIGNOFF PASS in modes ``func`` and ``shift`` at the slow,
-typical and fast corners, and the project's own checks in the same run. A
-figure from another run names that run; release 1.0's figures are in
-"Balkhash-TMU release 1.0".
+The block is signed off at release 1.2. Its base is release 1.1 with spare
+cells in the base layers, and release 1.2's one functional change (bit 65 of
+the end-of-event record, ``IDENT`` version 2, section 10) was made on that
+base in metal alone. The figures of these notes come from the release run
+recorded in "Balkhash-TMU release 1.2": ``make signoff SIGNOFF_FLAGS=--release``
+on a clean clone of the release commit, which gave SIGNOFF PASS for the base
+and for the change in modes ``func`` and ``shift`` at the slow, typical and
+fast corners, and the project's own checks in the same run. They are the
+change's figures unless the base is named. A figure from another run names
+that run; release 1.1's figures are in "Balkhash-TMU release 1.1" and release
+1.0's in "Balkhash-TMU release 1.0".
 
 2 Hand-off views
 ================
 
 ``make handoff``, which ``make signoff`` calls, builds every view into
-``build/handoff/`` from the routed database and from the extractions of the
-sign-off run. The views are listed in the following table.
+``build/handoff/`` from the change's routed database and from the extractions
+of the change's sign-off run. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +165,8 @@ with its own TopMetal2 straps, which cross the block. The macros' array supply
 The static IR drop inside the block is limited to 3% of the supply on each
 rail (36 mV at 1.2 V), measured from the TopMetal1 pins. Sign-off fed each
 strap at its north and south ends only, 3 um inside the strap, and measured
-0.080% on ``VDD`` and 0.080% on ``VSS`` at 33.18 mW (the workload's power at the
-typical corner, release run; release 1.0: 0.093% and 0.090% at 40.73 mW).
+0.079% on ``VDD`` and 0.076% on ``VSS`` at 33.45 mW (the workload's power at
+the typical corner, release run; release 1.1: 0.080% and 0.080% at 33.18 mW).
 That is the block's share of the chip's budget: the
 drop of the chip's grid down to those pins adds to it, so the chip's grid must
 stay within the chip's total limit less the block's share at the block's pins.
@@ -177,20 +180,24 @@ feeds them at one end only would see more, and was not analysed.
 Sign-off's power check runs the bench's workload (``+test=workload``, 53.6 us
 with ``clk`` at 7.142 ns and ``hclk`` at 15.15 ns) on the final netlist and
 computes the power at the typical corner with the nominal extraction. Its
-figures in the release run are given in the following table, beside release
-1.0's.
+figures in the release run are given in the following table, beside those of
+the earlier releases.
 
-=============================  ===========  ===========
-Figure                         Release 1.0  Release 1.1
-=============================  ===========  ===========
-Total (mW)                     40.73        33.18
-Macros (mW)                    13.07        13.06
-Registers, sequential (mW)     15.40        10.62
-Clock network (mW)             8.09         5.78
-Combinational logic (mW)       4.17         3.71
-Leakage (mW)                   0.01         0.01
-Energy of the workload (nJ)    2,185        1,780
-=============================  ===========  ===========
+=============================  ===========  ===========  ===========
+Figure                         Release 1.0  Release 1.1  Release 1.2
+=============================  ===========  ===========  ===========
+Total (mW)                     40.73        33.18        33.45
+Macros (mW)                    13.07        13.06        13.06
+Registers, sequential (mW)     15.40        10.62        10.84
+Clock network (mW)             8.09         5.78         5.83
+Combinational logic (mW)       4.17         3.71         3.72
+Leakage (mW)                   0.01         0.01         0.01
+Energy of the workload (nJ)    2,185        1,780        1,793
+=============================  ===========  ===========  ===========
+
+Release 1.2's spare cells draw 0.18 mW of it, their flops' clock pins on the
+leaves that they joined (power groups of the change's run, ``make
+power-groups``).
 
 The figure depends on the workload: the configuration and snapshot registers,
 the event counters and the pipeline stages are clocked only when they load
@@ -242,10 +249,13 @@ record marks that event's records invalid (Balkhash-TMU interface, section
 2.3).
 
 The clock tree's insertion delay from the ``clk`` pin to the registers is
-1.501 to 1.807 ns in the slow view, 0.972 to 1.180 ns in the typical view and
-0.661 to 0.818 ns in the fast view, read at a clock transition of 0.1 ns
+0.633 to 1.836 ns in the slow view, 0.424 to 1.189 ns in the typical view and
+0.297 to 0.816 ns in the fast view, read at a clock transition of 0.1 ns
 (``max_clock_tree_path`` and ``min_clock_tree_path`` of the views, release
-run; release 1.0: 1.604 to 2.085, 1.020 to 1.341 and 0.680 to 0.935 ns).
+run; release 1.1: 1.501 to 1.807, 0.972 to 1.180 and 0.661 to 0.818 ns). The
+low end is that of the spare flops on leaves of the free-running tree, which
+feeds the clock gates and so runs ahead of the gated registers; the logic's
+registers start at 1.477 ns in sign-off's slow-corner timing.
 The chip's tree must bring ``clk`` to the block's pin early by about
 this delay against the segment finder's registers, as the budgets of section
 6 assume.
@@ -305,7 +315,7 @@ has no budget.
 
 ``scripts/port_budget.py`` holds every stream port of the slow view to these
 budgets, at a transition of 0.1 ns and a load of 10 fF. Its release-run output
-is in "Balkhash-TMU release 1.1", section 2; the following table gives one input, one output
+is in "Balkhash-TMU release 1.2", section 4; the following table gives one input, one output
 and the tightest port of each kind. "From pin" is the view's arc plus 2.9 ns,
 the form for a clock that reaches the block's pin and the neighbour's
 registers at once; "from registers" adds the clock insertion to an input's
@@ -323,35 +333,37 @@ held to 7.142 ns less the setup uncertainty, 6.932 ns.
      - From registers (ns)
      - Slack
    * - ``s_axis_tdata[0]``
-     - -0.511
-     - 2.389
-     - 4.543
-     - 4.195
-     - 2.737
+     - -0.406
+     - 2.494
+     - 4.438
+     - 4.330
+     - 2.602
    * - ``m_axis_tdata[0]``
-     - 2.718
-     - 5.618
-     - 1.314
-     - 4.117
-     - 2.815
+     - 2.855
+     - 5.755
+     - 1.177
+     - 5.122
+     - 1.810
    * - ``s_axis_tvalid``
-     - 1.477
-     - 4.377
-     - 2.555
-     - 6.184
-     - 0.748
+     - 1.469
+     - 4.369
+     - 2.563
+     - 6.205
+     - 0.727
    * - ``s_axis_tready``
-     - 3.932
-     - 6.832
-     - 0.100
-     - 5.331
-     - 1.601
+     - 4.246
+     - 7.146
+     - -0.214
+     - 6.512
+     - 0.420
 
-Every stream port fits in both forms. Counted from the pin, ``s_axis_tready``
-is the tightest at +0.100 ns (in release 1.0 it missed by 0.098 ns): a chip
-whose tree does not bring ``clk`` to the block early by its insertion delay
-loses that time on every output, and ``s_axis_tready`` then has 0.100 ns of
-its 2.9 ns budget to spare.
+Every stream port fits counted from the registers' clock, as sign-off counts
+it. Counted from the pin, ``s_axis_tready`` misses by 0.214 ns (release 1.1:
++0.100 ns; release 1.0: -0.098 ns): a chip whose tree does not bring ``clk``
+to the block early by its insertion delay loses that time on every output,
+and must then give ``s_axis_tready`` 0.214 ns more than its 2.9 ns budget.
+The base of release 1.2 was placed again around its spare cells, and its
+``s_axis_tready`` path came out longer.
 
 7 AHB-Lite writes are word writes
 =================================
@@ -369,7 +381,10 @@ either.
 ====================
 
 Full scan covers every flop of both clock domains, 6,255 scan flops in eight
-chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk``
+chains from ``scan_in[i]`` to ``scan_out[i]``, but for the 43 free spare flops and
+release 1.2's ``overflow_seen``, which a metal change made from a spare flop
+and which is not scanned. A compute and a fabric reset must follow a scan test
+before functional use. Chains 0 to 6 are on ``clk``
 and chain 7 on ``hclk``, so no chain crosses the domains. The chain lengths,
 which ``make scan-sim`` shifted end to end through the routed netlist in the
 release run, are given in the following table.
@@ -407,24 +422,49 @@ for example by writing and reading back the table through events.
 ==========================================
 
 The block keeps the following margins at sign-off (release run): worst setup
-slack +0.231 ns at 7.142 ns, slow corner, 5% on-chip variation, worst hold
-slack +0.053 ns over both modes and all three corners, and an IR drop of
-0.080% against the 3% allowed. Release 1.0 had +0.042 and +0.017 ns. The hold
-margin is still small: it leaves little room for a change of the chip's clock
-uncertainty, supply or temperature assumptions, and the chip's timing of the
-block must use the views of section 2 with the uncertainties of section 5.
+slack +0.372 ns at 7.142 ns, slow corner, 5% on-chip variation, worst hold
+slack +0.077 ns over both modes and all three corners, and an IR drop of
+0.079% against the 3% allowed. Release 1.1 had +0.231 and +0.053 ns. The
+chip's timing of the block must use the views of section 2 with the
+uncertainties of section 5.
 
 The sign-off run did not check:
 
 * the inside of the SRAM macros, which DRC and LVS take as black boxes;
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
-  10,000 cells. They ran in a run of their own on each release's routed
-  layout, and none of the 862 rules, 272 of them extra, marked it ("DRC with
-  the kit's extra rules", sections 2 and 4);
-* 520 of 20,238 compare points of the RTL against the netlist, among them the
-  lanes' squares, which rest on 20,000 random cycles rather than a proof;
+  10,000 cells. They ran in a run of their own on the routed layouts of
+  releases 1.0 and 1.1, and none of the 862 rules, 272 of them extra, marked
+  them ("DRC with the kit's extra rules", sections 2 and 4); they were not run
+  on release 1.2;
+* 508 of 20,241 compare points of the patched RTL against the change's netlist,
+  among them the lanes' squares, which rest on 20,000 random cycles rather
+  than a proof;
 * glitch power, since the power figure comes from activity without cell
   delays;
 * the antenna ratio of nets that cross the block's edge (section 3.1), and the
   chip's own grid down to the block's pins (section 4).
+
+10 Release 1.2 and the spare cells
+==================================
+
+Release 1.2 adds one field and one version to the ports' behaviour. Bit 65 of
+the end-of-event record is 1 when at least one overflow record (bit 116 set)
+left the block during the event, for every way an event ends, and a compute
+reset clears it (Balkhash-TMU interface, section 3.3). ``IDENT`` reads
+0x544D0203: bits 15:8, the version, read 2, against 1 in release 1.1, so
+software can tell the two apart. Nothing else at the ports changed: the pins,
+the outline, the latency, the rate and the views' form are those of release
+1.1.
+
+The base layers hold 56 groups of spare cells for later changes in metal
+(Balkhash-TMU block specification, section 11). Release 1.2's change took nine
+of them. The spares still free are listed by group, with each group's
+position and its flop's clock, in "Balkhash-TMU spare map", which ``make
+spare-map`` writes from the routed layout, and which is where the next change
+starts. Free in all: 43 flops, 111 NAND2, 107 NOR2, 111 inverters, 56 AOI21,
+56 OAI21, 55 MUX2, 56 XOR2, 56 buffers, 56 delay cells and 56 diodes. A spare
+is free while its inputs are on its group's tie nets, ``spare_G_low`` and
+``spare_G_high``. A spare flop on a gated leaf runs only while that gate is
+open.
+

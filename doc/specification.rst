@@ -1048,7 +1048,10 @@ leaf takes one spare at most, and a leaf that clocks a macro takes none, so
 each domain has spare flops where its logic lies. A spare flop with no such
 leaf within 120 um is removed at that stage, because no register lies near it
 and its long clock branch would break the clock slew limit. Its group keeps
-its other cells. A spare on a gated leaf runs only while
+its other cells. A free-running leaf feeds the clock gates, so a spare flop on
+one is clocked about 0.8 ns ahead of the gated registers at the slow corner,
+and a change that takes it must hold its paths into gated registers to the
+hold goal, which the change's sign-off checks. A spare on a gated leaf runs only while
 that gate is open, so a change takes it only for a register that loads under
 that enable, or a spare on a free-running leaf. The clock tree, its cells,
 places and sinks, then stays as it is through a metal change.

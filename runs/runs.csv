@@ -29,3 +29,12 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,ac9e65a,release,0.042,0.000,0.017,,0,2172751,823026,release 1.0 rebuilt from its last commit after release 1.1; make signoff SIGNOFF_FLAGS=--release on a clean clone; SIGNOFF PASS 30 with the current lock; same database and figures
 2026-12-23,65e97a8,drc_full_deck,,,,,0,2172751,791886,make drc-full-deck on release 1.1's routed DEF (same bytes as the release run's); 862 rules with the extra ones; no marker; 3480 s beside the release run
 2026-12-23,6fb3eb5,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 7 passed 0 failed
+2026-12-23,689122c,base,0.391,0.000,-0.122,,,2172751,806270,base A: 50 spare groups with scan flops as clock tree sinks; 34.357 mW; fast hold miss at way[1] A_ADDR[2]
+2026-12-23,689122c,base,0.482,0.000,-0.031,,,2172751,798490,base B: plain spare flops joined to free-running leaves; 33.716 mW; spare clock slew 194 ps
+2026-12-23,e1a0652,base,0.571,0.000,0.117,,,2172751,806140,base C: gated leaf beyond 100 um and the functional hold stage; 33.523 mW; record only failed
+2026-12-23,e1a0652,change,0.571,0.000,0.117,,,2172751,806140,change on base C: 33.524 mW; failed frozen (layers named the other way) and fanout 9 on the mux select
+2026-12-23,e856e50,base,0.257,0.000,0.122,,,2172751,812294,base D: 56 groups round the macros; 33.644 mW; spare clock slew 420 ps and macro clock slew
+2026-12-23,e4d387f,release,0.372,0.000,0.115,,0,2172751,808546,release 1.2 base; make signoff SIGNOFF_FLAGS=--release on a clean clone; SIGNOFF PASS 30; 33.448 mW
+2026-12-23,e4d387f,release,0.372,0.000,0.077,,0,2172751,808546,release 1.2 change; same run; SIGNOFF PASS 31; 33.450 mW; 0 cells added removed moved resized; 28 nets rerouted
+2026-12-23,01c4b01,release,0.231,0.000,0.053,,0,2172751,791886,release 1.1 rebuilt from its last commit after release 1.2; SIGNOFF PASS 30; same database and figures
+2026-12-23,e4d387f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 8 passed 0 failed
