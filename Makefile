@@ -288,13 +288,13 @@ handoff-fails:
 # The drc check alone on the routed layout, from a configuration generated
 # from the sign-off one with the extra rules switched on. It runs in its own
 # output folder and takes over an hour; start it in the background.
-FULL_DECK_TOML = build/deck/$(DESIGN).toml
+FULL_DECK_DIR  = build/deck
+FULL_DECK_TOML = $(FULL_DECK_DIR)/$(DESIGN).toml
 FULL_DECK_OUT ?= build/signoff/full_deck
 FULL_DECK_PIN ?= taskset -c 8-11
 
 drc-full-deck: $(FLOW_DIR)/final.gds
-	mkdir -p $(dir $(FULL_DECK_TOML))
-	scripts/full_deck_config.sh signoff/$(DESIGN).toml > $(FULL_DECK_TOML)
+	scripts/full_deck_config.sh signoff/$(DESIGN).toml $(FULL_DECK_DIR)
 	$(FULL_DECK_PIN) signoff run $(FULL_DECK_TOML) --only drc --out $(FULL_DECK_OUT)
 
 # ----------------------------------------------------------------------------
