@@ -12,6 +12,11 @@ synth = "build/flow/1_synth.v"
 def   = "build/flow/13a_func_hold.def"
 gds   = "build/flow/base.gds"
 
+# The base's spare cells need no structure exception: their inputs are tied
+# and their outputs drive nothing, which the structure check does not count
+# as a constant output. The allowed structures of the block are in the
+# shared settings.
+
 # ----------------------------------------------------------------------------
 # Goals of release 1.1, held by the base
 # ----------------------------------------------------------------------------
