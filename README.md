@@ -163,7 +163,10 @@ Known limits of what was checked:
   most groups are on `clk`; a change in the fabric domain that needs a
   register may have to reach far. 12 spare flops were removed where no
   register lies within 120 um.
-- A spare flop on a gated leaf runs only while that gate is open.
+- A spare flop on a gated leaf runs only while that gate is open, and one on
+  a free-running leaf is clocked about 0.8 ns ahead of the gated registers at
+  the slow corner. The change's flop is such a spare; its path into
+  `m_axis_tdata[65]` holds +0.077 ns of hold, the change's worst.
 - From the clock pin, `s_axis_tready` misses its 2.9 ns budget by 0.214 ns in
   the slow view (release 1.1: +0.100 ns); from the registers' clock, as
   sign-off counts it, every stream port fits (`doc/integration.rst`).
