@@ -176,6 +176,13 @@ the clock tree and the layers above Metal5, and counted 28 nets rerouted.
 Its equiv check compared the final netlist with the patched RTL's new
 synthesis (38,914 cells), and its rtl check with the patched RTL.
 
+After the release run only records, comments, the tools' notes and the
+whole-deck configuration script changed. A clean clone of commit 5a4753a ran
+``taskset -c 0-7 make signoff SIGNOFF_FLAGS=--release`` again in the same way
+(22 minutes, exit 0): both routed databases came out the same (178647e2...
+and f9a6f351...), both verdicts and figures lines equalled the release run's,
+and every own check passed as in section 4.
+
 4 Own checks
 ============
 
