@@ -274,7 +274,9 @@ passed; not applicable: frozen, rebuilt, levels, faults`` with ``PASS  record
 cores 8 to 13. It ended with ``8 passed, 0 failed`` and exit 0, in 2 minutes
 50 seconds. The new CI step ran the change's configuration with ``--only
 lock,design,bench`` in the patched copy: ``PASS lock 2 of 2``, ``PASS design
-14 of 14``, ``PASS bench 16 of 16``.
+14 of 14``, ``PASS bench 16 of 16``. It ran again in the same way on a clean
+clone of d98cd30, after the records: ``8 passed, 0 failed``, exit 0, in 2
+minutes 48 seconds.
 
 7 Left unchecked or open
 ========================

@@ -38,3 +38,5 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,e4d387f,release,0.372,0.000,0.077,,0,2172751,808546,release 1.2 change; same run; SIGNOFF PASS 31; 33.450 mW; 0 cells added removed moved resized; 28 nets rerouted
 2026-12-23,01c4b01,release,0.231,0.000,0.053,,0,2172751,791886,release 1.1 rebuilt from its last commit after release 1.2; SIGNOFF PASS 30; same database and figures
 2026-12-23,e4d387f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 8 passed 0 failed
+2026-12-23,5a4753a,release,0.372,0.000,0.077,,0,2172751,808546,release 1.2 repeated on a clean clone after the records; both SIGNOFF PASS; same databases and figures
+2026-12-23,d98cd30,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 8 passed 0 failed
