@@ -435,8 +435,8 @@ The sign-off run did not check:
 * the kit's extra DRC rules, which the command leaves out of a release above
   10,000 cells. They ran in a run of their own on the routed layouts of
   releases 1.0 and 1.1, and none of the 862 rules, 272 of them extra, marked
-  them ("DRC with the kit's extra rules", sections 2 and 4); they were not run
-  on release 1.2;
+  them, and on release 1.2's final GDS with the same outcome ("DRC with the
+  kit's extra rules", sections 2, 4 and 5);
 * 508 of 20,241 compare points of the patched RTL against the change's netlist,
   among them the lanes' squares, which rest on 20,000 random cycles rather
   than a proof;

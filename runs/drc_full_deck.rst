@@ -95,3 +95,28 @@ cells), the deck item reads "ran 862 KLayout rules", and each of the nine
 report databases (front end, back end, wells and the six parts of the extra
 rules) holds no marker. The run took longer than the first (3,480 s against
 3,053) with the release run sharing the machine.
+
+5 Release 1.2
+=============
+
+The whole deck also ran on release 1.2's final GDS, the change's, from the
+release run's folder of commit e4d387f ("Balkhash-TMU release 1.2"). The
+configuration came from the change's, with the extra rules switched on in a
+copy of the shared settings by ``scripts/full_deck_config.sh``, and the drc
+check ran alone in the patched copy beside the release clone, on cores 8 to
+11:
+
+.. code-block:: text
+
+   scripts/full_deck_config.sh signoff/balkhash_tmu_eco.toml build/deck_eco
+   signoff run build/deck_eco/balkhash_tmu_eco.toml --only drc --out build/signoff/full_deck_eco
+
+   PASS  drc          3 of 3 items passed, 3454 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL balkhash_tmu-eco (not signed off): 1 passed; not run: lock, design, ... (every other check)
+
+The check held the GDS to the database (0 missing shapes, 0 differing
+cells), the deck item reads "ran 862 KLayout rules", and each of the nine
+report databases holds no marker. The base's GDS was not run with the whole
+deck; it differs from the change's in metal only, on the 28 rerouted nets.

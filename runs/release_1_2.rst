@@ -288,8 +288,10 @@ minutes 48 seconds.
   gated registers at the slow corner.
 * ``s_axis_tready`` misses its budget counted from the clock pin by 0.214 ns;
   it fits counted from the registers' clock, as sign-off counts it.
-* The kit's extra DRC rules and the density rules were not run on release
-  1.2. The SRAM macros are black boxes in DRC and LVS.
+* The kit's extra DRC rules ran on the change's GDS in a run of their own
+  (862 rules, no marker, 3,454 s; "DRC with the kit's extra rules", section
+  5), not on the base's. The density rules were not run. The SRAM macros are
+  black boxes in DRC and LVS.
 * 508 of 20,241 compare points of the rtl check rest on 20,000 random cycles.
 * One mutant survives, as in release 1.1.
 * Power rests on one workload and leaves out glitch power.

@@ -40,3 +40,4 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,e4d387f,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 8 passed 0 failed
 2026-12-23,5a4753a,release,0.372,0.000,0.077,,0,2172751,808546,release 1.2 repeated on a clean clone after the records; both SIGNOFF PASS; same databases and figures
 2026-12-23,d98cd30,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 8 passed 0 failed
+2026-12-23,e4d387f,drc_full_deck,,,,,0,2172751,808546,whole deck on release 1.2's change GDS from the release run; 862 rules with the extra ones; no marker; 3454 s

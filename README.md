@@ -61,6 +61,7 @@ says otherwise. The record check of each run found its figures within 2% of
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (patched RTL) | mutants check |
 | Equivalence | final netlist against synthesis and RTL | passed | against the patched RTL's new synthesis and the patched RTL | equiv and rtl checks |
 | DRC, LVS | no marker | no DRC marker on the kit's main rules, LVS clean | no DRC marker on the kit's main rules, LVS clean | drc and lvs checks |
+| DRC, the kit's extra rules | no marker | 862 rules, no marker | 862 rules, no marker, on the change's GDS (run of its own) | `runs/drc_full_deck.rst`, sections 4 and 5 |
 
 The worst setup slack of each pipeline stage, with every cloned register
 beside its original and its placed fanout, is in `runs/stage_slack.rst`,
@@ -171,8 +172,9 @@ Known limits of what was checked:
   the slow view (release 1.1: +0.100 ns); from the registers' clock, as
   sign-off counts it, every stream port fits (`doc/integration.rst`).
 - At the release the drc check runs the kit's main rules only, as the command
-  does above 10,000 cells. The extra rules ran on release 1.1
-  (`runs/drc_full_deck.rst`), not on release 1.2. Density rules were not run.
+  does above 10,000 cells. The extra rules ran in a run of their own on the
+  change's GDS of the release run: 862 rules, no marker
+  (`runs/drc_full_deck.rst`, section 5). Density rules were not run.
 - The SRAM macros are black boxes in DRC and LVS.
 - 508 of 20,241 compare points of the RTL against the change's netlist rest on
   20,000 random cycles, not on a proof.
