@@ -181,7 +181,8 @@ whole-deck configuration script changed. A clean clone of commit 5a4753a ran
 ``taskset -c 0-7 make signoff SIGNOFF_FLAGS=--release`` again in the same way
 (22 minutes, exit 0): both routed databases came out the same (178647e2...
 and f9a6f351...), both verdicts and figures lines equalled the release run's,
-and every own check passed as in section 4.
+and every own check passed as in section 4. After that only records and one
+comment label of the change stage changed.
 
 4 Own checks
 ============
