@@ -58,7 +58,6 @@ $(eval $(call stage,11_route,10_grt.odb,detail_route))
 $(eval $(call stage,12_eco,11_route.odb,eco))
 $(eval $(call stage,13_shift,12_eco.odb,eco_shift))
 $(eval $(call stage,13a_func_hold,13_shift.odb,func_hold))
-$(eval $(call stage,14_spare_eco,13a_func_hold.odb,spare_eco))
 
 floorplan: $(FLOW_DIR)/5a_spares.odb
 place: $(FLOW_DIR)/8_place.odb
@@ -66,19 +65,14 @@ cts: $(FLOW_DIR)/9_cts.odb
 grt: $(FLOW_DIR)/10_grt.odb
 route: $(FLOW_DIR)/11_route.odb
 eco: $(FLOW_DIR)/13a_func_hold.odb
-spare-eco: $(FLOW_DIR)/14_spare_eco.odb
 
 # ----------------------------------------------------------------------------
 # Routed layout
 # ----------------------------------------------------------------------------
-# The base with its spare cells, and release 1.2's change made on it in metal
-BASE  = $(FLOW_DIR)/13a_func_hold
-FINAL = $(FLOW_DIR)/14_spare_eco
+# The routed block with its spare cells
+FINAL = $(FLOW_DIR)/13a_func_hold
 
-gds: $(FLOW_DIR)/base.gds $(FLOW_DIR)/final.gds
-
-$(FLOW_DIR)/base.gds: $(BASE).odb scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd def=$(BASE).def -rd gds=$@ > $(FLOW_DIR)/base_gds.log 2>&1
+gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/final.gds: $(FINAL).odb scripts/merge_gds.py
 	klayout -zz -r scripts/merge_gds.py -rd def=$(FINAL).def -rd gds=$@ > $(FLOW_DIR)/final_gds.log 2>&1
@@ -156,60 +150,26 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails
 
 signoff:
-	$(MAKE) gds eco-synth
+	$(MAKE) gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	(cd $(ECO_ROOT) && signoff run $(ECO_TOML) --out $(ECO_OUT) $(SIGNOFF_FLAGS)) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) eco-own-checks || status=1; \
-	$(MAKE) stage-slack SLACK_SPEF=$(ECO_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) handoff HANDOFF_SIGNOFF=$(ECO_OUT)/parasitics || status=1; \
+	$(MAKE) stage-slack SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) stage-slack-fails || status=1; \
-	$(MAKE) handoff-fails HANDOFF_SIGNOFF=$(ECO_OUT)/parasitics || status=1; \
+	$(MAKE) handoff-fails || status=1; \
 	exit $$status
 
-# ----------------------------------------------------------------------------
-# Release 1.2: the patched copy
-# ----------------------------------------------------------------------------
-# The RTL, model and test changes of release 1.2 are a patch, applied to a copy
-# beside the project, so that sign-off there compares the same locked files.
-# The copy shares this project's build folder.
-ECO_ROOT ?= $(CURDIR).eco
-ECO_TOML  = signoff/$(DESIGN)_eco.toml
-ECO_OUT   = build/signoff/eco
-ECO_DFT   = DFT_NETLIST=build/flow/14_spare_eco.v DFT_DIR=build/dft_eco
-
-.PHONY: eco-copy eco-synth eco-function eco-own-checks spare-eco spare-map
-
-eco-copy:
-	test "$(abspath $(ECO_ROOT))" != "$(CURDIR)"
-	rm -rf $(ECO_ROOT)
-	eco/apply.sh $(ECO_ROOT)
-	ln -s $(abspath build) $(ECO_ROOT)/build
-
-eco-synth: eco-copy
-	$(MAKE) -C $(ECO_ROOT) synth FLOW_DIR=build/eco_synth
-
-eco-function: eco-copy
-	cd $(ECO_ROOT) && signoff run $(ECO_TOML) --only lock,design,bench --out build/ci/eco_function
-
-# Spare cells still free in the routed layout of the change
+# Spare cells still free in the routed layout
+.PHONY: spare-map
 spare-map: $(FINAL).odb
 	python3 scripts/spare_map.py $(FINAL).def $(COMMIT) > runs/spare_map.rst
 
-# Scan shift and reset checks of the changed netlist, against the patched RTL
-eco-own-checks: $(FINAL).odb
-	status=0; \
-	for check in scan-sim scan-sim-fails xcheck xcheck-fails; do \
-	    $(MAKE) -C $(ECO_ROOT) $$check $(ECO_DFT) || { echo "signoff: $$check of the change failed"; status=1; }; \
-	done; \
-	exit $$status
-
 ci:
 	passed=0; failed=0; \
-	for check in function eco-function place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
+	for check in function place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
 	    if $(MAKE) $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: $$check failed"; failed=$$((failed + 1)); fi; \
 	done; \

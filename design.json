@@ -57,7 +57,7 @@
       "+test=config",
       "+test=ahb",
       "+test=protocol",
-      "+test=overflow",
+      "+test=overflow_flag",
       "+test=arith",
       "+test=reset_compute",
       "+test=reset_fabric",

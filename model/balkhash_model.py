@@ -11,7 +11,7 @@ the active configuration of each event.
 
 WAYS = 3
 BUCKETS = 256
-IDENT = 0x544D0100 | WAYS
+IDENT = 0x544D0200 | WAYS
 
 TYPE_MERGED = 1
 TYPE_LOOPER = 2
@@ -263,10 +263,12 @@ def single_record(segment, way, overflow):
             | segment.vs << 58 | int(overflow) << 116)
 
 
-def end_record(segments, merged, loopers, singles, protocol_error):
+def end_record(segments, merged, loopers, singles, protocol_error,
+               overflow_seen):
     return ((segments & 0xFFFF) | (merged & 0xFFFF) << 16
             | (loopers & 0xFFFF) << 32 | (singles & 0xFFFF) << 48
-            | int(protocol_error) << 64 | TYPE_END << 125)
+            | int(protocol_error) << 64 | int(overflow_seen) << 65
+            | TYPE_END << 125)
 
 
 # ----------------------------------------------------------------------------
@@ -316,6 +318,7 @@ class Tmu:
         self.event_merged = 0
         self.event_loopers = 0
         self.event_singles = 0
+        self.overflow_seen = False
 
     # input
     def push_beat(self, data, last):
@@ -375,6 +378,7 @@ class Tmu:
 
         self.counters["overflow"] += 1
         self.event_singles += 1
+        self.overflow_seen = True
         return [Record(single_record(new, 0, True), immediate=True,
                        segment_beat=beat)]
 
@@ -401,7 +405,8 @@ class Tmu:
                                          self.event_merged,
                                          self.event_loopers,
                                          self.event_singles,
-                                         protocol_error),
+                                         protocol_error,
+                                         self.overflow_seen),
                               end=True, full_bucket=full_bucket))
         self._clear_event_counts()
         self.in_event = False

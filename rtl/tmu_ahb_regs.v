@@ -50,7 +50,7 @@ module tmu_ahb_regs #(
     localparam [9:0] CNT_PROTOCOL = 10'h016;
 
     localparam [31:0] WAYS_WORD = WAYS;
-    localparam [31:0] IDENT_WORD = {24'h544D01, WAYS_WORD[7:0]};
+    localparam [31:0] IDENT_WORD = {24'h544D02, WAYS_WORD[7:0]};
 
     reg         write_active;
     reg  [9:0]  write_address;

@@ -52,6 +52,20 @@ module tmu_output (
 );
 
     // ------------------------------------------------------------------------
+    // Overflow flag
+    // ------------------------------------------------------------------------
+
+    // set by an overflow record, cleared by the end-of-event record
+    reg overflow_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            overflow_seen <= 1'b0;
+        else
+            overflow_seen <= (out_overflow | overflow_seen) & ~end_of_event;
+    end
+
+    // ------------------------------------------------------------------------
     // Packing
     // ------------------------------------------------------------------------
 
@@ -79,7 +93,7 @@ module tmu_output (
     };
 
     wire [127:0] end_of_event_data = {
-        TYPE_EVENT, 60'd0, event_protocol,
+        TYPE_EVENT, 59'd0, overflow_seen, event_protocol,
         event_singles, event_loopers, event_merged, event_segments
     };
 

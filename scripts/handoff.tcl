@@ -10,7 +10,7 @@ source flow/settings.tcl
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 set work_dir    $handoff_dir/work
 set source_dir  $handoff_dir/provenance
-set database    [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$flow_dir/14_spare_eco.odb"}]
+set database    [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$flow_dir/13a_func_hold.odb"}]
 file mkdir $work_dir $source_dir
 
 # Each timing view is built from the hand-off copy of one of sign-off's

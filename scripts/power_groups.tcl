@@ -4,7 +4,7 @@
 # ============================================================================
 # Run in OpenROAD from the project's root (the layout tool's timer took over
 # half an hour on the per-pin activity without finishing), with
-#   POWER_DEF       routed DEF of the flow (14_spare_eco.def)
+#   POWER_DEF       routed DEF of the flow (13a_func_hold.def)
 #   POWER_RUN       a sign-off run folder: its typical extraction
 #                   (parasitics/typ_1p20V_25C.spef), the workload's activity
 #                   (activity/activity.tcl) and the port loads of its power

@@ -11,7 +11,7 @@ proc setting {name default} {
     return $default
 }
 
-set database    [setting SLACK_DB $flow_dir/14_spare_eco.odb]
+set database    [setting SLACK_DB $flow_dir/13a_func_hold.odb]
 set parasitics  [setting SLACK_SPEF [file rootname $database].spef]
 set groups_file [setting SLACK_GROUPS scripts/stage_groups.tcl]
 set output      [setting SLACK_OUT runs/stage_slack.rst]

@@ -41,7 +41,7 @@ printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "balkhash_tmu"' '*DATE "0"' '*VE
     '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' '*T_UNIT 1 NS' '*C_UNIT 1 PF' \
     '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' '*D_NET clk 0.001' '*CONN' '*P clk I' '*CAP' \
     '1 clk 0.001' '*END' > "$work/one_net.spef"
-SLACK_DB=$flow_dir/14_spare_eco.odb SLACK_SPEF=$work/one_net.spef expect one_net_spef "parasitics missing on"
+SLACK_DB=$flow_dir/13a_func_hold.odb SLACK_SPEF=$work/one_net.spef expect one_net_spef "parasitics missing on"
 
 # A stage that the RTL does not have
 cp scripts/stage_groups.tcl "$work/extra_stage.tcl"

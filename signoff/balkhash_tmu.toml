@@ -10,7 +10,7 @@ design  = "design.json"
 [files]
 synth = "build/flow/1_synth.v"
 def   = "build/flow/13a_func_hold.def"
-gds   = "build/flow/base.gds"
+gds   = "build/flow/final.gds"
 
 # The base's spare cells need no structure exception: their inputs are tied
 # and their outputs drive nothing, which the structure check does not count

@@ -796,9 +796,9 @@ def test_protocol():
     return scenario
 
 
-def test_overflow():
+def test_overflow(name="overflow"):
     rng = random.Random(707)
-    scenario = Scenario("overflow", 300)
+    scenario = Scenario(name, 300)
     start(scenario)
     config = scenario.config()
 
@@ -827,6 +827,110 @@ def test_overflow():
         segments.append(placed_segment(config, *keys[bucket][3], rng))
     scenario.event(segments)
     scenario.take_snapshot()
+    return scenario
+
+
+def test_overflow_flag():
+    scenario = test_overflow("overflow_flag")
+    rng = random.Random(717)
+    config = scenario.config()
+    buckets = rng.sample(range(256), 11)
+    keys = {bucket: keys_for_bucket(bucket, rng, 5) for bucket in buckets}
+    filler = Filler(config, rng, buckets)
+
+    def full(bucket, spills=0):
+        segments = [placed_segment(config, *keys[bucket][way], rng)
+                    for way in range(3)]
+        segments += [placed_segment(config, *keys[bucket][3 + index % 2], rng)
+                     for index in range(spills)]
+        return segments
+
+    def others(count):
+        return [filler() for _ in range(count)]
+
+    # Check bit 65 of each case's end-of-event record here, so that a
+    # change of the stimulus cannot quietly drop a case.
+    def flag_is(value):
+        record = scenario.expected[-1][2]
+        assert record >> 125 == bm.TYPE_END and record >> 65 & 1 == value
+
+    def read_is(value):
+        assert scenario.stimulus[-1][2] == 0xFFFFFFFF << 32 | value
+
+    # one overflow, on TLAST
+    scenario.event(others(6) + full(buckets[0], 1))
+    flag_is(1)
+
+    # several overflows, then none
+    scenario.event(full(buckets[1], 3) + others(4) + full(buckets[2], 2))
+    flag_is(1)
+    stored = others(6)
+    scenario.event(stored + [partner(stored[0], rng),
+                             partner(stored[1], rng, dz=1200)])
+    flag_is(0)
+
+    # full buckets, no overflow
+    scenario.event(full(buckets[3]) + full(buckets[4]) + others(3))
+    flag_is(0)
+
+    # protocol errors after an overflow
+    for fields in full(buckets[5], 1):
+        scenario.segment(fields)
+    beat0, _ = pack_segment(filler(), 0)
+    scenario.beat(beat0, last=True)
+    flag_is(1)
+    scenario.beat(beat0 ^ 0xFFFF, last=True)
+    flag_is(0)
+    scenario.wait_records()
+
+    # compute reset in mid-event, minimum length and longer
+    for cycles in (4, 8):
+        for fields in full(buckets[6], 2):
+            scenario.segment(fields)
+        scenario.wait_records()
+        scenario.reset(compute=True, compute_cycles=cycles)
+        scenario.event(others(6))
+        flag_is(0)
+    scenario.event(full(buckets[7], 1))
+    flag_is(1)
+
+    # compute reset during the drain, same lengths
+    for cycles in (4, 8):
+        scenario.event(others(4) + full(buckets[8], 1), wait=False)
+        scenario.idle(150)
+        scenario.reset(compute=True, compute_cycles=cycles, lost=True)
+        scenario.event(others(6))
+        flag_is(0)
+
+    # fabric reset after an overflow, IDENT read at once
+    for fields in full(buckets[9], 1):
+        scenario.segment(fields)
+    scenario.wait_records()
+    scenario.reset(fabric=True, fabric_cycles=2)
+    scenario.read("IDENT")
+    read_is(0x544D0203)
+    for address in CONFIG_ADDRESSES + COUNTER_ADDRESSES:
+        scenario.read(address)
+
+    # update captured before TLAST
+    scenario.wait_status(STATUS_UPDATE)
+    scenario.event(others(6))
+    flag_is(1)
+
+    # same, the sender going on through the reset
+    for fields in full(buckets[10], 1):
+        scenario.segment(fields)
+    scenario.wait_records()
+    scenario.reset(fabric=True, fabric_cycles=3, background=True)
+    scenario.event(others(12))
+    flag_is(1)
+    for address in COUNTER_ADDRESSES + CONFIG_ADDRESSES:
+        scenario.read(address)
+    scenario.event(others(6))
+    flag_is(0)
+
+    scenario.take_snapshot()
+    scenario.read("IDENT")
     return scenario
 
 
@@ -1184,6 +1288,7 @@ TESTS = {
     "ahb": test_ahb,
     "protocol": test_protocol,
     "overflow": test_overflow,
+    "overflow_flag": test_overflow_flag,
     "arith": test_arith,
     "reset_compute": test_reset_compute,
     "reset_fabric": test_reset_fabric,
