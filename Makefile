@@ -133,7 +133,7 @@ sim:
 	    +define+FUNCTIONAL tb/tb_balkhash_tmu.sv $(RTL) \
 	    $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	    $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/models/sg13g2_slgcp_1.v > $(TB_DIR)/build.log 2>&1
-	$(TB_DIR)/Vtb_balkhash_tmu +test=$(TEST) +seed=$(SEED) +period_ns=7.142
+	$(TB_DIR)/Vtb_balkhash_tmu +test=$(TEST) +seed=$(SEED) +period_ns=6.667
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI

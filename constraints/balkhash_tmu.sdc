@@ -20,7 +20,7 @@ if {$sdc_mode eq "shift"} {
     set clk_period  40.0
     set hclk_period 40.0
 } else {
-    set clk_period  7.142
+    set clk_period  6.667
     set hclk_period 15.15
 }
 
@@ -128,9 +128,14 @@ if {$sdc_mode eq "flow"} {
 # ----------------------------------------------------------------------------
 # Asynchronous reset and clock crossings
 # ----------------------------------------------------------------------------
+# The bound on crossings and on rst_n is the compute period less the setup
+# uncertainty, rounded down, so that a crossing adds at most one cycle of the
+# receiving clock to its synchronizer.
+set crossing_bound_ns 6.4
+
 # rst_n is asserted at any time and released through a two-flop synchronizer,
 # so only its delay is bounded.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to either clock.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -139,10 +144,10 @@ set_false_path -hold -from [get_ports rst_n]
 # delay is bounded.
 # The bound starts at registers, because the test inputs that carry an
 # arrival from each clock are budgeted as inputs, not as crossings.
-set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks hclk]
 # No hold relation between asynchronous clocks.
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks hclk]
 # Same bound for the crossings into the compute domain.
-set_max_delay 7.0 -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound_ns -ignore_clock_latency -from [all_registers -clock hclk] -to [get_clocks clk]
 # No hold relation between asynchronous clocks.
 set_false_path -hold -from [all_registers -clock hclk] -to [get_clocks clk]

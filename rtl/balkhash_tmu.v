@@ -61,7 +61,7 @@ module balkhash_tmu #(
     // Ingest and hash
     // ------------------------------------------------------------------------
 
-    wire        input_enable;
+    wire        input_enable_next;
     wire        phase;
     wire        first_accept;
     wire        last_accept;
@@ -86,7 +86,7 @@ module balkhash_tmu #(
         .clk            (clk),
         .rst_n          (rst_sync_n),
         .scan_en        (scan_en),
-        .input_enable   (input_enable),
+        .input_enable_next (input_enable_next),
         .s_axis_tvalid  (s_axis_tvalid),
         .s_axis_tready  (s_axis_tready),
         .s_axis_tdata   (s_axis_tdata),
@@ -514,7 +514,7 @@ module balkhash_tmu #(
     wire [1:0]  drain_way;
     wire [7:0]  drain_record_bucket;
     wire [63:0] drain_word_64;
-    wire [31:0] drain_word_32;
+    wire [30:0] drain_word_32;
     wire        end_of_event;
     wire [15:0] event_segments;
     wire [15:0] event_merged;
@@ -538,7 +538,7 @@ module balkhash_tmu #(
         .last_accept         (last_accept),
         .protocol_error      (protocol_error),
         .pipeline_busy       (pipeline_busy),
-        .input_enable        (input_enable),
+        .input_enable_next   (input_enable_next),
         .record_merge        (out_merge),
         .record_looper       (out_looper),
         .record_overflow     (out_overflow),

@@ -16,7 +16,7 @@ module tmu_flush #(
     input  wire                 last_accept,
     input  wire                 protocol_error,
     input  wire                 pipeline_busy,
-    output wire                 input_enable,
+    output wire                 input_enable_next,
 
     // records entering the output register
     input  wire                 record_merge,
@@ -44,12 +44,12 @@ module tmu_flush #(
     input  wire [WAYS*64-1:0]   read_data_64,
     input  wire [WAYS*32-1:0]   read_data_32,
 
-    // drained record
-    output wire                 drain_emit,
-    output wire [1:0]           drain_way,
-    output wire [7:0]           drain_record_bucket,
+    // drained record, registered one cycle ahead of the output register
+    output reg                  drain_emit,
+    output reg  [1:0]           drain_way,
+    output reg  [7:0]           drain_record_bucket,
     output reg  [63:0]          drain_word_64,
-    output reg  [31:0]          drain_word_32,
+    output reg  [30:0]          drain_word_32,
 
     // end-of-event record
     output wire                 end_of_event,
@@ -102,7 +102,35 @@ module tmu_flush #(
 
     assign config_load = activation_due;
 
-    assign input_enable = (state == STATE_OPEN) && !end_of_event_slot && active_valid && !activation_due;
+    // The input is open in the open state outside the end-of-event slot, with
+    // an active configuration and no update due. The next state of the
+    // registers behind that term, which the sequencer loads, gives the term
+    // as it will be after the next edge. s_axis_tready is registered from it,
+    // so that the port is driven by a flop of its own.
+    wire event_end = last_accept || protocol_error;
+
+    reg [1:0] state_next;
+
+    always @(*) begin
+        state_next = state;
+        case (state)
+            STATE_CLEAR: if (clear_bucket == 8'd255) state_next = STATE_OPEN;
+            STATE_OPEN:  if (event_end)              state_next = STATE_WAIT;
+            STATE_WAIT:  if (!pipeline_busy)         state_next = STATE_DRAIN;
+            default:     if (end_of_event)           state_next = STATE_OPEN;
+        endcase
+    end
+
+    wire event_started_next = (state == STATE_OPEN)                   ? (event_started || first_accept)
+                            : (state == STATE_DRAIN && end_of_event)  ? 1'b0
+                            :                                           event_started;
+    wire end_of_event_slot_next = end_of_event || (end_of_event_slot && !phase);
+    wire pending_valid_next     = config_strobe || (pending_valid && !activation_due);
+    wire active_valid_next      = active_valid || activation_due;
+    wire activation_due_next    = (state_next == STATE_OPEN) && !event_started_next && pending_valid_next;
+
+    assign input_enable_next = (state_next == STATE_OPEN) && !end_of_event_slot_next && active_valid_next
+                            && !activation_due_next;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -112,12 +140,8 @@ module tmu_flush #(
         end else begin
             if (config_strobe)
                 config_refresh <= 1'b0;
-            if (config_strobe)
-                pending_valid <= 1'b1;
-            else if (activation_due)
-                pending_valid <= 1'b0;
-            if (activation_due)
-                active_valid <= 1'b1;
+            pending_valid <= pending_valid_next;
+            active_valid  <= active_valid_next;
         end
     end
 
@@ -206,29 +230,63 @@ module tmu_flush #(
     assign drain_read = drain_active && phase && !drain_counter[8]
                      && (!drain_pending || remaining_count <= 3'd2);
 
-    assign drain_emit = drain_active && emit_found;
+    // A drained record is chosen from the read data at the macro pins and
+    // registered here, and the output register takes it one cycle later.
+    // The end-of-event record waits until the last drained record has left
+    // this register.
+    wire emit_now = drain_active && emit_found;
 
-    assign end_of_event = drain_active && drain_counter[8] && !drain_issued && !drain_pending && !emit_found;
+    assign end_of_event = drain_active && drain_counter[8] && !drain_issued && !drain_pending && !emit_found
+                       && !drain_emit;
 
-    assign drain_way           = emit_way;
-    assign drain_record_bucket = cap_bucket;
+    reg [63:0] emit_word_64;
+    reg [30:0] emit_word_32;
 
     always @(*) begin
-        drain_word_64 = 64'd0;
-        drain_word_32 = 32'd0;
+        emit_word_64 = 64'd0;
+        emit_word_32 = 31'd0;
         for (d = 0; d < WAYS; d = d + 1) begin
             if (emit_way == d[1:0]) begin
-                drain_word_64 = read_data_64[d*64 +: 64];
-                drain_word_32 = read_data_32[d*32 +: 32];
+                emit_word_64 = read_data_64[d*64 +: 64];
+                emit_word_32 = read_data_32[d*32 +: 31];
             end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            drain_emit <= 1'b0;
+        else
+            drain_emit <= emit_now;
+    end
+
+    // The record fields are clocked only in the cycles that choose a record.
+    wire record_clk;
+
+    tmu_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (emit_now),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+    );
+
+    always @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_way           <= 2'd0;
+            drain_record_bucket <= 8'd0;
+            drain_word_64       <= 64'd0;
+            drain_word_32       <= 31'd0;
+        end else begin
+            drain_way           <= emit_way;
+            drain_record_bucket <= cap_bucket;
+            drain_word_64       <= emit_word_64;
+            drain_word_32       <= emit_word_32;
         end
     end
 
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
-
-    wire event_end = last_accept || protocol_error;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -247,36 +305,16 @@ module tmu_flush #(
         end else begin
             // The input stays closed to the end of the slot that carries
             // the end-of-event record.
-            if (end_of_event)
-                end_of_event_slot <= 1'b1;
-            else if (phase)
-                end_of_event_slot <= 1'b0;
+            end_of_event_slot <= end_of_event_slot_next;
+            state             <= state_next;
+            event_started     <= event_started_next;
 
-            case (state)
-                STATE_CLEAR: begin
-                    clear_bucket <= clear_bucket + 8'd1;
-                    if (clear_bucket == 8'd255)
-                        state <= STATE_OPEN;
-                end
-                STATE_OPEN: begin
-                    if (first_accept)
-                        event_started <= 1'b1;
-                    if (event_end)
-                        state <= STATE_WAIT;
-                end
-                STATE_WAIT: begin
-                    if (!pipeline_busy)
-                        state <= STATE_DRAIN;
-                end
-                default: begin
-                    if (end_of_event) begin
-                        state         <= STATE_OPEN;
-                        event_started <= 1'b0;
-                        drain_counter <= 9'd0;
-                        cap_drain     <= 1'b0;
-                    end
-                end
-            endcase
+            if (state == STATE_CLEAR)
+                clear_bucket <= clear_bucket + 8'd1;
+            if (state == STATE_DRAIN && end_of_event) begin
+                drain_counter <= 9'd0;
+                cap_drain     <= 1'b0;
+            end
 
             drain_issued <= drain_read;
             if (drain_read) begin
@@ -295,7 +333,7 @@ module tmu_flush #(
                 cap_drain  <= 1'b1;
                 cap_bucket <= drain_pending_bucket;
                 emitted    <= {WAYS{1'b0}};
-            end else if (drain_emit) begin
+            end else if (emit_now) begin
                 emitted <= emitted | emit_mask;
             end
         end
@@ -305,7 +343,7 @@ module tmu_flush #(
     // Event counts
     // ------------------------------------------------------------------------
 
-    wire [15:0] singles_increment = {15'd0, record_overflow} + {15'd0, drain_emit};
+    wire [15:0] singles_increment = {15'd0, record_overflow} + {15'd0, emit_now};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

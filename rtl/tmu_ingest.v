@@ -6,11 +6,11 @@ module tmu_ingest (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire         input_enable,
+    input  wire         input_enable_next,
 
     // segment input stream
     input  wire         s_axis_tvalid,
-    output wire         s_axis_tready,
+    output reg          s_axis_tready,
     input  wire [127:0] s_axis_tdata,
     input  wire         s_axis_tlast,
 
@@ -44,9 +44,10 @@ module tmu_ingest (
 
     // phase is 1 in the second cycle of a slot, the only cycle that can take
     // a second beat.
+    // s_axis_tready is input_enable && (!held || phase), registered from the
+    // next state of those terms, so that the port is driven by a flop of its
+    // own with the same value in every cycle.
     reg held;
-
-    assign s_axis_tready = input_enable && (!held || phase);
 
     wire beat_accept   = s_axis_tvalid && s_axis_tready;
     wire second_accept = beat_accept && held;
@@ -57,22 +58,24 @@ module tmu_ingest (
     assign protocol_error = first_accept && s_axis_tlast;
     assign last_accept    = second_accept && s_axis_tlast;
 
+    wire held_next  = !second_accept && (held || (first_accept && !s_axis_tlast));
+    wire phase_next = !phase;
+
     reg i1_valid;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase    <= 1'b0;
-            held     <= 1'b0;
-            i1_valid <= 1'b0;
-            i2_valid <= 1'b0;
+            phase         <= 1'b0;
+            held          <= 1'b0;
+            s_axis_tready <= 1'b0;
+            i1_valid      <= 1'b0;
+            i2_valid      <= 1'b0;
         end else begin
-            phase    <= !phase;
-            i1_valid <= second_accept;
-            i2_valid <= i1_valid;
-            if (second_accept)
-                held <= 1'b0;
-            else if (first_accept && !s_axis_tlast)
-                held <= 1'b1;
+            phase         <= phase_next;
+            held          <= held_next;
+            s_axis_tready <= input_enable_next && (!held_next || phase_next);
+            i1_valid      <= second_accept;
+            i2_valid      <= i1_valid;
         end
     end
 

@@ -28,7 +28,7 @@ module tmu_output (
     input  wire [1:0]   drain_way,
     input  wire [7:0]   drain_record_bucket,
     input  wire [63:0]  drain_word_64,
-    input  wire [31:0]  drain_word_32,
+    input  wire [30:0]  drain_word_32,
 
     // end-of-event record
     input  wire         end_of_event,

@@ -114,7 +114,7 @@ expect "FAIL  ${design}_typ.lib: missing" check
 
 # The port budgets at a clock period cut to 5 ns
 prepare short_period
-spoil $design.func.sdc 's/^create_clock -name clk -period 7.1420 /create_clock -name clk -period 5.0000 /' &&
+spoil $design.func.sdc 's/^create_clock -name clk -period 6.6670 /create_clock -name clk -period 5.0000 /' &&
     expect "from the registers' clock exceeds" scripts/port_budget.py "$case_dir/${design}_slow.lib" \
         "$case_dir/$design.func.sdc" 's_axis_tdata[0]' 'm_axis_tdata[0]'
 

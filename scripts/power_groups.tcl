@@ -53,7 +53,7 @@ namespace eval ::so {}
 source $run_dir/activity/activity.tcl
 
 set block [ord::get_db_block]
-set clock_period_ns 7.142
+set clock_period_ns 6.667
 set clk_rate [expr {1.0e9 / $clock_period_ns}]
 
 # ----------------------------------------------------------------------------

@@ -5,8 +5,8 @@
 include = ["signoff/balkhash_tmu.limits.toml", "signoff/balkhash_tmu.common.toml"]
 design  = "design.json"
 
-# The base of release 1.2: release 1.1 with its spare cells, routed after the
-# last repair stage, and its merged GDS
+# The routed block with its spare cells, after the last repair stage, and its
+# merged GDS
 [files]
 synth = "build/flow/1_synth.v"
 def   = "build/flow/13a_func_hold.def"
@@ -18,19 +18,28 @@ gds   = "build/flow/final.gds"
 # shared settings.
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.1, held by the base
+# Goals of release 1.3, the 150 MHz grade
 # ----------------------------------------------------------------------------
-# Power on the workload at the typical corner, 10% below release 1.0's
-# 40.73 mW, with release 1.0's worst setup and hold slack as floors.
+# The compute clock at 6.667 ns, the latency of release 1.2 held exactly, and
+# release 1.2's 33.45 mW scaled to 150 MHz (about 35.8 mW) with room, under
+# release 1.1's 36.6 mW cap, which it keeps.
 [[goal]]
-figure = "power_mw"
-max    = 36.6
+figure = "period_ns"
+max    = 6.667
 
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.042
+min    = 0.0
 
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.017
 
+[[goal]]
+figure = "power_mw"
+max    = 36.6
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+min    = 14
+max    = 14

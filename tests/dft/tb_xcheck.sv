@@ -6,7 +6,7 @@
 
 module tb_xcheck;
 
-    localparam real CLK_PERIOD    = 7.142;
+    localparam real CLK_PERIOD    = 6.667;
     localparam real HCLK_PERIOD   = 15.15;
     localparam int  RESET_CYCLES  = 4;
     localparam int  HRESET_CYCLES = 2;
