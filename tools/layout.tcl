@@ -1,0 +1,10 @@
+# ============================================================================
+# layout.tcl : layout tool options beyond OpenROAD's
+# ============================================================================
+
+# Clock tree skew bound and sink slew aim
+set cts_tool_options [list -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew]
+
+# Hold repair pads only the ends that miss the margin. Without this the
+# repair also pads ends that already meet it, about 1,000 cells a stage.
+set hold_repair_options {-hold_missed_only}
