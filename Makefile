@@ -10,7 +10,7 @@ WAYS      ?= 3
 RTL       ?= $(sort $(wildcard rtl/*.v))
 FLOW_DIR  ?= build/flow
 SDC        = constraints/balkhash_tmu.sdc
-SETTINGS   = flow/settings.tcl flow/stage.tcl
+SETTINGS   = flow/settings.tcl flow/stage.tcl tools/layout.tcl
 STAMP      = scripts/stamp.sh
 export FLOW_DIR
 

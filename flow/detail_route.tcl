@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source flow/stage.tcl
 open_stage 10_grt
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $flow_dir/reports
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source flow/stage.tcl
 open_stage 11_route
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $flow_dir/reports
 
 extract_for_timing 12_eco_start
@@ -19,7 +19,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 source flow/stage.tcl
 open_stage 12_eco
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $flow_dir/reports
 
 extract_for_timing 13_shift_start
@@ -24,7 +24,7 @@ report_stage 13_shift_start
 # functional paths as the ECO stage left them.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $shift_hold_margin_ns
+repair_timing -hold -hold_margin $shift_hold_margin_ns {*}$::hold_repair_options
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 detailed_placement
 global_route -end_incremental

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 source flow/stage.tcl
 open_stage 13_shift
 
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $flow_dir/reports
 
 extract_for_timing 13a_func_hold_start
@@ -26,7 +26,7 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty_ns + $macro_hold_margin_ns}
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 

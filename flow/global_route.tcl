@@ -15,7 +15,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # Capacity is cut hardest on Metal2, where the cell pins crowd. The gap
 # between the two macros of a slice holds no cells, and it is the only way
 # across the stack on the upright layers, so it keeps nearly all its tracks.
-set_routing_layers -signal $signal_layers -clock $signal_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -44,7 +44,7 @@ report_stage 10_grt_routes
 # the ECO stage on extracted wires.
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $hold_margin_ns
+repair_timing -hold -hold_margin $hold_margin_ns {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 

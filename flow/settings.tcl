@@ -61,6 +61,7 @@ set west_pin_count     108
 # Routing layers
 # ----------------------------------------------------------------------------
 set signal_layers      Metal2-Metal5
+set clock_layers       Metal4-Metal5
 set top_signal_layer   Metal5
 set macro_cross_layer  Metal5
 set unused_layers      {TopMetal2}
@@ -104,7 +105,7 @@ set cts_cluster_size    8
 set max_fanout    8
 set spare_clock_reach_um 100.0
 set spare_clock_limit_um 120.0
-set cts_max_skew        0.15
+set cts_max_skew        0.10
 set cts_max_sink_slew   0.18
 set cts_max_diameter    200.0
 set setup_margin_ns     0.05

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source tools/layout.tcl
 
 proc read_timing_views {} {
     define_corners slow fast
