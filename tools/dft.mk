@@ -5,7 +5,7 @@
 FLOW_DIR   ?= build/flow
 RTL        ?= $(sort $(wildcard rtl/*.v))
 DFT_DIR    ?= build/dft
-DFT_NETLIST ?= $(FLOW_DIR)/8_place.v
+DFT_NETLIST ?= $(FLOW_DIR)/13a_func_hold.v
 
 KIT_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
