@@ -83,6 +83,10 @@ picture-routed: $(FINAL).odb
 
 netlist: $(FLOW_DIR)/8_place.v
 
+# The routed netlist, with the spare flops on their clocks and chains
+$(FINAL).v: $(FINAL).odb flow/write_netlist.tcl
+	NETLIST_STAGE=$(notdir $(FINAL)) $(LAYOUT) flow/write_netlist.tcl > $(FINAL)_netlist.log 2>&1
+
 $(FLOW_DIR)/8_netlist.stamp: FORCE | $(FLOW_DIR)/8_place.odb
 	@$(STAMP) $@ $(FLOW_DIR)/8_place.odb flow/write_netlist.tcl $(SETTINGS) $(SDC)
 
@@ -236,7 +240,7 @@ handoff:
 	cp runs/stage_slack.rst $(HANDOFF_DIR)/$(DESIGN)_stage_slack.rst
 	scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL).odb $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)
 	scripts/port_budget.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).func.sdc \
-	    's_axis_tdata[0]' 'm_axis_tdata[0]'
+	    's_axis_tready' 's_axis_tdata[0]' 'm_axis_tvalid' 'm_axis_tdata[0]'
 
 # Bad copies of the views must fail the hand-off check, each for its reason.
 handoff-fails:

@@ -128,10 +128,10 @@ if {$sdc_mode eq "flow"} {
 # ----------------------------------------------------------------------------
 # Asynchronous reset and clock crossings
 # ----------------------------------------------------------------------------
-# The bound on crossings and on rst_n is the compute period less the setup
-# uncertainty, rounded down, so that a crossing adds at most one cycle of the
-# receiving clock to its synchronizer.
-set crossing_bound_ns 6.4
+# The bound on crossings and on rst_n keeps a crossing within one compute
+# period, and a request and its acknowledge within the 12.15 ns that the
+# configuration update time leaves for both wires at 6.667 ns.
+set crossing_bound_ns 6.0
 
 # rst_n is asserted at any time and released through a two-flop synchronizer,
 # so only its delay is bounded.

@@ -19,7 +19,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin_ns
-repair_timing -hold -hold_margin $hold_margin_ns {*}$::hold_repair_options
+repair_hold $hold_margin_ns
 detailed_placement
 global_route -end_incremental
 

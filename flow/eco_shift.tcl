@@ -22,9 +22,14 @@ report_stage 13_shift_start
 # Shift runs at 40 ns, so this mode sees no setup on the functional paths.
 # The margin is kept small to pad only the ends that miss, and leave the
 # functional paths as the ECO stage left them.
+# scan_en counted from the fabric clock's registers reaches compute scan
+# enables late in the tree, and sign-off's maximum-RC slow corner read one
+# such path 0.14 ns worse than the flow, so those paths get more margin.
+set_clock_uncertainty -hold [expr {$hold_uncertainty_ns + $shift_cross_hold_margin_ns}] \
+    -from [get_clocks hclk] -to [get_clocks clk]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $shift_hold_margin_ns {*}$::hold_repair_options
+repair_hold $shift_hold_margin_ns
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
 detailed_placement
 global_route -end_incremental

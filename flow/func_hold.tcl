@@ -26,7 +26,7 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty_ns + $macro_hold_margin_ns}
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin_ns {*}$::hold_repair_options
+repair_hold $hold_margin_ns
 detailed_placement
 global_route -end_incremental
 

@@ -33,12 +33,43 @@ proc clock_root {iterm} {
 # ----------------------------------------------------------------------------
 set flops [dict create]
 set domain [dict create]
+set spare_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match spare_*_dff [$inst getName]]} {
+        lappend spare_flops $inst
+        continue
+    }
     set clock [clock_root [$inst findITerm CLK]]
     if {$clock ni $scan_chain_clocks} {
         error "scan_stitch: [$inst getName] is clocked from '$clock'"
     }
+    dict lappend flops $clock $inst
+    dict set domain $inst $clock
+}
+
+# Spare flops join the chains of the clock of their nearest register, which
+# the clock stage gives them, with the data input tied until a change uses
+# them. They take scan_en as every other flop.
+set scan_enable [$block findNet $scan_enable_port]
+set registers [dict create {*}$domain]
+foreach inst $spare_flops {
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set nearest_distance 0
+    dict for {other clock} $registers {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $other
+            set nearest_distance $distance
+        }
+    }
+    set clock [dict get $domain $nearest]
+    $inst setDoNotTouch 0
+    foreach pin {SCD SCE} { [$inst findITerm $pin] disconnect }
+    [$inst findITerm SCE] connect $scan_enable
+    $inst setDoNotTouch 1
     dict lappend flops $clock $inst
     dict set domain $inst $clock
 }
@@ -150,6 +181,13 @@ foreach clock $scan_chain_clocks {
     set tail [lindex $chain $end]
     set chain [concat [lreplace $chain $end $end] [list $tail]]
 
+    # A chain starts on a register, so that the port buffer of scan_in
+    # drives a cell that repair may change. Spare flops are dont-touch.
+    set first [lsearch -not -glob [lmap inst $chain { $inst getName }] spare_*_dff]
+    if {$first > 0} {
+        set chain [concat [list [lindex $chain $first]] [lreplace $chain $first $first]]
+    }
+
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
@@ -157,8 +195,12 @@ foreach clock $scan_chain_clocks {
         $scan_in connect $net
     }
     foreach inst $chain {
+        set spare [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        [$inst findITerm SCD] disconnect
         [$inst findITerm SCD] connect $net
         set net [output_net $inst]
+        $inst setDoNotTouch $spare
     }
 
     # scan_out is tied low in the RTL; the tie goes once nothing else reads it.

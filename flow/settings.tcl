@@ -94,6 +94,7 @@ set first_stage_pattern {*first_stage*}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+set pin_flops          {s_axis_tready}
 set place_density      0.62
 set place_seed         1
 set setup_goal_ns      -0.36
@@ -105,6 +106,7 @@ set cts_cluster_size    8
 set max_fanout    8
 set spare_clock_reach_um 100.0
 set spare_clock_limit_um 120.0
+set spare_clock_slew_ns  0.10
 set cts_max_skew        0.10
 set cts_max_sink_slew   0.18
 set cts_max_diameter    200.0
@@ -135,3 +137,5 @@ set eco_setup_margin_ns  0.3
 set eco_cap_margin       20
 set eco_slew_margin      60
 set shift_hold_margin_ns 0.03
+set hold_held_net_um    300.0
+set shift_cross_hold_margin_ns 0.2

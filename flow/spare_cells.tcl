@@ -14,7 +14,7 @@ set row_pitch [expr {round($row_height * $dbu)}]
 
 # Group rows, south row first
 set spare_rows {
-    {dff sg13g2_dfrbpq_1 buf sg13g2_buf_2 delay sg13g2_dlygate4sd3_1 antenna sg13g2_antennanp
+    {dff sg13g2_sdfrbpq_1 buf sg13g2_buf_2 delay sg13g2_dlygate4sd3_1 antenna sg13g2_antennanp
      tielo sg13g2_tielo tiehi sg13g2_tiehi}
     {nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1
      inv sg13g2_inv_1 inv sg13g2_inv_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1
@@ -62,8 +62,7 @@ foreach spot $spare_sites {
                 tielo { [$inst findITerm L_LO] connect $low }
                 tiehi { [$inst findITerm L_HI] connect $high }
                 dff {
-                    [$inst findITerm CLK] connect $low
-                    [$inst findITerm D] connect $low
+                    foreach pin {CLK D SCD SCE} { [$inst findITerm $pin] connect $low }
                     [$inst findITerm RESET_B] connect $high
                 }
                 default {

@@ -51,9 +51,73 @@ proc check_constraints {} {
         && $count == [regexp -all -line {^  spare_\d+_dff/CLK$} $faults]} {
         set faults [string map [list $line ""] $spare_clocks]
     }
+
+    # Until then their scan inputs, and the scan input that each one drives,
+    # are not timed either.
+    if {$spares && [regexp {Warning: There (?:is|are) (\d+) unconstrained endpoints?\.\n} $faults line count]} {
+        set untimed {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match spare_*_dff [$inst getName]]} continue
+            foreach pin {D SCD SCE} { lappend untimed "[$inst getName]/$pin" }
+            set scan_out [[$inst findITerm Q] getNet]
+            if {$scan_out eq "NULL"} continue
+            foreach iterm [$scan_out getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend untimed "[[$iterm getInst] getName]/SCD"
+                }
+            }
+        }
+        set listed 0
+        foreach pin $untimed {
+            set before [string length $faults]
+            set faults [string map [list "  [string map {\\ {}} $pin]\n" ""] $faults]
+            if {[string length $faults] < $before} { incr listed }
+        }
+        if {$listed == $count} {
+            set faults [string map [list $line ""] $faults]
+        }
+    }
     if {[string trim $faults] ne ""} {
         error "constraints: check_setup is not clean"
     }
+}
+
+# Drivers of nets longer than the limit, by the span of their pins
+proc long_net_drivers {limit_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        set ys {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] placed x y
+            if {$placed} {
+                lappend xs $x
+                lappend ys $y
+            }
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [llength $xs] < 2 || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} continue
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > $limit_um * $dbu} { lappend drivers $driver }
+    }
+    return $drivers
+}
+
+# Hold repair on routed stages. It sized the buffer of a 1 mm net from buf_4
+# down to buf_1 for delay, within Liberty's 300 fF in the flow but 325 fF at
+# sign-off's maximum RC, so the drivers of long nets keep their size and the
+# repair pads with delay cells there.
+proc repair_hold {margin} {
+    set held [long_net_drivers $::hold_held_net_um]
+    foreach inst $held { $inst setDoNotTouch 1 }
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    foreach inst $held { $inst setDoNotTouch 0 }
+    puts "repair_hold: [llength $held] drivers of nets over $::hold_held_net_um um kept their size"
 }
 
 # Macros lie inside the core, on the manufacturing grid, apart from each other.

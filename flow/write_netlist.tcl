@@ -1,11 +1,12 @@
 # ============================================================================
-# write_netlist.tcl : netlists of the placed design
+# write_netlist.tcl : netlists of a layout stage
 # ============================================================================
 
 source flow/stage.tcl
-open_stage 8_place
+set stage [expr {[info exists ::env(NETLIST_STAGE)] ? $::env(NETLIST_STAGE) : "8_place"}]
+open_stage $stage
 
-write_verilog $flow_dir/8_place.v
+write_verilog $flow_dir/$stage.v
 
 # The equivalence copy has no scan outputs, which the RTL ties low.
 set block [ord::get_db_block]
@@ -14,4 +15,4 @@ foreach bterm [$block getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-write_verilog $flow_dir/8_place_functional.v
+write_verilog $flow_dir/${stage}_functional.v

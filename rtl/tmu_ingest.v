@@ -44,12 +44,14 @@ module tmu_ingest (
 
     // phase is 1 in the second cycle of a slot, the only cycle that can take
     // a second beat.
-    // s_axis_tready is input_enable && (!held || phase), registered from the
-    // next state of those terms, so that the port is driven by a flop of its
-    // own with the same value in every cycle.
+    // The input is ready when input_enable && (!held || phase). It is
+    // registered from the next state of those terms, in two equal flops: one
+    // drives s_axis_tready alone and is placed by its pin, the other takes
+    // the beats.
     reg held;
+    reg ready;
 
-    wire beat_accept   = s_axis_tvalid && s_axis_tready;
+    wire beat_accept   = s_axis_tvalid && ready;
     wire second_accept = beat_accept && held;
 
     assign segment_accept = second_accept;
@@ -60,6 +62,7 @@ module tmu_ingest (
 
     wire held_next  = !second_accept && (held || (first_accept && !s_axis_tlast));
     wire phase_next = !phase;
+    wire ready_next = input_enable_next && (!held_next || phase_next);
 
     reg i1_valid;
 
@@ -68,12 +71,14 @@ module tmu_ingest (
             phase         <= 1'b0;
             held          <= 1'b0;
             s_axis_tready <= 1'b0;
+            ready         <= 1'b0;
             i1_valid      <= 1'b0;
             i2_valid      <= 1'b0;
         end else begin
             phase         <= phase_next;
             held          <= held_next;
-            s_axis_tready <= input_enable_next && (!held_next || phase_next);
+            s_axis_tready <= ready_next;
+            ready         <= ready_next;
             i1_valid      <= second_accept;
             i2_valid      <= i1_valid;
         end

@@ -41,8 +41,7 @@ if {$::env(CHECK_PART) eq "start"} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
-        # Spare flops stay off the chains until a change takes them into use
-        if {[dict exists $scan_twins [$master getName]] && ![string match spare_* [$inst getName]]} { incr plain }
+        if {[dict exists $scan_twins [$master getName]]} { incr plain }
     }
     verdict scan_swap [expr {$plain == 0}] "$plain flops without scan"
     set utilization [expr {$used / $core_area}]
@@ -266,7 +265,10 @@ for {set index 0} {$index < [llength $scan_chain_clocks]} {incr index} {
         if {[llength $next] != 1} break
         set last [lindex $next 0]
         dict set visited $last $index
-        dict set domains [clock_root [$last findITerm CLK]] 1
+        # Spare flops take the clock of their chain at the clock stage.
+        if {![string match spare_*_dff [$last getName]]} {
+            dict set domains [clock_root [$last findITerm CLK]] 1
+        }
         incr length
         set net [[$last findITerm Q] getNet]
     }

@@ -6,8 +6,7 @@
 
 Reads the block's timing view at the slow corner and its standalone SDC for
 mode func, and checks every stream port (s_axis_* and m_axis_* data, valid
-and last)
-and their ready signals (s_axis_tready out, m_axis_tready in) against the
+and last) and their ready signals (s_axis_tready out, m_axis_tready in) against the
 2.9 ns that the specification gives the neighbour on each side:
 
   input   setup arc + 2.9 ns            <= period - setup uncertainty
@@ -21,14 +20,12 @@ clock tree's insertion delay, which the view gives as the clock tree path:
   output  clock-to-output arc - insertion (min) + 2.9 ns
                                          <= period - setup uncertainty
 
-Sign-off counts every budget in the second form, so that form must hold for
-every stream port; it holds at chip level when the chip's clock tree brings
-the clock to the block's pin early by that insertion delay. The first form,
-the view read against a clock that reaches the block's pin and the
-neighbours' registers at once, must hold for the ports named on the command
-line; the ports of which it does not hold are printed as a note. Tables are read at a transition
-of 0.1 ns on the clock and data pins and at the SDC's load on outputs, by
-bilinear interpolation, and the larger of rise and fall is taken (the smaller
+Sign-off counts every budget in the second form. Both forms must hold for
+every stream port: the second as sign-off counts it, and the first so that
+the budget also holds where the chip's clock reaches the block's pin and the
+neighbours' registers at once. Tables are read at a transition of 0.1 ns on
+the clock and data pins and at the SDC's load on outputs, by bilinear
+interpolation, and the larger of rise and fall is taken (the smaller
 for the insertion on outputs). Ports named on the command line are printed
 one by one; the worst input and output are always printed. A view or SDC
 without the arcs or the figures that the check needs fails it.
@@ -230,7 +227,7 @@ def main():
         rows.append((pin, direction, arc, at_pin, at_leaf))
         if at_leaf > limit:
             faults.append(f"{pin}: {at_leaf:.3f} ns from the registers' clock exceeds {limit:.3f} ns")
-        if pin in named and at_pin > limit:
+        if at_pin > limit:
             faults.append(f"{pin}: {at_pin:.3f} ns from the clock pin exceeds {limit:.3f} ns")
 
     inputs = [row for row in rows if row[1] == "input"]
@@ -255,16 +252,11 @@ def main():
     for name in named:
         if name not in pins:
             faults.append(f"{name}: no such pin in the view")
-    over = sorted((row for row in rows if row[3] > limit), key=lambda row: -row[3])
-    if over:
-        print(f"note: {len(over)} stream ports exceed the budget counted from the clock pin, worst "
-              f"{over[0][0]} by {over[0][3] - limit:.3f} ns: "
-              f"{' '.join(row[0] for row in over[:8])}{' ...' if len(over) > 8 else ''}")
     for fault in faults:
         print(f"FAIL  {fault}")
     if not faults:
         print(f"port budget: PASS, {len(inputs)} stream inputs and {len(outputs)} stream outputs fit "
-              f"from the registers' clock, and the named ports from the clock pin too")
+              f"from the registers' clock and from the clock pin")
     return 1 if faults else 0
 
 

@@ -54,7 +54,7 @@ def main():
             if kind not in KINDS:
                 continue
             inputs = [(pin, net) for (inst, pin), net in pins.items()
-                      if inst == name and pin not in OUTPUTS and pin != "CLK"]
+                      if inst == name and pin not in OUTPUTS and pin not in ("CLK", "SCD", "SCE")]
             if not inputs:
                 raise SystemExit(f"spare_map: {name} has no connected input")
             if all(re.fullmatch(rf"spare_{group}_(low|high)", net) for _, net in inputs):

@@ -10,10 +10,10 @@ mkdir -p "$out"
 rm -f "$out"/*.v
 cp "$@" "$out"/ || exit 1
 
-# held gates s_axis_tready and keeps its value between beats, so without a
+# held sets the ready flops and keeps its value between beats, so without a
 # reset it stays unknown until the first beat.
 target=$out/tmu_ingest.v
-line='^            held     <= 1'"'"'b0;$'
+line='^            held          <= 1'"'"'b0;$'
 if [ "$(grep -c "$line" "$target")" != 1 ]; then
     echo "ERROR unreset_rtl: reset of held not found once in $target"
     exit 1
