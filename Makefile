@@ -240,7 +240,7 @@ handoff:
 	cp runs/stage_slack.rst $(HANDOFF_DIR)/$(DESIGN)_stage_slack.rst
 	scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL).odb $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)
 	scripts/port_budget.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).func.sdc \
-	    's_axis_tready' 's_axis_tdata[0]' 'm_axis_tvalid' 'm_axis_tdata[0]'
+	    $(HANDOFF_SIGNOFF)/../report.json 's_axis_tready' 's_axis_tdata[0]' 'm_axis_tvalid' 'm_axis_tdata[0]'
 
 # Bad copies of the views must fail the hand-off check, each for its reason.
 handoff-fails:

@@ -116,14 +116,14 @@ expect "FAIL  ${design}_typ.lib: missing" check
 prepare short_period
 spoil $design.func.sdc 's/^create_clock -name clk -period 6.6670 /create_clock -name clk -period 5.0000 /' &&
     expect "from the registers' clock exceeds" scripts/port_budget.py "$case_dir/${design}_slow.lib" \
-        "$case_dir/$design.func.sdc" 's_axis_tdata[0]' 'm_axis_tdata[0]'
+        "$case_dir/$design.func.sdc" "$parasitics/../report.json" 's_axis_tdata[0]' 'm_axis_tdata[0]'
 
 # The stream outputs from the clock pin with 300 fF on every stream output,
 # at which every port still fits from the registers' clock
 prepare pin_budget
 spoil $design.func.sdc 's/^set_load -pin_load 0.0100 \[get_ports {m_axis_tlast}\]/set_load -pin_load 0.3000 [get_ports {m_axis_tlast}]/' &&
     expect "from the clock pin exceeds" scripts/port_budget.py "$case_dir/${design}_slow.lib" \
-        "$case_dir/$design.func.sdc" 's_axis_tready' 'm_axis_tvalid'
+        "$case_dir/$design.func.sdc" "$parasitics/../report.json" 's_axis_tready' 'm_axis_tvalid'
 
 echo "handoff-fails: $passed rejected as expected, $failed not"
 test "$failed" -eq 0

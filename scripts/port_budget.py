@@ -2,7 +2,7 @@
 # ============================================================================
 # port_budget.py : stream port budgets against the block's slow timing view
 # ============================================================================
-"""port_budget.py LIBERTY SDC [PORT ...]
+"""port_budget.py LIBERTY SDC SIGNOFF_REPORT [PORT ...]
 
 Reads the block's timing view at the slow corner and its standalone SDC for
 mode func, and checks every stream port (s_axis_* and m_axis_* data, valid
@@ -13,12 +13,15 @@ and last) and their ready signals (s_axis_tready out, m_axis_tready in) against 
   output  clock-to-output arc + 2.9 ns  <= period - setup uncertainty
 
 The view's arcs are taken from the clock pin. Sign-off counts the budget from
-the clock at the block's registers instead, so that each path also carries the
-clock tree's insertion delay, which the view gives as the clock tree path:
+the mean clock arrival at the block's registers instead, which its report
+gives for clk at the slow corner:
 
-  input   setup arc + insertion (max) + 2.9 ns  <= period - setup uncertainty
-  output  clock-to-output arc - insertion (min) + 2.9 ns
-                                         <= period - setup uncertainty
+  input   setup arc + mean arrival + 2.9 ns  <= period - setup uncertainty
+  output  clock-to-output arc - mean arrival + 2.9 ns
+                                      <= period - setup uncertainty
+
+The view's own clock tree paths give only the earliest and latest register,
+and the form with those is printed as a bound, not judged.
 
 Sign-off counts every budget in the second form. Both forms must hold for
 every stream port: the second as sign-off counts it, and the first so that
@@ -31,6 +34,7 @@ one by one; the worst input and output are always printed. A view or SDC
 without the arcs or the figures that the check needs fails it.
 """
 
+import json
 import re
 import sys
 
@@ -154,10 +158,15 @@ def sdc_figures(path):
 
 
 def main():
-    if len(sys.argv) < 3:
+    if len(sys.argv) < 4:
         sys.exit(__doc__)
-    liberty, sdc = sys.argv[1:3]
-    named = sys.argv[3:]
+    liberty, sdc, report = sys.argv[1:4]
+    named = sys.argv[4:]
+    try:
+        with open(report) as source:
+            mean = float(json.load(source)["figures"]["clock_arrival_clk_func_slow_1p08V_125C_ns"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        sys.exit(f"port_budget: no mean clock arrival of clk at the slow corner in {report}: {error}")
     period, uncertainty, load = sdc_figures(sdc)
     limit = period - uncertainty
 
@@ -201,6 +210,7 @@ def main():
 
     rows = []
     faults = []
+    bounds = []
     for pin in sorted(pins):
         direction = attribute(pins[pin], "direction")
         stream = pin.startswith("s_axis_") or pin.startswith("m_axis_")
@@ -212,7 +222,8 @@ def main():
                 continue
             arc = max(values)
             at_pin = arc + BUDGET_NS
-            at_leaf = arc + insertion_max + BUDGET_NS
+            at_leaf = arc + mean + BUDGET_NS
+            bound = arc + insertion_max + BUDGET_NS
         elif stream and direction == "output":
             values = [lookup(t, TRANSITION_NS, load)
                       for t in arcs(pin, "rising_edge", ("cell_rise", "cell_fall"))]
@@ -221,10 +232,12 @@ def main():
                 continue
             arc = max(values)
             at_pin = arc + BUDGET_NS
-            at_leaf = arc - insertion_min + BUDGET_NS
+            at_leaf = arc - mean + BUDGET_NS
+            bound = arc - insertion_min + BUDGET_NS
         else:
             continue
         rows.append((pin, direction, arc, at_pin, at_leaf))
+        bounds.append((bound, pin))
         if at_leaf > limit:
             faults.append(f"{pin}: {at_leaf:.3f} ns from the registers' clock exceeds {limit:.3f} ns")
         if at_pin > limit:
@@ -238,7 +251,11 @@ def main():
         faults.append("no stream input or output arcs in the view")
     print(f"port budget: {liberty}, clk period {period:.3f} ns, setup uncertainty {uncertainty:.3f} ns, "
           f"limit {limit:.3f} ns, budget {BUDGET_NS} ns, transition {TRANSITION_NS} ns, load {load * 1000:.0f} fF")
-    print(f"port budget: clock tree insertion {insertion_min:.3f} to {insertion_max:.3f} ns")
+    print(f"port budget: clock tree insertion {insertion_min:.3f} to {insertion_max:.3f} ns, "
+          f"mean arrival at the registers {mean:.3f} ns (sign-off)")
+    worst_bound, worst_pin = max(bounds) if bounds else (0.0, "-")
+    print(f"note: with the earliest and latest register's insertion, the worst port is {worst_pin} "
+          f"at {worst_bound:.3f} ns, {limit - worst_bound:+.3f} ns against the limit (bound, not judged)")
     print(f"{'port':<22} {'arc':>7} {'from pin':>9} {'slack':>7} {'from regs':>10} {'slack':>7}")
     shown = [row for row in rows if row[0] in named]
     shown_names = {row[0] for row in shown}
