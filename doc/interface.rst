@@ -60,6 +60,10 @@ and ``s_axis_tready`` are both high. The sender follows the AXI4-Stream rules:
 once ``s_axis_tvalid`` is high, it stays high with ``s_axis_tdata`` and
 ``s_axis_tlast`` unchanged until the beat is transferred. ``s_axis_tready``
 does not depend on ``s_axis_tvalid`` and can be high while no beat is offered.
+It is driven by the flop ``u_ingest.s_axis_tready``, which is loaded at each
+edge with its value for the next cycle and placed by its pin, so that the
+port's delay from ``clk`` is the flop's clock to output and the wire to the
+pin.
 
 A segment is two beats, a first beat and a second beat, in that order. The
 block counts ``clk`` cycles in pairs, called slots, from the release of the
@@ -169,7 +173,9 @@ every stage of the pipeline is empty and every write is in the table. At that
 point the last segment has left in its own record, or it is stored in the
 table. The drain then sends every stored segment as a single record with bit
 116 clear, bucket by bucket from 0 to 255 and in way order within a bucket, at
-most one a cycle. The end-of-event record follows the last of them. The input
+most one a cycle. A drained record is chosen from the table one cycle before
+it is registered at the output. The end-of-event record follows the last of
+them. The input
 opens again in the slot after the end-of-event record.
 
 The drain time is counted from the edge that accepts the beat that ended the

@@ -11,7 +11,7 @@ Balkhash-TMU block specification
 
 Balkhash-TMU is the track-segment merger and looper finder of the TPC
 reconstruction ASIC. It is one flat hard macro, ``balkhash_tmu``, on IHP SG13G2,
-closed at 140 MHz at the slow corner. The segment finder abuts the block on its
+closed at 150 MHz at the slow corner. The segment finder abuts the block on its
 north edge. It sends segments on a 128-bit AXI4-Stream input and takes every
 output record back on a 128-bit AXI4-Stream output that has no back-pressure.
 An AHB-Lite slave on the 66 MHz fabric clock holds the cuts, the hash shifts,
@@ -72,7 +72,7 @@ The ports are listed in the following table. No other ports exist.
 =================  =====  =====  ========  ===================================================
 Port               Dir    Width  Clock     Function
 =================  =====  =====  ========  ===================================================
-``clk``            in     1      ..        Compute clock, 140 MHz
+``clk``            in     1      ..        Compute clock, 150 MHz
 ``rst_n``          in     1      async     Compute reset, active low
 ``s_axis_tvalid``  in     1      clk       Segment beat valid
 ``s_axis_tready``  out    1      clk       Segment beat accepted
@@ -421,8 +421,10 @@ After the segment with TLAST, or after a protocol error, the drain starts once
 every stage from I0 to OUT and every write in flight is empty, so the last
 segment has been decided and written. The drain reads the buckets from 0 to 255.
 Each valid way leaves as a single record with bit 116 clear, in way order, and
-the bucket's ways are written invalid. The end-of-event record follows the last
-bucket.
+the bucket's ways are written invalid. A drained record is chosen from the
+read data at the macro pins and registered in the flush unit, and the output
+register takes it in the next cycle. The end-of-event record follows the last
+bucket, once that register is empty.
 
 The drain time is counted from the edge that accepts the TLAST beat to the edge
 that registers the end-of-event record. It is at most 560 cycles when no bucket
@@ -481,14 +483,14 @@ first 4 cycles after the release, before it reads 1 for the refresh.
 
 The bounds allow for every synchronizer flop on the path resolving one cycle
 late. The write bound is built up as in the following table, with
-``clk`` at 7.142 ns and ``hclk`` at 15.15 ns.
+``clk`` at 6.667 ns and ``hclk`` at 15.15 ns.
 
 =====================================================  ==================  ==================
 Step                                                   Resolved at once    Resolved late
 =====================================================  ==================  ==================
 Send pulse registered                                  end of cycle 0      end of cycle 0
 Request registered                                     end of cycle 1      end of cycle 1
-Request synchronized, update captured, acknowledge     4 clk, 28.6 ns      5 clk, 35.7 ns
+Request synchronized, update captured, acknowledge     4 clk, 26.7 ns      5 clk, 33.3 ns
 Acknowledge sampled by ``hclk``                        end of cycle 3      end of cycle 4
 Acknowledge synchronized, bit 0 reads 0                cycle 5             cycle 7
 =====================================================  ==================  ==================
@@ -497,7 +499,7 @@ After the release of ``hresetn`` the fabric half holds its request for its
 guard of 7 cycles, so the request is registered at the end of cycle 7 instead
 of cycle 1, and the bound is 13. After the release of ``rst_n`` the compute half
 takes 2 cycles of ``clk`` (3 if late) through the reset synchronizer, its guard
-of 10 cycles, and 2 more to capture and acknowledge, which is at most 107.1 ns.
+of 10 cycles, and 2 more to capture and acknowledge, which is at most 100.0 ns.
 The request is already synchronized by then. The acknowledge is therefore
 sampled by the end of cycle 8, and bit 0 reads 0 from cycle 10, or from cycle
 11 when the acknowledge synchronizer resolves late.
@@ -526,9 +528,9 @@ the write is made at least 7 cycles after the release of ``hresetn`` and at leas
 6 cycles after the release of ``rst_n``, and no reset is asserted until the
 snapshot ends. Bit 1 covers the whole handshake, so the snapshot ends only
 when the acknowledge has returned to 0. The request is registered at the end of
-cycle 2. The acknowledge rises at most 35.7 ns later and is synchronized from
+cycle 2. The acknowledge rises at most 33.3 ns later and is synchronized from
 cycle 8 at the latest, the request falls at the end of that cycle, and the
-acknowledge falls at most 28.6 ns later and is synchronized from cycle 13 at
+acknowledge falls at most 26.7 ns later and is synchronized from cycle 13 at
 the latest. These are the same steps as for the configuration update, with
 every synchronizer flop resolving late.
 
@@ -594,7 +596,7 @@ other in every mode.
 =========  ==================  ================  =========
 Clock      Mode ``func``       Mode ``shift``    Domain
 =========  ==================  ================  =========
-``clk``    7.142 ns (140 MHz)  40 ns (25 MHz)    compute
+``clk``    6.667 ns (150 MHz)  40 ns (25 MHz)    compute
 ``hclk``   15.15 ns (66 MHz)   40 ns (25 MHz)    fabric
 =========  ==================  ================  =========
 
@@ -655,15 +657,15 @@ Active hash shifts and z0 window       clk     24       the activation of an upd
 Cut clones of each comparator lane     clk     32       the activation of an update
 =====================================  ======  =======  ==============================
 
-Release 1.2's ``overflow_seen`` is the exception: it loads only at an overflow
-or an end-of-event record but is clocked in every cycle, because it was added
-by a metal change, which cannot add a clock gate.
+``overflow_seen`` (section 11.6) is the exception: it loads only at an overflow
+or an end-of-event record but is clocked in every cycle, as release 1.2's metal
+change built it, and the RTL keeps that form.
 
 7.4 Test
 --------
 
-Full scan covers every flop of both domains in eight chains, spare flops and a
-flop that a metal change took from them aside (section 11.4). Chains 0 to 6 are
+Full scan covers every flop of both domains in eight chains, the spare flops
+included (section 11.4). Chains 0 to 6 are
 on ``clk`` and chain 7 on ``hclk``. Clock gates take ``scan_en`` as their test
 enable. A compute and a fabric reset must follow a scan test before functional
 use.
@@ -850,26 +852,32 @@ inside is the period less the external delay and the setup uncertainty of
 =====================================  ======  =======  ==============  ===========  =========
 Ports                                  Clock   Period   External, max   Inside       Derated
 =====================================  ======  =======  ==============  ===========  =========
-``s_axis_*`` in, ``m_axis_*`` out      clk     7.142    2.9             4.03         3.84
+``s_axis_*`` in, ``m_axis_*`` out      clk     6.667    2.9             3.56         3.39
 AHB-Lite in and out, with ``hresetn``  hclk    15.15    6.8             8.14         7.75
-Scan, ``func``                         clk     7.142    1.79 (25%)      5.15         4.90
+Scan, ``func``                         clk     6.667    1.67 (25%)      4.79         4.56
 Scan, ``func``                         hclk    15.15    3.79 (25%)      11.15        10.62
 Scan, ``shift``                        both    40.0     10.0 (25%)      29.79        28.37
 =====================================  ======  =======  ==============  ===========  =========
 
 The minimum external delays are 0.1 ns on stream and AHB-Lite inputs, 0 ns on
-their outputs, and 1% of the period on scan inputs. About 3.8 ns is left inside
+their outputs, and 1% of the period on scan inputs. About 3.4 ns is left inside
 on both streams, so the stream port registers are placed under their pins.
+``s_axis_tready`` is driven by a flop of its own (section 12.3).
 ``hreadyout``, ``hresp`` and ``hrdata`` are driven straight from flops.
 
 10.2 Crossings and ``rst_n``
 ----------------------------
 
 Every path between ``clk`` and ``hclk``, and every path from ``rst_n``, is
-bounded by ``set_max_delay -ignore_clock_latency`` of at most 7.0 ns, and its
+bounded by ``set_max_delay -ignore_clock_latency`` of 6.0 ns, and its
 hold check is cut with ``set_false_path -hold``. The clocks are asynchronous, so
-no hold relation between them exists, and the bound keeps every crossing wire
-shorter than the compute period (7.0 ns against 7.142 ns). The handshakes keep
+no hold relation between them exists. The bound keeps every crossing wire
+within one compute period, and the request and acknowledge wires of a
+configuration update within the 12.15 ns that its bound of section 5.5 leaves
+for both in the late case: from the request registered at the end of ``hclk``
+cycle 1 (30.3 ns) and 5 cycles of ``clk`` (33.3 ns) to the acknowledge sampled
+at the end of cycle 4 (75.75 ns). Release 1.2 used 7.0 ns against 7.142 ns.
+The handshakes keep
 the transferred data stable from request to acknowledge, which is at least two
 cycles of the receiving clock, so the data is settled when it is captured.
 
@@ -883,13 +891,13 @@ is derived in the following table.
 =========================================================  ==========
 Item                                                       ns
 =========================================================  ==========
-Period                                                     7.142
+Period                                                     6.667
 Setup uncertainty                                          -0.21
 Clock to ``A_DOUT``, 5.22 ns with 5% late derate           -5.48
-Left for the wire, setup and derate of the clock paths     1.45
+Left for the wire, setup and derate of the clock paths     0.98
 =========================================================  ==========
 
-The 1.45 ns must cover the wire to the capture flop, its setup time and the
+The 0.98 ns (1.45 ns at release 1.2's 7.142 ns) must cover the wire to the capture flop, its setup time and the
 derate of the clock paths below their common point. The clock to output of
 5.22 ns is taken from the kit's slow-corner Liberty of
 the macro at the expected clock slew and a light load, and is an estimate until
@@ -933,13 +941,14 @@ slow corner, which still leaves more than 4 ns of setup slack into the macro.
 11.1 Base and change
 --------------------
 
-Release 1.2 is made in two steps. The base is release 1.1's RTL and flow, with
-groups of spare cells placed in the standard-cell area and fixed before the
-main placement. The change of sections 3.2 and 6 is then wired through spare
-cells on the base's routed layout, in metal and vias alone. Every cell keeps its
-master and its place, and no cell is added or removed, so the base layers of
-release 1.2 are those of the base. The spare cells that the change leaves free
-serve the next change.
+Groups of spare cells are placed in the standard-cell area and fixed before the
+main placement, so that a later functional change can be wired through them in
+metal and vias alone. Release 1.2 was made so: its base was release 1.1's RTL
+and flow with the spare groups, and the change of sections 3.2 and 6 was wired
+through spare cells on the base's routed layout, with every cell keeping its
+master and its place. From release 1.3 on, that change is part of the RTL, and
+the layout is built with the spare groups from the start, free for the next
+change.
 
 11.2 Reach and count
 --------------------
@@ -960,8 +969,8 @@ Spare             Delay (ns)  Transition (ns)
 ``nor2_1``        0.69        0.79
 ================  ==========  ===============
 
-A connection through one spare therefore costs up to 0.7 ns, about 10% of the
-7.142 ns period, so a change is planned on paths with that much setup slack,
+A connection through one spare therefore costs up to 0.7 ns, about 10.5% of
+the 6.667 ns period, so a change is planned on paths with that much setup slack,
 and a long connection takes a NAND form or the group's buffer.
 
 The groups sit on a diamond lattice, 350 um apart along a row and 175 um
@@ -1016,7 +1025,7 @@ Cell                      Count  Use
 ``sg13g2_buf_2``          1      A long ECO wire or a split load
 ``sg13g2_dlygate4sd3_1``  1      Hold padding on a change's short path
 ``sg13g2_antennanp``      1      A diode for a change's long net
-``sg13g2_dfrbpq_1``       1      A new state bit, with asynchronous reset
+``sg13g2_sdfrbpq_1``      1      A new state bit, with asynchronous reset and scan
 ``sg13g2_tielo``          1      Ties every input of the group
 ``sg13g2_tiehi``          1      Holds the flop's reset inactive
 ========================  =====  ==============================================
@@ -1033,7 +1042,8 @@ spare is free while its inputs are on its group's tie nets.
 ----------------
 
 Every input of a spare gate and the flop's data input are tied to the group's
-``sg13g2_tielo``, and the flop's ``RESET_B`` to its ``sg13g2_tiehi``. Outputs
+``sg13g2_tielo``, and the flop's ``RESET_B`` to its ``sg13g2_tiehi``. The flop's
+scan input, scan enable and output are on a scan chain. Outputs
 are open. The tied gates never switch, so they draw leakage alone, and the
 structure check needs no entry for them.
 
@@ -1041,14 +1051,15 @@ A metal change cannot add a clock buffer, so every spare flop is clocked in the
 base. A flop that the clock tree builder took as a sink would get a leaf buffer
 of its own wherever no register lies near, and the first base built so drew
 1.2 mW more than release 1.1. Each spare flop therefore joins, once the tree is
-built, the nearest leaf net with a free fanout slot of the clock of its
-nearest register: a leaf of that clock's free-running tree within 100 um, else
+built, the nearest leaf net with a free fanout slot of the clock of its scan
+chain, which is that of its nearest register: a leaf of that clock's
+free-running tree within 100 um, else
 the nearest leaf of one of its gated branches. No tree buffer is added, each
 leaf takes one spare at most, and a leaf that clocks a macro takes none, so
 each domain has spare flops where its logic lies. A spare flop with no such
-leaf within 120 um is removed at that stage, because no register lies near it
-and its long clock branch would break the clock slew limit. Its group keeps
-its other cells. A free-running leaf feeds the clock gates, so a spare flop on
+leaf within 120 um is removed at that stage, and its chain is closed over it,
+because no register lies near it and its long clock branch would break the
+clock slew limit. Its group keeps its other cells. A free-running leaf feeds the clock gates, so a spare flop on
 one is clocked about 0.8 ns ahead of the gated registers at the slow corner,
 and a change that takes it must hold its paths into gated registers to the
 hold goal, which the change's sign-off checks. A spare on a gated leaf runs only while
@@ -1056,10 +1067,14 @@ that gate is open, so a change takes it only for a register that loads under
 that enable, or a spare on a free-running leaf. The clock tree, its cells,
 places and sinks, then stays as it is through a metal change.
 
-The spare flops are plain flops and sit on no scan chain, because their clock
-and data are not those of the chains until a change takes them. A flop that a
-change takes into use is therefore not scanned, which the change's record
-lists, and full scan of section 7.4 covers every flop but those.
+The spare flops are scan flops. After global placement each joins a chain of
+the clock of its nearest register, at its place in that chain's walk, with its
+data input tied low, and takes ``scan_en`` as every other flop. No chain
+starts or ends on a spare flop. A spare flop therefore shifts with its chain
+in every scan test, and a flop that a change takes into use keeps its scan
+path: the change connects its data input and leaves its scan pins alone. In
+release 1.2 the spare flops were plain flops on no chain, so the flop that its
+change took was not scanned.
 
 The groups are placed at their sites and fixed before global placement, so no
 later stage moves them. The spare cells are marked dont-touch, so repair
@@ -1070,7 +1085,9 @@ leaves them as they are.
 
 A change starts as RTL, model and test changes in a patch, and the patched
 copy's testbench must pass before the layout is touched. The layout step runs
-on the base's routed database. For every cell that the change needs, it takes
+on the released routed database. Release 1.2's change stage, its sign-off
+configuration and the patched copy are kept at release 1.2's commit, which
+rebuilds them (README). For every cell that the change needs, it takes
 the nearest free spare of that type to the pins that the cell joins, frees the
 spare's tied inputs, connects it, destroys the wires of every net whose pins
 changed and reroutes them incrementally, and writes the change's database. No
@@ -1085,22 +1102,27 @@ clock tree's cells, places and sinks. Only Metal1 to Metal5 and Via1 to Via4 may
 change, and the router may move the wires of neighbouring nets on them, clock
 wires included, which only timing judges. Its goals are no cell added,
 removed, moved or resized, setup slack of at least +0.100 ns, hold slack of at
-least +0.017 ns, at most 33.6 mW on the workload, a latency of exactly 14
-cycles, and the locked rate and outline goals. Its equivalence checks compare
-the final netlist with the patched RTL and its new synthesis.
+least +0.017 ns, a latency of exactly 14 cycles, and the locked rate and
+outline goals. Its power goal is its base's released figure with room for
+the spares that it takes: release 1.2's change was held to 33.6 mW on a base
+of 33.45 mW, and a change on release 1.3 is held to release 1.3's figure plus
+0.15 mW, under the cap of 36.6 mW. Its equivalence checks compare the final
+netlist with the patched RTL and its new synthesis.
 
-The base is the last stage of the flow, a functional hold repair after the
-shift stage. The shift stage resizes drivers for slew in mode ``shift``, and in
-the first base that took hold at a macro address input to -0.12 ns at the fast
-corner. The last stage repairs functional hold with a margin of 0.1 ns, and
-0.2 ns at the macro inputs, where sign-off's minimum-RC fast corner reads up to
-0.1 ns less than the flow.
+The released layout is the last stage of the flow, a functional hold repair
+after the shift stage. The shift stage resizes drivers for slew in mode
+``shift``, and in the first base of release 1.2 that took hold at a macro
+address input to -0.12 ns at the fast corner. The last stage repairs
+functional hold with a margin of 0.1 ns, and 0.15 ns at the macro inputs,
+where sign-off's minimum-RC fast corner reads up to 0.1 ns less than the
+flow.
 
 11.6 Release 1.2's change
 -------------------------
 
-The flag of section 3.2 is one register, ``overflow_seen``, on ``clk`` with the
-compute reset, whose next state is (overflow record or flag) and not
+Release 1.2's change, now part of the RTL, was made as follows. The flag of
+section 3.2 is one register, ``overflow_seen``, on ``clk`` with the compute
+reset, whose next state is (overflow record or flag) and not
 end-of-event record. The end-of-event record takes it at bit 65 through the
 output register's data multiplexer, whose select for the end-of-event record
 is the net that already gates bit 64. The version of section 6 changes the read
@@ -1123,8 +1145,153 @@ Cell                   Count  Function
 ``sg13g2_inv_1``
 =====================  =====  ==================================================
 
-``overflow_seen`` is clocked in every cycle although it loads only at an
-overflow or an end-of-event record, because a metal change cannot add a clock
-gate. It is not on a scan chain. Like every register, it holds shifted or
-random data after a scan test, so a compute reset must follow a scan test
-before functional use.
+In release 1.2, ``overflow_seen`` was a spare flop on no scan chain. From
+release 1.3 it is synthesized from the RTL as a scan flop on a chain. Like
+every register, it holds shifted or random data after a scan test, so a
+compute reset must follow a scan test before functional use.
+
+12 The 150 MHz grade
+====================
+
+12.1 Period and what binds
+--------------------------
+
+Release 1.3 is the same block with ``clk`` at 6.667 ns (150 MHz) in mode
+``func``, release 1.2's function, the same outline, macros, pins and pin
+order, the latency of 14 cycles and the rate of one segment per two cycles.
+``hclk``, the shift clocks, the port budgets and the uncertainties stay as
+they are. Against release 1.2 every register path of ``clk`` loses
+7.142 - 6.667 = 0.475 ns. This section is the plan of the grade, written
+before its layout: the budgets below are taken from release 1.2's routed
+sign-off, and the figures that the layout reached are in the grade's run
+record.
+
+12.2 Stage budgets
+------------------
+
+The following table gives each stage's worst setup slack in release 1.2's
+routed sign-off at the slow corner (stage slack table of release 1.2) and the
+same slack less 0.475 ns, which is what the stage keeps at 6.667 ns with the
+same logic, wires and clock tree. A stage must end at or above 0 ns at
+sign-off. The flow extracts at nominal RC and reads about 0.05 to 0.25 ns more
+slack than sign-off at maximum RC, so a stage is planned to keep at least
+0.25 ns in the flow's own timing.
+
+=========  ====  ==================================  =============  =============  =====================================
+Stage      Edge  Work                                1.2, 7.142 ns  At 6.667 ns    Plan
+=========  ====  ==================================  =============  =============  =====================================
+I1         1     Center products                     0.819          0.344          repair
+I2         2     Read address at the macro inputs    0.937          0.462          repair
+CAP        4     Read data at the macro pins         0.679          0.204          clock tree (12.4)
+C0         5     Patch, differences, variance sums   0.634          0.159          repair, clock tree
+C1         6     Squares, limits, tag compare        0.708          0.233          repair
+C2         7     Pass tests, best pair, decision     0.846          0.371          repair
+F1         9     ``t``                               0.793          0.318          repair
+F2         10    ``y1``                              0.902          0.427          repair
+F3         11    Weights                             0.623          0.148          repair, clock tree
+F4         12    Weighted products                   0.565          0.090          repair, clock tree
+OUT        14    Output register                     0.371          -0.104         drained record register (12.3)
+Control    -     Sequencer, drain, configuration     0.784          0.309          repair
+Counters   -     Event counters                      1.008          0.533          none
+=========  ====  ==================================  =============  =============  =====================================
+
+Every other stage keeps more than 0.6 ns at 6.667 ns. The reset recovery
+paths keep 0.775 ns. The projection holds the logic, wires and tree of release
+1.2, while the grade is synthesized, placed and clocked anew, so the measured
+stage slack table of the grade replaces it. The crossings are bounded by section 12.5, not by the
+period. No stage is retimed and no pipeline register is added on the path of
+merged tracks, looper links and overflow records, so their latency stays
+14 cycles.
+
+12.3 Output stage and ports
+---------------------------
+
+OUT's worst path in release 1.2 ran from the valid bit of a way's captured
+read data at the macro rows, through the choice of the next drained record
+and the output register's data multiplexer, to ``m_axis_tdata`` at the north
+edge, across the whole block. The drained record is therefore chosen from the
+read data and registered in the flush unit, and the output register takes it
+one cycle later. The end-of-event condition still follows from the captured
+valid bits at the macro rows, and drives ``m_axis_tlast``, ``m_axis_tvalid``,
+the output data gate, ``overflow_seen``, the event counts and the ready flops
+of ``s_axis_tready``. These ends are timed in the OUT and Control rows of the
+stage slack table. The end-of-event record waits until that register is empty,
+so every drain takes one cycle more than in release 1.2 (section 5.4 keeps its
+bounds of 560 and 832 cycles). Merged tracks, looper links and overflow
+records do not pass this register.
+
+``s_axis_tready`` was a gate of ``input_enable``, ``held`` and ``phase``,
+whose nets run across the block. In release 1.2 it took 4.246 ns from the
+clock pin to the port. It is now the flop ``u_ingest.s_axis_tready``, loaded
+with the same gate of the next state of those terms, so that it has the same
+value in every cycle, and drives the port alone. An equal flop,
+``u_ingest.ready``, takes the beats. The flow fixes the port's flop in the top
+row under its pin before global placement. Its path then holds the clock
+tree's insertion, the flop's clock to output and the port buffer.
+
+The port budgets at 6.667 ns are given in the following table, counted as in
+section 10.1. The time inside is counted from the mean clock arrival at the
+registers, as sign-off counts it. From the clock pin, an output path holds the
+tree's insertion as well, and an input path gains it.
+
+==============================  =======  ===========  ===========  ==================================
+Ports                           Period   External     Inside       From the clock pin, outputs
+==============================  =======  ===========  ===========  ==================================
+``s_axis_*``, ``m_axis_*``      6.667    2.9          3.557        3.557, insertion included
+AHB-Lite, with ``hresetn``      15.15    6.8          8.14         8.14, insertion included
+Scan, ``func``, ``clk``         6.667    1.67 (25%)   4.79         4.79, insertion included
+==============================  =======  ===========  ===========  ==================================
+
+An output flop by its pin needs about 0.45 ns of clock to output and 0.2 ns of
+output buffer at the slow corner, so the output budget from the clock pin
+holds with up to about 2.9 ns of insertion. The hand-off check of the stream
+budgets from the clock pin fails on a miss, where release 1.2 only noted it.
+
+12.4 Clock tree
+---------------
+
+Release 1.2's tree reached the logic's registers 1.48 to 1.84 ns after the
+clock pin at the slow corner (mean 1.60 ns), over 8 to 9 levels of buffers and
+clock gates, with 0.19 ns of skew by the tree builder's estimate. The
+insertion costs each path the 5% derates on the launch and capture branches
+below their common point, which with the clock gates' level as the usual
+common point is about 0.08 ns, and the skew between launch and capture adds to
+it directly: the first layout at 6.667 ns with release 1.2's tree settings had
+its worst path launched 0.17 ns after its capture. The insertion is also the
+time by which the chip must bring ``clk`` to the block ahead of its neighbours
+for the port budgets to hold as sign-off counts them.
+
+The target of the grade is a mean insertion of at most 1.50 ns to the
+registers of ``clk`` at the slow corner in sign-off, a tenth less than release
+1.2's at a period a fifteenth shorter, and a skew by the tree builder of at
+most 0.10 ns, half of release 1.2's. The tree is built on Metal4 and Metal5,
+with the tree builder's skew bound at 0.10 ns. The flow's wire estimates give
+these layers about a quarter of the lower layers' resistance, and the kit's
+technology LEF gives Metal2 to Metal5 one sheet resistance, so the target is
+judged on sign-off's extracted clock latency only. The root stays at the pin on the west edge (the pins are fixed),
+and the leaf span stays at 200 um with clusters of at most 8 sinks, the fanout
+limit. The clock power must not rise per cycle.
+
+12.5 Crossings and ``rst_n``
+----------------------------
+
+The bound on every crossing between ``clk`` and ``hclk`` and on every path
+from ``rst_n`` becomes 6.4 ns: the compute period less the setup uncertainty,
+6.457 ns, rounded down, so that a crossing still settles within one cycle of
+the faster clock (section 10.2). The handshake bounds of section 5.5 only
+shorten with the faster ``clk``.
+
+12.6 Hold
+---------
+
+Hold must hold by sign-off at every corner in both modes with at least
++0.017 ns. The flow repairs hold with a margin of 0.1 ns, and 0.15 ns at the
+macro inputs, where sign-off's minimum-RC fast corner reads up to 0.11 ns less
+than the flow, which leaves about 0.04 ns over the goal there. Release 1.2 padded every end within the margin further at each
+repair stage, so each stage after routing added about 1,000 hold cells on scan
+and data inputs that already met it (2,100 cells at release 1.1, 3,087 at
+release 1.2). The grade's repair pads only the ends that miss the margin, in
+the stage where they miss it: placement and clock tree, the repair on the
+extracted routes, the shift stage for the scan paths of mode ``shift``, and
+the last functional stage for what the shift stage's resizing takes below the
+margin at the macro inputs.
