@@ -112,8 +112,10 @@ check-guards-fails: $(FLOW_DIR)/8_place.odb
 equiv: $(FLOW_DIR)/8_place.v
 	$(EQUIVALENCE) $(FLOW_DIR) $(WAYS) $(RTL)
 
-early: $(FLOW_DIR)/8_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/8_place.def --out $(FLOW_DIR)/early
+# After the clock stage, where the spare flops on the scan chains get their
+# clocks; before it their scan hops are not timed.
+early: $(FLOW_DIR)/9a_spare_clocks.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/9a_spare_clocks.def --out $(FLOW_DIR)/early
 
 picture: $(FLOW_DIR)/8_place.odb
 	klayout -zz -r scripts/picture.py -rd def=$(FLOW_DIR)/8_place.def -rd png=$(FLOW_DIR)/8_place.png > $(FLOW_DIR)/picture.log 2>&1
