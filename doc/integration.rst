@@ -11,31 +11,31 @@ Balkhash-TMU integration notes
 
 Balkhash-TMU is the track-segment merger and looper finder of the TPC
 reconstruction ASIC. It is delivered as one flat hard macro, ``balkhash_tmu``,
-on IHP SG13G2, with six SRAM macros inside, closed at 140 MHz at the slow
+on IHP SG13G2, with six SRAM macros inside, closed at 150 MHz at the slow
 corner. The segment finder abuts the block on its north edge, sends it segments
 and takes every record back. The fabric reaches the configuration and the
 counters through an AHB-Lite slave on its own clock. The behaviour at the ports
 is given in the Balkhash-TMU interface, and the design in the Balkhash-TMU
 block specification.
 
-The block is signed off at release 1.2. Its base is release 1.1 with spare
-cells in the base layers, and release 1.2's one functional change (bit 65 of
-the end-of-event record, ``IDENT`` version 2, section 10) was made on that
-base in metal alone. The figures of these notes come from the release run
-recorded in "Balkhash-TMU release 1.2": ``make signoff SIGNOFF_FLAGS=--release``
-on a clean clone of the release commit, which gave SIGNOFF PASS for the base
-and for the change in modes ``func`` and ``shift`` at the slow, typical and
-fast corners, and the project's own checks in the same run. They are the
-change's figures unless the base is named. A figure from another run names
-that run; release 1.1's figures are in "Balkhash-TMU release 1.1" and release
-1.0's in "Balkhash-TMU release 1.0".
+The block is signed off at release 1.3, the 150 MHz grade of release 1.2.
+Release 1.2's function (bit 65 of the end-of-event record, ``IDENT`` version
+2, section 10) is part of the RTL, and the outline, macros, pins, latency and
+rate are those of release 1.2. The figures of these notes come from the
+release run recorded in "Balkhash-TMU release 1.3": ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, which gave
+SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast
+corners, and the project's own checks in the same run. A figure from another
+run names that run. Release 1.2's figures are in "Balkhash-TMU release 1.2",
+release 1.1's in "Balkhash-TMU release 1.1" and release 1.0's in
+"Balkhash-TMU release 1.0".
 
 2 Hand-off views
 ================
 
 ``make handoff``, which ``make signoff`` calls, builds every view into
-``build/handoff/`` from the change's routed database and from the extractions
-of the change's sign-off run. The views are listed in the following table.
+``build/handoff/`` from the routed database and from the extractions of the
+sign-off run. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +90,8 @@ sign-off's extractions by content. It also fails where a timing view was
 built from another extraction than its own, where the LEF's signal pins differ
 from the netlist's ports or lack antenna figures, where anything of the LEF
 lies on TopMetal2, and where a flop of the netlist is not a scan flop.
-``make handoff-fails`` shows the check rejecting ten spoilt copies, each for
-its reason.
+``make handoff-fails`` shows the checks rejecting twelve spoilt copies, each
+for its reason.
 
 3 Pins and edges
 ================
@@ -165,8 +165,8 @@ with its own TopMetal2 straps, which cross the block. The macros' array supply
 The static IR drop inside the block is limited to 3% of the supply on each
 rail (36 mV at 1.2 V), measured from the TopMetal1 pins. Sign-off fed each
 strap at its north and south ends only, 3 um inside the strap, and measured
-0.079% on ``VDD`` and 0.076% on ``VSS`` at 33.45 mW (the workload's power at
-the typical corner, release run; release 1.1: 0.080% and 0.080% at 33.18 mW).
+0.096% on ``VDD`` and 0.087% on ``VSS`` at 35.66 mW (the workload's power at
+the typical corner, release run; release 1.2: 0.079% and 0.076% at 33.45 mW).
 That is the block's share of the chip's budget: the
 drop of the chip's grid down to those pins adds to it, so the chip's grid must
 stay within the chip's total limit less the block's share at the block's pins.
@@ -177,27 +177,28 @@ feeds them at one end only would see more, and was not analysed.
 4.1 Power
 ---------
 
-Sign-off's power check runs the bench's workload (``+test=workload``, 53.6 us
-with ``clk`` at 7.142 ns and ``hclk`` at 15.15 ns) on the final netlist and
+Sign-off's power check runs the bench's workload (``+test=workload``, 50.1 us
+with ``clk`` at 6.667 ns and ``hclk`` at 15.15 ns) on the final netlist and
 computes the power at the typical corner with the nominal extraction. Its
 figures in the release run are given in the following table, beside those of
 the earlier releases.
 
-=============================  ===========  ===========  ===========
-Figure                         Release 1.0  Release 1.1  Release 1.2
-=============================  ===========  ===========  ===========
-Total (mW)                     40.73        33.18        33.45
-Macros (mW)                    13.07        13.06        13.06
-Registers, sequential (mW)     15.40        10.62        10.84
-Clock network (mW)             8.09         5.78         5.83
-Combinational logic (mW)       4.17         3.71         3.72
-Leakage (mW)                   0.01         0.01         0.01
-Energy of the workload (nJ)    2,185        1,780        1,793
-=============================  ===========  ===========  ===========
+=============================  ===========  ===========  ===========  ===========
+Figure                         Release 1.0  Release 1.1  Release 1.2  Release 1.3
+=============================  ===========  ===========  ===========  ===========
+Clock (MHz)                    140          140          140          150
+Total (mW)                     40.73        33.18        33.45        35.66
+Macros (mW)                    13.07        13.06        13.06        13.96
+Registers, sequential (mW)     15.40        10.62        10.84        11.65
+Clock network (mW)             8.09         5.78         5.83         5.84
+Combinational logic (mW)       4.17         3.71         3.72         4.21
+Leakage (mW)                   0.01         0.01         0.01         0.01
+Energy of the workload (nJ)    2,185        1,780        1,793        1,787
+=============================  ===========  ===========  ===========  ===========
 
-Release 1.2's spare cells draw 0.18 mW of it, their flops' clock pins on the
-leaves that they joined (power groups of the change's run, ``make
-power-groups``).
+At 150 MHz the clock network draws 38.9 pJ a cycle, against 41.6 pJ in
+release 1.2, because the tree runs on Metal4 and Metal5 with a tighter skew
+bound (Balkhash-TMU block specification, section 12.4).
 
 The figure depends on the workload: the configuration and snapshot registers,
 the event counters and the pipeline stages are clocked only when they load
@@ -220,7 +221,7 @@ The clocks and resets are given in the following table.
      - Function
      - Requirement
    * - ``clk``
-     - Compute clock, 140 MHz (7.142 ns) in ``func``, 25 MHz in ``shift``
+     - Compute clock, 150 MHz (6.667 ns) in ``func``, 25 MHz in ``shift``
      - Setup uncertainty 0.21 ns and hold uncertainty 0.05 ns are assumed
        for jitter and margin
    * - ``hclk``
@@ -249,16 +250,17 @@ record marks that event's records invalid (Balkhash-TMU interface, section
 2.3).
 
 The clock tree's insertion delay from the ``clk`` pin to the registers is
-0.633 to 1.836 ns in the slow view, 0.424 to 1.189 ns in the typical view and
-0.297 to 0.816 ns in the fast view, read at a clock transition of 0.1 ns
+0.774 to 2.168 ns in the slow view, 0.528 to 1.473 ns in the typical view and
+0.376 to 1.055 ns in the fast view, read at a clock transition of 0.1 ns
 (``max_clock_tree_path`` and ``min_clock_tree_path`` of the views, release
-run; release 1.1: 1.501 to 1.807, 0.972 to 1.180 and 0.661 to 0.818 ns). The
-low end is that of the spare flops on leaves of the free-running tree, which
-feeds the clock gates and so runs ahead of the gated registers; the logic's
-registers start at 1.477 ns in sign-off's slow-corner timing.
-The chip's tree must bring ``clk`` to the block's pin early by about
-this delay against the segment finder's registers, as the budgets of section
-6 assume.
+run; release 1.2: 0.633 to 1.836, 0.424 to 1.189 and 0.297 to 0.816 ns). The
+mean arrival at the registers of ``clk``, from which sign-off counts the port
+budgets, is 1.536 ns at the slow corner (release 1.2: 1.602 ns). The late end
+is the write data registers of way 2 behind their clock gate, whose subtree
+runs along the macro row. The chip's tree must bring ``clk`` to the block's
+pin early by about the mean arrival against the segment finder's registers,
+as the budgets of section 6 assume. The budgets of the stream ports also hold
+counted from the pin (section 6).
 
 6 Timing budgets
 ================
@@ -309,18 +311,20 @@ has no budget.
      - Load 10 fF
    * - ``rst_n``
      - none
-     - Asynchronous, bounded inside the block at 7.0 ns
+     - Asynchronous, bounded inside the block at 6.0 ns
      - None
      - Driven by ``sg13g2_buf_4``
 
 ``scripts/port_budget.py`` holds every stream port of the slow view to these
-budgets, at a transition of 0.1 ns and a load of 10 fF. Its release-run output
-is in "Balkhash-TMU release 1.2", section 4; the following table gives one input, one output
-and the tightest port of each kind. "From pin" is the view's arc plus 2.9 ns,
+budgets, at a transition of 0.1 ns and a load of 10 fF, and fails on a port
+that misses in either of two forms. "From pin" is the view's arc plus 2.9 ns,
 the form for a clock that reaches the block's pin and the neighbour's
-registers at once; "from registers" adds the clock insertion to an input's
-arc and takes it from an output's, the form of the block's sign-off. Both are
-held to 7.142 ns less the setup uncertainty, 6.932 ns.
+registers at once. "From registers" adds the mean clock arrival at the
+registers (1.536 ns, from sign-off's report) to an input's arc and takes it
+from an output's, the form of the block's sign-off. Both are held to 6.667 ns
+less the setup uncertainty, 6.457 ns. Its release-run output is in
+"Balkhash-TMU release 1.3", section 5. The following table gives one input,
+one output, the handshake ports and the tightest port of each kind.
 
 .. list-table::
    :header-rows: 1
@@ -333,37 +337,48 @@ held to 7.142 ns less the setup uncertainty, 6.932 ns.
      - From registers (ns)
      - Slack
    * - ``s_axis_tdata[0]``
-     - -0.406
-     - 2.494
-     - 4.438
-     - 4.330
-     - 2.602
+     - -0.378
+     - 2.522
+     - 3.935
+     - 4.058
+     - 2.399
    * - ``m_axis_tdata[0]``
-     - 2.855
-     - 5.755
-     - 1.177
-     - 5.122
-     - 1.810
+     - 2.332
+     - 5.232
+     - 1.225
+     - 3.696
+     - 2.761
    * - ``s_axis_tvalid``
-     - 1.469
-     - 4.369
-     - 2.563
-     - 6.205
-     - 0.727
+     - 1.539
+     - 4.439
+     - 2.018
+     - 5.975
+     - 0.482
    * - ``s_axis_tready``
-     - 4.246
-     - 7.146
-     - -0.214
-     - 6.512
-     - 0.420
+     - 2.032
+     - 4.932
+     - 1.525
+     - 3.396
+     - 3.061
+   * - ``m_axis_tvalid``
+     - 2.420
+     - 5.320
+     - 1.137
+     - 3.784
+     - 2.673
+   * - ``m_axis_tdata[2]``, tightest output
+     - 2.549
+     - 5.449
+     - 1.008
+     - 3.913
+     - 2.544
 
-Every stream port fits counted from the registers' clock, as sign-off counts
-it. Counted from the pin, ``s_axis_tready`` misses by 0.214 ns (release 1.1:
-+0.100 ns; release 1.0: -0.098 ns): a chip whose tree does not bring ``clk``
-to the block early by its insertion delay loses that time on every output,
-and must then give ``s_axis_tready`` 0.214 ns more than its 2.9 ns budget.
-The base of release 1.2 was placed again around its spare cells, and its
-``s_axis_tready`` path came out longer.
+Every stream port fits in both forms. ``s_axis_tready`` is driven by a flop of
+its own, fixed under its pin (Balkhash-TMU interface, section 2.1), and keeps
++1.525 ns from the pin, where release 1.2 missed by 0.214 ns. Counted with the
+latest register's insertion (2.168 ns) instead of the mean, ``s_axis_tvalid``
+would miss by 0.150 ns: a chip that times the block's inputs against its
+latest registers must allow for that.
 
 7 AHB-Lite writes are word writes
 =================================
@@ -380,26 +395,24 @@ either.
 8 Scan and test mode
 ====================
 
-Full scan covers every flop of both clock domains, 6,255 scan flops in eight
-chains from ``scan_in[i]`` to ``scan_out[i]``, but for the 43 free spare flops and
-release 1.2's ``overflow_seen``, which a metal change made from a spare flop
-and which is not scanned. A compute and a fabric reset must follow a scan test
-before functional use. Chains 0 to 6 are on ``clk``
-and chain 7 on ``hclk``, so no chain crosses the domains. The chain lengths,
-which ``make scan-sim`` shifted end to end through the routed netlist in the
-release run, are given in the following table.
+Full scan covers every flop of both clock domains, 6,410 scan flops in eight
+chains from ``scan_in[i]`` to ``scan_out[i]``, the 46 spare flops included. A
+compute and a fabric reset must follow a scan test before functional use.
+Chains 0 to 6 are on ``clk`` and chain 7 on ``hclk``, so no chain crosses the
+domains. The chain lengths, which ``make scan-sim`` shifted end to end through
+the routed netlist in the release run, are given in the following table.
 
 =======  ======  ======
 Chain    Clock   Flops
 =======  ======  ======
-0        clk     836
-1        clk     837
-2        clk     836
-3        clk     837
-4        clk     836
-5        clk     837
-6        clk     837
-7        hclk    399
+0        clk     857
+1        clk     860
+2        clk     860
+3        clk     860
+4        clk     860
+5        clk     860
+6        clk     853
+7        hclk    400
 =======  ======  ======
 
 In test mode ``test_mode`` is high, which bypasses the reset synchronizer so
@@ -422,9 +435,10 @@ for example by writing and reading back the table through events.
 ==========================================
 
 The block keeps the following margins at sign-off (release run): worst setup
-slack +0.372 ns at 7.142 ns, slow corner, 5% on-chip variation, worst hold
-slack +0.077 ns over both modes and all three corners, and an IR drop of
-0.079% against the 3% allowed. Release 1.1 had +0.231 and +0.053 ns. The
+slack +0.148 ns at 6.667 ns, slow corner, 5% on-chip variation, worst hold
+slack +0.031 ns over both modes and all three corners, and an IR drop of
+0.096% against the 3% allowed. Release 1.2 had +0.372 ns at 7.142 ns and
++0.077 ns. The
 chip's timing of the block must use the views of section 2 with the
 uncertainties of section 5.
 
@@ -434,10 +448,9 @@ The sign-off run did not check:
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
   10,000 cells. They ran in a run of their own on the routed layouts of
-  releases 1.0 and 1.1, and none of the 862 rules, 272 of them extra, marked
-  them, and on release 1.2's final GDS with the same outcome ("DRC with the
-  kit's extra rules", sections 2, 4 and 5);
-* 508 of 20,241 compare points of the patched RTL against the change's netlist,
+  releases 1.0, 1.1 and 1.2 ("DRC with the kit's extra rules"), and on
+  release 1.3's GDS as that record's section 6 gives;
+* 516 of 20,565 compare points of the RTL against the routed netlist,
   among them the lanes' squares, which rest on 20,000 random cycles rather
   than a proof;
 * glitch power, since the power figure comes from activity without cell
@@ -445,26 +458,25 @@ The sign-off run did not check:
 * the antenna ratio of nets that cross the block's edge (section 3.1), and the
   chip's own grid down to the block's pins (section 4).
 
-10 Release 1.2 and the spare cells
-==================================
+10 Function and spare cells
+===========================
 
-Release 1.2 adds one field and one version to the ports' behaviour. Bit 65 of
-the end-of-event record is 1 when at least one overflow record (bit 116 set)
-left the block during the event, for every way an event ends, and a compute
-reset clears it (Balkhash-TMU interface, section 3.3). ``IDENT`` reads
-0x544D0203: bits 15:8, the version, read 2, against 1 in release 1.1, so
-software can tell the two apart. Nothing else at the ports changed: the pins,
-the outline, the latency, the rate and the views' form are those of release
-1.1.
+Release 1.2 added one field and one version to the ports' behaviour, and
+release 1.3 keeps both. Bit 65 of the end-of-event record is 1 when at least
+one overflow record (bit 116 set) left the block during the event, for every
+way an event ends, and a compute reset clears it (Balkhash-TMU interface,
+section 3.3). ``IDENT`` reads 0x544D0203: bits 15:8, the version, read 2,
+against 1 in release 1.1. Release 1.3 adds nothing at the ports. A drain takes
+one cycle more than in release 1.2 (533 cycles in the workload, 790 with every
+way full, against bounds of 560 and 832).
 
 The base layers hold 56 groups of spare cells for later changes in metal
-(Balkhash-TMU block specification, section 11). Release 1.2's change took nine
-of them. The spares still free are listed by group, with each group's
-position and its flop's clock, in "Balkhash-TMU spare map", which ``make
-spare-map`` writes from the routed layout, and which is where the next change
-starts. Free in all: 43 flops, 111 NAND2, 107 NOR2, 111 inverters, 56 AOI21,
-56 OAI21, 55 MUX2, 56 XOR2, 56 buffers, 56 delay cells and 56 diodes. A spare
-is free while its inputs are on its group's tie nets, ``spare_G_low`` and
-``spare_G_high``. A spare flop on a gated leaf runs only while that gate is
-open.
-
+(Balkhash-TMU block specification, section 11). The spares still free are
+listed by group, with each group's position and its flop's clock, in
+"Balkhash-TMU spare map", which ``make spare-map`` writes from the routed
+layout, and which is where the next change starts. Free in all: 46 flops, 112
+NAND2, 112 NOR2, 112 inverters, 56 AOI21, 56 OAI21, 56 MUX2, 56 XOR2, 56
+buffers, 56 delay cells and 56 diodes. A spare is free while its inputs are on
+its group's tie nets, ``spare_G_low`` and ``spare_G_high``. The spare flops
+are on the scan chains, so a flop that a change takes keeps its scan path. A
+spare flop on a gated leaf runs only while that gate is open.

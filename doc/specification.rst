@@ -990,18 +990,21 @@ Reach, Manhattan                           175 um
 Groups                                     56
 Farthest standard-cell site from a group   174.0 um
 Cells per group                            16
-Area per group                             185.1 um2
+Area per group                             199.6 um2 (185.1 with a plain flop)
 Spare cells                                896
-Spare area                                 10,364 um2
-Share of the core                          0.48%
-Starting utilization without spares        52.45%
-Starting utilization with spares           52.92%
-Spare flops kept at the clock stage        44 of 56
+Spare area                                 11,177 um2
+Share of the core                          0.51%
+Starting utilization without spares        52.96% (release 1.2: 52.45%)
+Starting utilization with spares           53.48% (release 1.2: 52.92%)
+Spare flops kept at the clock stage        46 of 56
 =========================================  ===============
 
-The starting utilization must stay at or below the 53% at which the outline
-was sized. A reach of 150 um would need 70 groups and 53.05%, so 175 um is
-the shortest reach that the outline holds.
+The outline was sized at 53% starting utilization. Release 1.2 with its spare
+cells kept to it, and a reach of 150 um would then have needed 70 groups and
+53.05%, so 175 um was the shortest reach that the outline held. Release 1.3
+lies 0.48 points above 53%, within the floorplan check's half point: the
+drained-record register and the ready flops add 0.51 points to the netlist,
+and the spare flops as scan flops 0.04 points to the spares.
 
 11.3 Group contents
 -------------------

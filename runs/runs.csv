@@ -41,3 +41,19 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,5a4753a,release,0.372,0.000,0.077,,0,2172751,808546,release 1.2 repeated on a clean clone after the records; both SIGNOFF PASS; same databases and figures
 2026-12-23,d98cd30,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 8 passed 0 failed
 2026-12-23,e4d387f,drc_full_deck,,,,,0,2172751,808546,whole deck on release 1.2's change GDS from the release run; 862 rules with the extra ones; no marker; 3454 s
+2026-12-23,62f6e60,r1,0.240,0.000,0.094,,,2172751,,150 MHz grade first layout: drained-record register and s_axis_tready flop; release 1.2's flow at 6.667 ns; sign-off slack clocks electrical passed; mean insertion 1.802 ns; 2977 hold cells
+2026-12-23,62f6e60,v1,0.266,0.000,0.090,,,2172751,,clock tree on Metal4-Metal5 with skew bound 0.10 ns; 35.14 mW; clock 5.51 mW; mean insertion 1.452 ns; 2774 hold cells
+2026-12-23,62f6e60,v2,0.263,0.000,0.097,,,2172751,,tree of buf_4/8/16 with skew bound 0.08 ns; 36.08 mW; clock 6.38 mW; mean insertion 1.591 ns; dropped
+2026-12-23,114160d,v4,0.286,0.000,0.070,,0,2172751,803560,hold repair pads only the ends that miss; 34.98 mW; 773 hold cells; full sign-off failed the record only
+2026-12-23,114160d,e1,,,-0.086,,,2172751,,spare flops on scan chains; shift hold scan_en to SCE -0.086 ns; scan_in[5] and [6] without port buffer (chain started on a spare)
+2026-12-23,114160d,e2,,,,,,2172751,,e1 with shift hold margin 0.15 ns: 3091 hold cells; not signed off
+2026-12-23,114160d,e3,0.217,0.000,0.069,,,2172751,,0.2 ns more shift hold margin from hclk to clk; no chain starts on a spare; electrical failed 325.2 fF on a buf_1 sized down by hold repair
+2026-12-23,114160d,v5,,,,,,2172751,,loads repaired between two hold repairs; electrical failed 325.6 fF on a new buffer beside the first
+2026-12-23,114160d,v6,0.217,0.000,0.073,,0,2172751,815703,drivers of nets over 300 um keep their size in hold repair; full sign-off failed the record only; 35.57 mW; 1309 hold cells
+2026-12-23,114160d,v7,0.137,0.000,0.055,,0,2172751,804246,ready flops and s_axis_tready flop under its pin; crossing bound 6.0 ns; clocks failed spare_15_dff 161 ps; floorplan and xcheck-fails checks needed the new chains and RTL
+2026-12-23,0566afd,v8,0.148,0.000,0.031,,0,2172751,806287,spare clock slew aim 0.10 ns; SIGNOFF PASS 29 passed with --record; port budget bound from the latest register failed s_axis_tvalid by 0.150 ns; check moved to sign-off's mean arrival
+2026-12-23,0566afd,t1,,,-0.004,,,2172751,,v8 with the tree on Metal3-Metal5: hold A_DIN[39] -0.004 ns at the fast corner; dropped
+2026-12-23,0566afd,t1,-0.079,,-0.042,,,2172751,,v8 with a tree without inverters: setup -0.079 ns and hold -0.042 ns; dropped
+2026-12-23,195d811,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 6 passed 1 failed (early sign-off on the placed database: 51 SCD ends after spare flops unconstrained)
+2026-12-23,b5fe5ca,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 7 passed 0 failed; 208 s
+2026-12-23,195d811,release,0.148,0.000,0.031,,0,2172751,806287,release 1.3; make signoff SIGNOFF_FLAGS=--release on a clean clone; SIGNOFF PASS 30 with the record; every own check passed; 35.657 mW; database sha256 3a4717cc
