@@ -247,6 +247,7 @@ handoff:
 # Bad copies of the views must fail the hand-off check, each for its reason.
 handoff-fails:
 	scripts/check_handoff_fails.sh $(HANDOFF_DIR) $(FINAL).odb $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)
+	scripts/lef_antenna_fails.sh $(HANDOFF_DIR)/work/abstract.lef $(FINAL).def $(HANDOFF_DIR)/cases/lef_antenna $(KIT_LEF)
 
 # ----------------------------------------------------------------------------
 # The kit's whole DRC deck, extra rules included

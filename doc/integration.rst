@@ -133,7 +133,11 @@ abutment with no crossing. The die is 1,886.40 by 1,186.92 um.
 Every signal pin of the abstract carries the antenna figures of what its net
 reaches inside the block, summed from the kit's cell LEF values by
 ``scripts/lef_antenna.py``: ``ANTENNAGATEAREA`` on each of the 196 inputs and
-``ANTENNADIFFAREA`` on each of the 173 outputs. In the routed DEF each read
+``ANTENNADIFFAREA`` on each of the 173 outputs. Where the abstract gives a
+figure for each layer, as for ``scan_en`` (0.3146 um2 of gate reached by
+Metal3, 1.3546 um2 by Metal5), those figures stand, and the last equals the
+cells' sum: a chip wire on Metal3 or Metal4 to that pin charges only the
+gate reached by then. In the routed DEF each read
 input reaches one cell, a port buffer (for one input, a hold delay cell that
 repair put ahead of its buffer), and each output is driven by one buffer. The 22
 inputs that the block does not read (``hsize``, ``haddr[1:0]``, ``htrans[0]``,

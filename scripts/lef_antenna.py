@@ -16,11 +16,15 @@ from the cell LEFs:
 Every input pin gets ANTENNAGATEAREA, every output pin ANTENNADIFFAREA, and
 each pin also gets the other figure where it is above zero. Both are written
 on the layer that the abstract named for them, or else on the layer of the
-pin's own shapes. Figures of these two kinds that the abstract already held
-are replaced where they stand and compared with the new ones; every other
-line is kept. The script
-stops on a pin without a net in the DEF, on an instance whose master no cell
-LEF describes, and on a master pin the LEF does not list.
+pin's own shapes. Where the abstract already held figures of these two
+kinds, it keeps them, one for each layer it names: a figure on a layer is the
+area that the pin's net reaches inside the block by that layer and those
+below it, so the chip's antenna check of a wire on a lower layer sees only
+the gates connected by then. The largest of them, on the net's last layer,
+must equal the sum from the cells; every other line is kept as well. The
+script stops on a pin without a net in the DEF, on an instance whose master
+no cell LEF describes, on a master pin the LEF does not list, and on a pin
+whose figures in the abstract end on another area than the cells give.
 """
 
 import re
@@ -114,7 +118,7 @@ def main():
         lines = lef.readlines()
 
     out = []
-    counts = {"INPUT": 0, "OUTPUT": 0, "no_gate": [], "same": 0, "differ": 0}
+    counts = {"INPUT": 0, "OUTPUT": 0, "no_gate": [], "same": 0, "by_layer": []}
     index = 0
     in_macro = False
     while index < len(lines):
@@ -171,21 +175,24 @@ def main():
             figures["ANTENNAGATEAREA"] = gate
         if direction == "OUTPUT" or diff > 0:
             figures["ANTENNADIFFAREA"] = diff
-        # A figure already in the abstract is replaced where it stands and
-        # compared; a new one goes in ahead of the pin's shapes.
-        kept = []
+        # Figures already in the abstract stay, one for each layer; the
+        # largest must be the cells' sum. A new one goes in ahead of the
+        # pin's shapes.
+        held = {}
         for entry in block:
-            key = entry.split()[0] if entry.split() else ""
-            if key in ANTENNA_KEYS:
-                if key in figures and key not in [k for k, _ in placed]:
-                    entry_words = entry.replace(";", " ").split()
-                    old = float(entry_words[1])
-                    counts["same" if abs(old - figures[key]) < 1e-6 else "differ"] += 1
-                    on = entry_words[3] if entry_words[2:3] == ["LAYER"] else layer
-                    kept.append(f"    {key} {figures[key]:.6f} LAYER {on} ;\n")
-                    placed.append((key, old))
-                continue
-            kept.append(entry)
+            entry_words = entry.replace(";", " ").split()
+            if entry_words[:1] and entry_words[0] in ANTENNA_KEYS:
+                held.setdefault(entry_words[0], []).append(float(entry_words[1]))
+        for key, values in held.items():
+            want = figures.get(key, 0.0)
+            if abs(max(values) - want) >= 1e-6:
+                sys.exit(f"lef_antenna: pin {name}: the abstract's {key} ends at "
+                         f"{max(values):.6f}, the cells give {want:.6f}")
+            counts["same"] += 1
+            if len(values) > 1:
+                counts["by_layer"].append(name)
+            placed.append((key, max(values)))
+        kept = list(block)
         port_at = next(i for i, entry in enumerate(kept) if entry.split()[:1] == ["PORT"])
         added = [f"    {key} {value:.6f} LAYER {layer} ;\n"
                  for key, value in figures.items() if key not in [k for k, _ in placed]]
@@ -202,7 +209,8 @@ def main():
         target.writelines(out)
     print(f"lef_antenna: {counts['INPUT']} input pins with gate area, "
           f"{counts['OUTPUT']} output pins with diffusion area; "
-          f"of the figures the abstract held, {counts['same']} equal and {counts['differ']} differ; "
+          f"{counts['same']} figures the abstract held equal the cells' sums, "
+          f"kept by layer on {len(counts['by_layer'])} pins {' '.join(counts['by_layer'])}; "
           f"{len(counts['no_gate'])} inputs reach no gate: {' '.join(counts['no_gate'])}")
 
 

@@ -69,7 +69,7 @@ timed on sign-off's maximum-RC extraction of the released database.
 ## Release 1.3, the 150 MHz grade
 
 The plan is section 12 of `doc/specification.rst`, and its review's findings
-with their fixes are rows R33 to R45 of `doc/design_review.rst`. At 6.667 ns
+with their fixes are rows R33 to R45 of `doc/design_review.rst` (R46, on the abstract's antenna figures, came after the release run). At 6.667 ns
 every path lost 0.475 ns. The output stage, whose worst path ran from a way's
 read data at the macro rows across the block to the north edge, now takes a
 drained record from a register in the flush unit one cycle ahead of the output
