@@ -120,3 +120,44 @@ The check held the GDS to the database (0 missing shapes, 0 differing
 cells), the deck item reads "ran 862 KLayout rules", and each of the nine
 report databases holds no marker. The base's GDS was not run with the whole
 deck; it differs from the change's in metal only, on the 28 rerouted nets.
+
+6 Release 1.3
+=============
+
+The whole deck ran on release 1.3's GDS in a clean clone of commit d8185e9
+beside the locked files, in the background on cores 8 to 11 while the repeat
+of the release ran on cores 0 to 7:
+
+.. code-block:: text
+
+   taskset -c 8-11 make gds
+   make drc-full-deck FULL_DECK_PIN="taskset -c 8-11"
+
+   PASS  drc          3 of 3 items passed, 3732 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL balkhash_tmu (not signed off): 1 passed; not run: lock, design, ... (every other check)
+
+The clone's flow rebuilt the routed database of the release run (sha256
+3a4717cc55db4fd9...), and its GDS equals the repeat's but for the time
+stamps of its records (release record, section 6). The check held the GDS to
+the database (0 missing shapes, 0 differing cells), the deck item reads "ran
+862 KLayout rules", and each of the nine report databases holds no marker:
+
+==============  =======  ===========
+Part            Markers  Time (s)
+==============  =======  ===========
+Front end       0        296
+Back end        0        259
+Wells           0        335
+Extra, part 0   0        3,601
+Extra, part 1   0        464
+Extra, part 2   0        544
+Extra, part 3   0        561
+Extra, part 4   0        3,581
+Extra, part 5   0        356
+Total           0        3,732 wall
+==============  =======  ===========
+
+The density rules were not run, and the SRAMs' insides were not checked, as
+before.

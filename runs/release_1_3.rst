@@ -239,7 +239,94 @@ join their clocks at the clock stage. The early run now reads that stage's
 database, and CI passed 7 of 7 on commit b5fe5ca in 208 s. That commit
 changes only the early target, which the release run does not use.
 
-6 Left open
+6 Repeat, release 1.2 and the whole deck
+========================================
+
+**Repeat.** A clean clone of commit d8185e9, after which only records
+changed, ran ``taskset -c 0-7 make signoff SIGNOFF_FLAGS=--release`` beside
+the locked files with an empty ``build/`` folder. It rebuilt the flow from
+synthesis in under two minutes and ended in 11 minutes with exit 0:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... synth_cells=39499 ... power_mw=35.657 period_ns=6.667
+            setup_slack_ns=0.14821 hold_slack_ns=0.031112 ... max_delays_ns=6
+   SIGNOFF PASS balkhash_tmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   floorplan: 29 passed, 0 failed
+   scan-sim: PASS, 8 chains, lengths 857 860 860 860 860 860 853 400
+   xcheck: PASS, rtl: 1462 clk and 641 hclk cycles, 6 records; netlist: 1462 clk and 641 hclk cycles, 6 records
+   stage slack: wrote runs/stage_slack.rst, worst 0.148 ns over 7935 endpoints
+   handoff: 12 views of the routed database 3a4717cc55db, 369 ports equal to the LEF pins, ...
+   port budget: PASS, 130 stream inputs and 131 stream outputs fit from the registers' clock and from the clock pin
+   handoff-fails: 12 rejected as expected, 0 not
+
+Its routed database has the release run's sha256, 3a4717cc55db4fd9..., and
+its figures line equals the release run's. A first repeat on the same commit
+in an earlier session had given the same database and SIGNOFF PASS, but its
+logs were lost when that machine was shut down, so this record rests on the
+second. The merged GDS files of the repeat and of the deck's clone (below)
+differ in 538 bytes. Read record by record, with the dates of the library and
+of its 269 structure headers left out, both files have the same sha256
+(7014e87e...): they differ only in the time stamps that each stream writes.
+
+**Release run of the views.** The repeat's hand-off log still read "of the
+figures the abstract held, 347 equal and 1 differ", as the release run's
+had: the abstract gave ``scan_en`` a gate area for each layer and the hand-off
+abstract kept only the last, on Metal3 (review row R46). Commit 8bf1cba keeps
+those figures and makes ``make handoff-fails`` see the script stop on a
+spoilt one. A clean clone of 8bf1cba then ran ``taskset -c 0-7 make signoff
+SIGNOFF_FLAGS=--release`` in the same way, with exit 0 after 11 minutes:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS balkhash_tmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   floorplan: 29 passed, 0 failed
+   scan-sim: PASS, 8 chains, lengths 857 860 860 860 860 860 853 400
+   stage slack: wrote runs/stage_slack.rst, worst 0.148 ns over 7935 endpoints
+   lef_antenna: 196 input pins with gate area, 173 output pins with diffusion area; 348 figures
+                the abstract held equal the cells' sums, kept by layer on 1 pins scan_en; ...
+   port budget: PASS, 130 stream inputs and 131 stream outputs fit from the registers' clock and from the clock pin
+   handoff-fails: 12 rejected as expected, 0 not
+   ok    gate_area: lef_antenna: pin s_axis_tvalid: the abstract's ANTENNAGATEAREA ends at 9.999999, the cells give 0.725400
+   lef-antenna-fails: 1 rejected as expected, 0 not
+
+Its database and figures line equal the release run's, its GDS equals the
+repeat's but for time stamps, and ``runs/stage_slack.rst`` was taken from
+this run (the table is the same; it names 8bf1cba and this run's extraction,
+whose file differs from the first run's in bytes only). The views that chip
+integration receives are this run's.
+
+**Release 1.2 rebuilt.** To show that release 1.2 still rebuilds now that
+its patch and change stage have left main, a clean clone of commit 4de4722,
+release 1.2's last commit, beside the current locked files and with an empty
+``build/`` folder, ran ``taskset -c 0-7 make signoff SIGNOFF_FLAGS=--release``.
+It built the base, then the patched copy beside the clone, and ended after 25
+minutes with exit 0:
+
+.. code-block:: text
+
+   figures: ... synth_cells=38981 ... power_mw=33.448 ... setup_slack_ns=0.37197 hold_slack_ns=0.11521 ...
+   SIGNOFF PASS balkhash_tmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: ... synth_cells=38914 ... power_mw=33.45 ... setup_slack_ns=0.37171 hold_slack_ns=0.077041 ...
+   SIGNOFF PASS balkhash_tmu-eco: 31 passed; not applicable: rebuilt, levels, faults
+   floorplan: 29 passed, 0 failed
+   handoff: 12 views of the routed database f9a6f3513dd0, 369 ports equal to the LEF pins, ...
+   handoff-fails: 11 rejected as expected, 0 not
+
+Both routed databases are release 1.2's: sha256 178647e2... for the base and
+f9a6f351... for the change, and both records passed 21 of 21 against release
+1.2's ``runs/signoff.csv``. An earlier rebuild in the session that was cut off
+had given the same databases; its logs were lost with that machine.
+
+**Whole deck.** The drc check with the kit's extra rules ran once on release
+1.3's GDS, in a clean clone of commit d8185e9 whose flow rebuilt the release
+database (sha256 3a4717cc55db4fd9...), on cores 8 to 11 beside the repeat:
+``PASS drc 3 of 3 items passed, 3732 s``, 862 rules, no marker in any of the
+nine report databases ("DRC with the kit's extra rules", section 6).
+
+7 Left open
 ===========
 
 * The mean insertion of 1.536 ns misses the plan's 1.50 ns by 0.036 ns.
@@ -253,3 +340,7 @@ changes only the early target, which the release run does not use.
   the bench's runs and a review simulation whose assertion is not committed.
 * Not run: the density rules, the inside of the SRAMs, glitch power, and a
   read-back of the views by a chip flow.
+* The hand-off abstract of the release run on 195d811 gave ``scan_en`` the
+  gate area of its whole net on Metal3, where only 0.3146 of 1.3546 um2 is
+  reached by then (review row R46); the views of the release run on
+  commit 8bf1cba keep the figure of each layer.

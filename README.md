@@ -20,7 +20,10 @@ flops on the scan chains, stay free for the next metal change. Its figures
 come from the release run on commit 195d811: `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone, which ended in SIGNOFF PASS and
 passed every one of the project's own checks in the same run
-(`runs/release_1_3.rst`). Release 1.2's figures come from its release run on
+(`runs/release_1_3.rst`). The hand-off views are those of a second release
+run on commit 8bf1cba, which keeps the abstract's antenna figures of each
+layer (review row R46) and rebuilt the same routed database with the same
+figures, SIGNOFF PASS and every own check. Release 1.2's figures come from its release run on
 commit e4d387f (`runs/release_1_2.rst`), release 1.1's from 65e97a8
 (`runs/release_1_1.rst`), release 1.0's from f37211a (`runs/release.rst`).
 Chip integration starts from `doc/integration.rst`, and the next metal change
@@ -60,7 +63,7 @@ within 2% of `runs/signoff.csv` as committed at that release.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | mutants check |
 | Equivalence | routed netlist against synthesis and RTL | passed | passed | equiv and rtl checks |
 | DRC, LVS | no marker | none on the main rules, LVS clean | none on the main rules, LVS clean | drc and lvs checks |
-| DRC, the kit's extra rules | no marker | 862 rules, no marker | not yet run on release 1.3 | `runs/drc_full_deck.rst` |
+| DRC, the kit's extra rules | no marker | 862 rules, no marker | 862 rules, no marker (3,732 s) | `runs/drc_full_deck.rst` |
 
 The worst setup slack of each pipeline stage, with every cloned register
 beside its original and its placed fanout, is in `runs/stage_slack.rst`,
@@ -111,13 +114,14 @@ beside the locked files, with an empty `build/` folder:
     make signoff SIGNOFF_FLAGS=--release
 
 rebuilds that release's routed databases and figures; for release 1.2 it signs
-off the base here and the change in the patched copy. Release 1.2 has not yet been rebuilt so after release 1.3; release 1.1 was rebuilt from 01c4b01 after release 1.2 with the same database (sha256 d29385e4...) and figures, and release 1.0 from ac9e65a after release 1.1 (sha256 54e6a61f...).
+off the base here and the change in the patched copy. Release 1.2 was rebuilt so from 4de4722 after release 1.3, with the same base and change databases (sha256 178647e2... and f9a6f351...), SIGNOFF PASS on both and every own check passing (section 6 of the release 1.3 record); release 1.1 was rebuilt from 01c4b01 after release 1.2 with the same database (sha256 d29385e4...) and figures, and release 1.0 from ac9e65a after release 1.1 (sha256 54e6a61f...).
 
 ## Hand-off
 
 `make handoff`, which `make signoff` calls, builds every view into
 `build/handoff/` from the routed database and the sign-off extractions: the
-merged GDS, the LEF abstract with antenna figures on every signal pin and
+merged GDS, the LEF abstract with antenna figures on every signal pin (by
+layer where the abstract gives them) and
 TopMetal2 free, Liberty at the slow, typical and fast corners from the
 maximum-RC, nominal and minimum-RC extractions, each written in a session of
 its own corner, the routed netlist with the scan chains stitched, the three
@@ -137,8 +141,13 @@ run: floorplan and pin order with the starting utilization within 53% plus
 half a point, scan shift through all eight chains with the spare flops on
 them, the four-state reset check on RTL and netlist, the per-stage slack
 table, and the hand-off views with their checks, the port budgets from the
-registers and from the clock pin among them. A repeat on a clean clone gave
-no result yet (not run at this commit). CI passed on b5fe5ca, 7 of 7 in 208 s (on 195d811 the early sign-off on the placed database failed, section 5 of the release record). The outline is fixed at 1,866.24 x 1,164.24 um
+registers and from the clock pin among them. A repeat on a clean clone of
+d8185e9 and the release run of the views on 8bf1cba each gave the same
+routed database (sha256 3a4717cc55db4fd9...), the same figures, SIGNOFF PASS
+and every own check; their GDS files differ from each other only in the
+time stamps of their records. The kit's whole DRC deck found no marker on
+that GDS. CI passed on b5fe5ca, 7 of 7 in 208 s (on 195d811 the early
+sign-off on the placed database failed, section 5 of the release record). The outline is fixed at 1,866.24 x 1,164.24 um
 of core (die 1,886.40 x 1,186.92 um), which the locked goals hold.
 
 Open: nothing against the sign-off command or the locked limits. The locked
@@ -171,7 +180,7 @@ Known limits of what was checked:
   a free-running leaf is clocked ahead of the gated registers.
 - At the release the drc check runs the kit's main rules only, as the command
   does above 10,000 cells. The extra rules ran in a run of their own:
-  not yet run on release 1.3. Density rules were not run.
+  862 rules on release 1.3's GDS, no marker. Density rules were not run.
 - The SRAM macros are black boxes in DRC and LVS.
 - 516 of 20,565 compare points of the RTL against the routed netlist rest on
   20,000 random cycles, not on a proof.
