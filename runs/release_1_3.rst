@@ -237,7 +237,8 @@ seven checks on commit 195d811: the early sign-off on the placed database
 found 51 scan inputs behind spare flops unconstrained, because the spare flops
 join their clocks at the clock stage. The early run now reads that stage's
 database, and CI passed 7 of 7 on commit b5fe5ca in 208 s. That commit
-changes only the early target, which the release run does not use.
+changes only the early target, which the release run does not use. After
+the records of section 6, CI passed 7 of 7 again on commit 6aefd77, in 164 s.
 
 6 Repeat, release 1.2 and the whole deck
 ========================================

@@ -147,7 +147,8 @@ routed database (sha256 3a4717cc55db4fd9...), the same figures, SIGNOFF PASS
 and every own check; their GDS files differ from each other only in the
 time stamps of their records. The kit's whole DRC deck found no marker on
 that GDS. CI passed on b5fe5ca, 7 of 7 in 208 s (on 195d811 the early
-sign-off on the placed database failed, section 5 of the release record). The outline is fixed at 1,866.24 x 1,164.24 um
+sign-off on the placed database failed, section 5 of the release record),
+and on 6aefd77, after the records, 7 of 7 in 164 s. The outline is fixed at 1,866.24 x 1,164.24 um
 of core (die 1,886.40 x 1,186.92 um), which the locked goals hold.
 
 Open: nothing against the sign-off command or the locked limits. The locked
