@@ -264,9 +264,8 @@ synthesis in under two minutes and ended in 11 minutes with exit 0:
 
 Its routed database has the release run's sha256, 3a4717cc55db4fd9..., and
 its figures line equals the release run's. A first repeat on the same commit
-in an earlier session had given the same database and SIGNOFF PASS, but its
-logs were lost when that machine was shut down, so this record rests on the
-second. The merged GDS files of the repeat and of the deck's clone (below)
+had given the same database and SIGNOFF PASS, but its logs were lost when
+its machine was shut down, so this record rests on the second. The merged GDS files of the repeat and of the deck's clone (below)
 differ in 538 bytes. Read record by record, with the dates of the library and
 of its 269 structure headers left out, both files have the same sha256
 (7014e87e...): they differ only in the time stamps that each stream writes.
@@ -318,8 +317,8 @@ minutes with exit 0:
 
 Both routed databases are release 1.2's: sha256 178647e2... for the base and
 f9a6f351... for the change, and both records passed 21 of 21 against release
-1.2's ``runs/signoff.csv``. An earlier rebuild in the session that was cut off
-had given the same databases; its logs were lost with that machine.
+1.2's ``runs/signoff.csv``. An earlier rebuild had given the same databases; its
+logs were lost when its machine was shut down.
 
 **Whole deck.** The drc check with the kit's extra rules ran once on release
 1.3's GDS, in a clean clone of commit d8185e9 whose flow rebuilt the release
