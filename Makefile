@@ -153,7 +153,7 @@ function:
 # routed database, then the project's own checks
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails
+OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails ready-proof ready-proof-fails
 
 signoff:
 	$(MAKE) gds
@@ -168,6 +168,14 @@ signoff:
 	$(MAKE) handoff-fails || status=1; \
 	exit $$status
 
+# s_axis_tready against the gate of release 1.2: an unbounded proof on the
+# RTL, and the same proof seen to fail on two spoilt copies
+.PHONY: ready-proof ready-proof-fails
+ready-proof:
+	scripts/ready_proof.sh build/formal/ready
+ready-proof-fails:
+	scripts/ready_proof.sh build/formal/ready_fails fails
+
 # Spare cells still free in the routed layout
 .PHONY: spare-map
 spare-map: $(FINAL).odb
@@ -175,7 +183,7 @@ spare-map: $(FINAL).odb
 
 ci:
 	passed=0; failed=0; \
-	for check in function place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
+	for check in function ready-proof ready-proof-fails place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
 	    if $(MAKE) $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: $$check failed"; failed=$$((failed + 1)); fi; \
 	done; \

@@ -63,7 +63,10 @@ does not depend on ``s_axis_tvalid`` and can be high while no beat is offered.
 It is driven by the flop ``u_ingest.s_axis_tready``, which is loaded at each
 edge with its value for the next cycle and placed by its pin, so that the
 port's delay from ``clk`` is the flop's clock to output and the wire to the
-pin.
+pin. In every cycle of mode ``func`` it has the value that the gate of
+release 1.2 gave from the present state: the sequencer's input enable, and
+no first beat held or the second cycle of a slot (specification, section
+12.3). ``make ready-proof`` proves this on the RTL.
 
 A segment is two beats, a first beat and a second beat, in that order. The
 block counts ``clk`` cycles in pairs, called slots, from the release of the

@@ -1227,7 +1227,9 @@ records do not pass this register.
 whose nets run across the block. In release 1.2 it took 4.246 ns from the
 clock pin to the port. It is now the flop ``u_ingest.s_axis_tready``, loaded
 with the same gate of the next state of those terms, so that it has the same
-value in every cycle, and drives the port alone. An equal flop,
+value in every cycle, and drives the port alone. ``make ready-proof`` proves
+that equality on the RTL in mode ``func``, with every input of the two units
+free and reset at any time. An equal flop,
 ``u_ingest.ready``, takes the beats. The flow fixes the port's flop in the top
 row under its pin before global placement. Its path then holds the clock
 tree's insertion, the flop's clock to output and the port buffer.

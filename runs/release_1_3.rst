@@ -336,8 +336,9 @@ nine report databases ("DRC with the kit's extra rules", section 6).
   ``s_axis_tvalid``'s input budget misses by 0.150 ns; sign-off's count from
   the mean arrival passes with +0.482 ns in the view's form.
 * Hold holds at +0.031 ns, less than release 1.2's +0.077 ns.
-* That ``s_axis_tready`` keeps the old gate's value in every cycle rests on
-  the bench's runs and a review simulation whose assertion is not committed.
+* That ``s_axis_tready`` keeps the old gate's value in every cycle is proved
+  on the RTL in mode ``func`` only (``make ready-proof``, section 6); the
+  proof was written after the release run on 195d811.
 * Not run: the density rules, the inside of the SRAMs, glitch power, and a
   read-back of the views by a chip flow.
 * The hand-off abstract of the release run on 195d811 gave ``scan_en`` the

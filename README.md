@@ -188,10 +188,12 @@ Known limits of what was checked:
 - One mutant survives: a stuck low bit of the Newton-step product that is
   always 0, because every seed is a multiple of 64. No test can observe it.
 - The power figure rests on one workload and leaves out glitch power.
-- That `s_axis_tready` keeps the old gate's value in every cycle rests on
-  the bench's runs, the equivalence of the routed netlist with the new RTL,
-  and a review simulation with an added assertion that is not committed,
-  since the testbench is locked.
+- That `s_axis_tready` keeps the old gate's value in every cycle is proved
+  on the RTL (`make ready-proof`, an unbounded proof of the sequencer and the
+  input stage together with every other input free, in mode `func`), and
+  the routed netlist is tied to that RTL by the equiv and rtl checks. The
+  proof is seen to fail on two spoilt copies (`make ready-proof-fails`). It
+  does not cover mode `shift`, where the port has no function.
 - The hand-off views were built and checked, not read back by a chip flow.
 
 ## Use
