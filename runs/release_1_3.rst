@@ -298,6 +298,37 @@ this run (the table is the same; it names 8bf1cba and this run's extraction,
 whose file differs from the first run's in bytes only). The views that chip
 integration receives are this run's.
 
+**Release run with the proof.** Commit e3eee45 adds ``make ready-proof``
+and ``make ready-proof-fails`` to the own checks of ``make signoff`` and to
+CI: an unbounded proof (``formal/ready_gate.sv``, property-directed
+reachability) that ``s_axis_tready`` and the beat flop equal the gate of
+release 1.2 from the present state in every cycle of mode ``func``, after a
+reset and with reset again at any time, and the same proof ending in a
+counterexample on two spoilt copies of the RTL. A clean clone of e3eee45 ran
+``taskset -c 4-11 make signoff SIGNOFF_FLAGS=--release``, with exit 0 after
+12 minutes:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS balkhash_tmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   floorplan: 29 passed, 0 failed
+   scan-sim: PASS, 8 chains, lengths 857 860 860 860 860 860 853 400
+   xcheck: PASS, rtl: 1462 clk and 641 hclk cycles, 6 records; netlist: 1462 clk and 641 hclk cycles, 6 records
+   ready proof: PASS, s_axis_tready and the beat flop equal input_enable && (!held || phase) in every cycle
+   ok    held_now: FAIL
+   ok    no_update: FAIL
+   ready proof fails: 2 rejected as expected, 0 not
+   stage slack: wrote runs/stage_slack.rst, worst 0.148 ns over 7935 endpoints
+   port budget: PASS, 130 stream inputs and 131 stream outputs fit from the registers' clock and from the clock pin
+   handoff-fails: 12 rejected as expected, 0 not
+   lef-antenna-fails: 1 rejected as expected, 0 not
+
+Its routed database is again 3a4717cc55db4fd9..., with power 35.657 mW,
+setup +0.14821 ns and hold +0.031112 ns, and ``runs/stage_slack.rst`` now
+comes from this run. CI passed on the same commit, 9 of 9 in 219 s, with
+the proof and its spoilt copies among its steps.
+
 **Release 1.2 rebuilt.** To show that release 1.2 still rebuilds now that
 its patch and change stage have left main, a clean clone of commit 4de4722,
 release 1.2's last commit, beside the current locked files and with an empty
@@ -338,7 +369,8 @@ nine report databases ("DRC with the kit's extra rules", section 6).
 * Hold holds at +0.031 ns, less than release 1.2's +0.077 ns.
 * That ``s_axis_tready`` keeps the old gate's value in every cycle is proved
   on the RTL in mode ``func`` only (``make ready-proof``, section 6); the
-  proof was written after the release run on 195d811.
+  proof was written after the release run on 195d811 and first ran in a
+  release run on e3eee45.
 * Not run: the density rules, the inside of the SRAMs, glitch power, and a
   read-back of the views by a chip flow.
 * The hand-off abstract of the release run on 195d811 gave ``scan_en`` the

@@ -62,3 +62,5 @@ date,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,core_are
 2026-12-23,d8185e9,drc_full_deck,,,,,0,2172751,806287,whole deck on release 1.3's GDS in a clean clone (database 3a4717cc); 862 rules with the extra ones; no marker; 3732 s
 2026-12-23,8bf1cba,release,0.148,0.000,0.031,,0,2172751,806287,release 1.3 run again for the views after the abstract's antenna fix (R46); SIGNOFF PASS 30 with the record; every own check passed; same database and figures
 2026-12-23,6aefd77,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 7 passed 0 failed; 164 s
+2026-12-23,e3eee45,ci,,,,,,,,.ci/run on a clean clone with an empty HOME; 9 passed 0 failed (ready proof and its spoilt copies added); 219 s
+2026-12-23,e3eee45,release,0.148,0.000,0.031,,0,2172751,806287,release 1.3 run with the ready proof among the own checks; SIGNOFF PASS 30 with the record; every own check passed; same database and figures

@@ -20,10 +20,11 @@ flops on the scan chains, stay free for the next metal change. Its figures
 come from the release run on commit 195d811: `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone, which ended in SIGNOFF PASS and
 passed every one of the project's own checks in the same run
-(`runs/release_1_3.rst`). The hand-off views are those of a second release
-run on commit 8bf1cba, which keeps the abstract's antenna figures of each
-layer (review row R46) and rebuilt the same routed database with the same
-figures, SIGNOFF PASS and every own check. Release 1.2's figures come from its release run on
+(`runs/release_1_3.rst`). The hand-off views are those of the last release
+run, on commit e3eee45, which keeps the abstract's antenna figures of each
+layer (review row R46), adds the proof of `s_axis_tready` to the own checks,
+and rebuilt the same routed database with the same figures, SIGNOFF PASS and
+every own check. Release 1.2's figures come from its release run on
 commit e4d387f (`runs/release_1_2.rst`), release 1.1's from 65e97a8
 (`runs/release_1_1.rst`), release 1.0's from f37211a (`runs/release.rst`).
 Chip integration starts from `doc/integration.rst`, and the next metal change
@@ -142,13 +143,15 @@ half a point, scan shift through all eight chains with the spare flops on
 them, the four-state reset check on RTL and netlist, the per-stage slack
 table, and the hand-off views with their checks, the port budgets from the
 registers and from the clock pin among them. A repeat on a clean clone of
-d8185e9 and the release run of the views on 8bf1cba each gave the same
+d8185e9 and the release runs on 8bf1cba and e3eee45 (the last with the proof
+of `s_axis_tready` among the own checks) each gave the same
 routed database (sha256 3a4717cc55db4fd9...), the same figures, SIGNOFF PASS
 and every own check; their GDS files differ from each other only in the
 time stamps of their records. The kit's whole DRC deck found no marker on
 that GDS. CI passed on b5fe5ca, 7 of 7 in 208 s (on 195d811 the early
 sign-off on the placed database failed, section 5 of the release record),
-and on 6aefd77, after the records, 7 of 7 in 164 s. The outline is fixed at 1,866.24 x 1,164.24 um
+on 6aefd77, after the records, 7 of 7 in 164 s, and on e3eee45, 9 of 9
+in 219 s, the proof and its spoilt copies included. The outline is fixed at 1,866.24 x 1,164.24 um
 of core (die 1,886.40 x 1,186.92 um), which the locked goals hold.
 
 Open: nothing against the sign-off command or the locked limits. The locked
