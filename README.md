@@ -203,16 +203,17 @@ Known limits of what was checked:
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off; the synthesis, layout, simulation and equivalence tools, whose
-steps, scripts and versions are in `tools/` (see `tools/README.rst`); Verilator, Yosys, OpenROAD and KLayout;
+steps, scripts and versions are in `tools/` (see `tools/README.rst`); Verilator, Yosys, SymbiYosys, OpenROAD and KLayout;
 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Work |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks, the flow to placement, the floorplan check, the flow's guards, equivalence and early sign-off after the spare clock stage |
+| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks, the proof of `s_axis_tready` with its spoilt copies, the flow to placement, the floorplan check, the flow's guards, equivalence and early sign-off after the spare clock stage |
 | `make model` | Regenerate the test cases from the reference model |
 | `make sim TEST=workload` | Build and run one testbench run |
 | `make place`, `make eco`, `make gds` | The flow to placement, to the routed block, to the merged GDS |
 | `make signoff` | The flow to GDS, sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
+| `make ready-proof`, `make ready-proof-fails` | The proof that `s_axis_tready` equals release 1.2's gate in every cycle of mode `func` (Yosys and SymbiYosys), and the same proof failing on two spoilt copies of the RTL |
 | `make spare-map` | The map of free spare cells, `runs/spare_map.rst` |
 | `make stage-slack`, `make handoff` | The per-stage slack table; the hand-off views under `build/handoff/`, after a sign-off run |
 | `make handoff-fails` | The hand-off and port budget checks on twelve spoilt copies of the views, each to be rejected |
