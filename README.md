@@ -146,8 +146,9 @@ registers and from the clock pin among them. A repeat on a clean clone of
 d8185e9 and the release runs on 8bf1cba and e3eee45 (the last with the proof
 of `s_axis_tready` among the own checks) each gave the same
 routed database (sha256 3a4717cc55db4fd9...), the same figures, SIGNOFF PASS
-and every own check; their GDS files differ from each other only in the
-time stamps of their records. The kit's whole DRC deck found no marker on
+and every own check; the GDS files of the repeat, of the deck's clone and
+of the run on 8bf1cba, compared record by record, differ only in their time
+stamps (the run on e3eee45's GDS was not compared). The kit's whole DRC deck found no marker on
 that GDS. CI passed on b5fe5ca, 7 of 7 in 208 s (on 195d811 the early
 sign-off on the placed database failed, section 5 of the release record),
 on 6aefd77, after the records, 7 of 7 in 164 s, and on e3eee45, 9 of 9
