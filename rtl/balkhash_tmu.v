@@ -1,10 +1,19 @@
 // ============================================================================
-// balkhash_tmu.v : track-segment merger and looper finder, top level
+// balkhash_tmu.v : track-segment merger and looper finder, top level of
+// balkhash_tmu and balkhash_tmu_4way
 // ============================================================================
 
+// The four-way derivative, balkhash_tmu_4way, is this module built with the
+// define BALKHASH_TMU_4WAY: its own name and four ways, nothing else apart.
+`ifdef BALKHASH_TMU_4WAY
+module balkhash_tmu_4way #(
+    parameter WAYS = 4
+) (
+`else
 module balkhash_tmu #(
     parameter WAYS = 3
 ) (
+`endif
     // compute clock and reset
     input  wire         clk,
     input  wire         rst_n,

@@ -104,17 +104,28 @@ module tmu_select #(
     reg [15:0] best_score;
     reg        full;
     reg [1:0]  free_way;
+    reg [WAYS-1:0] winner;
+    reg [WAYS-1:0] lane_agree;
+    reg [1:0]  winner_way;
+    reg [16:0] lane_dz;
+    integer i;
+    integer j;
 
     always @(*) begin
         found      = 1'b0;
         best_way   = 2'd0;
         best_score = 16'd0;
-        for (b = 0; b < WAYS; b = b + 1) begin
-            if (pass[b] && (!found || score[b] < best_score)) begin
-                found      = 1'b1;
-                best_way   = b[1:0];
-                best_score = score[b];
+        if (WAYS <= 3) begin
+            for (b = 0; b < WAYS; b = b + 1) begin
+                if (pass[b] && (!found || score[b] < best_score)) begin
+                    found      = 1'b1;
+                    best_way   = b[1:0];
+                    best_score = score[b];
+                end
             end
+        end else begin
+            found    = |winner;
+            best_way = winner_way;
         end
     end
 
@@ -131,7 +142,36 @@ module tmu_select #(
 
     wire [16:0] best_dz = c2_dz[best_way*17 +: 17];
     wire [16:0] best_dz_magnitude = best_dz[16] ? (17'd0 - best_dz) : best_dz;
-    wire        agree = (best_dz_magnitude <= {1'b0, z0_window});
+    wire        agree = (WAYS <= 3) ? (best_dz_magnitude <= {1'b0, z0_window}) : |(winner & lane_agree);
+
+    // ------------------------------------------------------------------------
+    // Best pair at four ways
+    // ------------------------------------------------------------------------
+
+    // The serial choice misses the period at four ways. There every pair of
+    // lanes is compared at once, a lane wins when no earlier passing lane
+    // scores lower or equal and no later one scores lower, and each lane's z0
+    // test is made ahead of the choice.
+    always @(*) begin
+        winner     = {WAYS{1'b0}};
+        lane_agree = {WAYS{1'b0}};
+        winner_way = 2'd0;
+        if (WAYS > 3) begin
+            for (i = 0; i < WAYS; i = i + 1) begin
+                winner[i] = pass[i];
+                for (j = 0; j < WAYS; j = j + 1) begin
+                    if (j < i && pass[j] && score[j] <= score[i])
+                        winner[i] = 1'b0;
+                    if (j > i && pass[j] && score[j] < score[i])
+                        winner[i] = 1'b0;
+                end
+                lane_dz       = c2_dz[i*17 +: 17];
+                lane_agree[i] = (lane_dz[16] ? (17'd0 - lane_dz) : lane_dz) <= {1'b0, z0_window};
+                if (winner[i])
+                    winner_way = i[1:0];
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Decision register
