@@ -15,7 +15,7 @@ KIT_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdc
 
 # Four states from X, no register or table initialization. The netlist has
 # no time unit, and the macro models need FUNCTIONAL.
-DFT_SIM     = poppy sim --seed 1 --threads 1 --repeat -nospecify -DFUNCTIONAL --timescale 1ns/1ps
+DFT_SIM     = poppy sim --seed 1 --threads 1 --repeat -nospecify -DFUNCTIONAL $(addprefix -D,$(DEFINES)) --timescale 1ns/1ps
 
 .PHONY: scan-sim scan-sim-fails xcheck xcheck-fails
 

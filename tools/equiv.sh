@@ -2,12 +2,14 @@
 # ============================================================================
 # equiv.sh : eqcheck of the placed netlist against the RTL
 # ============================================================================
-# equiv.sh FLOW_DIR WAYS RTL_FILES..
+# equiv.sh FLOW_DIR WAYS RTL_FILES.. [NAME=VALUE defines..]
+# The top is the level in DESIGN, balkhash_tmu by default.
 
 set -eu
 flow_dir=$1
 ways=$2
 shift 2
+top=${DESIGN:-balkhash_tmu}
 
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -19,9 +21,10 @@ lib_32=$sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 work=$(realpath -m "$flow_dir/equiv")
 rm -rf "$work"
 mkdir -p "$work/in"
-rtl=$(for file in "$@"; do realpath "$file"; done)
+rtl=$(for word in "$@"; do case $word in *=*) ;; *) realpath "$word" ;; esac; done)
+defines=$(for word in "$@"; do case $word in *=*) printf -- '-D %s ' "$word" ;; esac; done)
 
-gatesyn ref --top balkhash_tmu -G WAYS="$ways" \
+gatesyn ref --top "$top" -G WAYS="$ways" $defines \
     --lib "$slow_lib" \
     --lib "$lib_64" --lib "$lib_32" \
     --remove-port scan_out --findings "$work/in/ref.findings" \
@@ -36,8 +39,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'balkhash_tmu'
-verilog_design2_top: 'balkhash_tmu'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: ['$slow_lib', '$lib_64', '$lib_32']
 mode: replace
 golden_x: free

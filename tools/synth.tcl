@@ -1,10 +1,20 @@
 # ============================================================================
 # synth.tcl : gatesyn synthesis at the slow corner
 # ============================================================================
-# gatesyn tools/synth.tcl OUT_DIR WAYS RTL_FILES..
+# gatesyn tools/synth.tcl OUT_DIR WAYS RTL_FILES.. [NAME=VALUE defines..]
+# The top is the level in DESIGN, balkhash_tmu by default.
 
 lassign $argv out_dir ways
-set rtl_files [lrange $argv 2 end]
+set rtl_files {}
+set define_options {}
+foreach word [lrange $argv 2 end] {
+    if {[string match *=* $word]} {
+        lappend define_options -define $word
+    } else {
+        lappend rtl_files $word
+    }
+}
+set top [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "balkhash_tmu"}]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -28,7 +38,7 @@ foreach macro $macros {
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # Design
-read_rtl -top balkhash_tmu -parameter WAYS=$ways {*}$rtl_files
+read_rtl -top $top -parameter WAYS=$ways {*}$define_options {*}$rtl_files
 
 # Register names and clones survive for the checks that pair registers.
 set_register_policy keep
