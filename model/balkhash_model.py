@@ -11,7 +11,13 @@ the active configuration of each event.
 
 WAYS = 3
 BUCKETS = 256
-IDENT = 0x544D0200 | WAYS
+
+
+def ident(ways=WAYS):
+    return 0x544D0200 | ways
+
+
+IDENT = ident()
 
 TYPE_MERGED = 1
 TYPE_LOOPER = 2
@@ -290,7 +296,9 @@ class Record:
 
 
 class Tmu:
-    def __init__(self):
+    def __init__(self, ways=WAYS):
+        self.ways = ways
+        self.ident = ident(ways)
         self.registers = dict(REGISTER_RESET)
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.beat_number = 0
@@ -299,7 +307,7 @@ class Tmu:
     # resets
     def compute_reset(self):
         """Start of clearing: the event in progress is lost."""
-        self.table = [[None] * WAYS for _ in range(BUCKETS)]
+        self.table = [[None] * self.ways for _ in range(BUCKETS)]
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.held_beat = None
         self.in_event = False
@@ -371,7 +379,7 @@ class Tmu:
                 data = looper_record(new, stored, best_way)
             return [Record(data, immediate=True, segment_beat=beat)]
 
-        for way in range(WAYS):
+        for way in range(self.ways):
             if ways[way] is None:
                 ways[way] = new
                 return []
@@ -384,11 +392,14 @@ class Tmu:
 
     # end of event
     def _drain(self, protocol_error):
-        full_bucket = any(all(stored is not None for stored in ways)
+        # A bucket with more than two segments puts the drain under its
+        # longer bound, for any number of ways. At three ways that is a full
+        # bucket.
+        full_bucket = any(sum(stored is not None for stored in ways) > 2
                           for ways in self.table)
         records = []
         for bucket in range(BUCKETS):
-            for way in range(WAYS):
+            for way in range(self.ways):
                 stored = self.table[bucket][way]
                 if stored is not None:
                     records.append(Record(single_record(stored, way, False)))
@@ -416,7 +427,7 @@ class Tmu:
     def read_register(self, address, snapshot):
         address &= 0xFFC
         if address == 0x000:
-            return IDENT
+            return self.ident
         if address in self.registers:
             masks = {0x010: 0xFFFF, 0x014: 0xFFFF, 0x018: 0x0F0F,
                      0x01C: 0xFFFF}

@@ -4,6 +4,20 @@
 
 `timescale 1ns/1ps
 
+// Design, cases and drain bounds of the three-way block unless defined
+`ifndef TB_DUT
+`define TB_DUT balkhash_tmu
+`endif
+`ifndef TB_CASES
+`define TB_CASES "tests/cases/"
+`endif
+`ifndef TB_DRAIN_LIMIT
+`define TB_DRAIN_LIMIT 560
+`endif
+`ifndef TB_DRAIN_LIMIT_FULL
+`define TB_DRAIN_LIMIT_FULL 832
+`endif
+
 module tb_balkhash_tmu;
 
     // ------------------------------------------------------------------------
@@ -15,8 +29,8 @@ module tb_balkhash_tmu;
     localparam int BEAT_DEPTH     = 65536;
 
     localparam int LATENCY          = 14;
-    localparam int DRAIN_LIMIT      = 560;
-    localparam int DRAIN_LIMIT_FULL = 832;
+    localparam int DRAIN_LIMIT      = `TB_DRAIN_LIMIT;
+    localparam int DRAIN_LIMIT_FULL = `TB_DRAIN_LIMIT_FULL;
     localparam int CLEAR_CYCLES     = 256;
     localparam int WAIT_LIMIT       = 20000;
 
@@ -105,7 +119,7 @@ module tb_balkhash_tmu;
 
     wire  [7:0]   scan_out;
 
-    balkhash_tmu dut (
+    `TB_DUT dut (
         .clk           (clk),
         .rst_n         (rst_n),
         .s_axis_tvalid (s_axis_tvalid),
@@ -828,8 +842,8 @@ module tb_balkhash_tmu;
         if (random_state == 0)
             random_state = 32'h1;
 
-        stimulus_file = {"tests/cases/", test_name, "_stimulus.hex"};
-        expected_file = {"tests/cases/", test_name, "_expected.hex"};
+        stimulus_file = {`TB_CASES, test_name, "_stimulus.hex"};
+        expected_file = {`TB_CASES, test_name, "_expected.hex"};
         for (int i = 0; i < STIMULUS_DEPTH; i++)
             stimulus[i] = {8'hFF, 152'h0};
         for (int i = 0; i < EXPECTED_DEPTH; i++)
