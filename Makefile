@@ -1,18 +1,23 @@
 # ============================================================================
-# Makefile : flow targets of balkhash_tmu
+# Makefile : flow targets of balkhash_tmu and balkhash_tmu_4way
 # ============================================================================
 
+# Each target builds one level, the three-way block unless LEVEL names the
+# four-way derivative. signoff and ci take both.
+LEVELS     = balkhash_tmu balkhash_tmu_4way
+LEVEL     ?= balkhash_tmu
+include flow/levels/$(LEVEL).mk
+
+DFT_DIR   ?= $(LEVEL_BUILD)/dft
 include tools/tools.mk
 include tools/dft.mk
 
-DESIGN     = balkhash_tmu
-WAYS      ?= 3
+DESIGN     = $(LEVEL)
 RTL       ?= $(sort $(wildcard rtl/*.v))
-FLOW_DIR  ?= build/flow
 SDC        = constraints/balkhash_tmu.sdc
-SETTINGS   = flow/settings.tcl flow/stage.tcl tools/layout.tcl
+SETTINGS   = flow/settings.tcl flow/levels/$(LEVEL).tcl flow/stage.tcl tools/layout.tcl
 STAMP      = scripts/stamp.sh
-export FLOW_DIR
+export FLOW_DIR LEVEL DESIGN
 
 .PHONY: model sim function signoff all synth floorplan place cts grt route eco gds netlist ci check-floorplan check-floorplan-fails \
         check-guards-fails equiv early picture picture-routed way-counts clean FORCE
@@ -25,11 +30,11 @@ all: place
 synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL) tools/synth.tcl $(SDC) WAYS=$(WAYS)
+	@$(STAMP) $@ $(RTL) tools/synth.tcl $(SDC) WAYS=$(WAYS) LEVEL=$(LEVEL) $(DEFINES)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.stamp
 	mkdir -p $(FLOW_DIR)/synth
-	$(SYNTHESIZE) $(FLOW_DIR)/synth $(WAYS) $(RTL) > $(FLOW_DIR)/1_synth.log 2>&1
+	$(SYNTHESIZE) $(FLOW_DIR)/synth $(WAYS) $(RTL) $(DEFINES) > $(FLOW_DIR)/1_synth.log 2>&1
 	cp $(FLOW_DIR)/synth/synth.v $@
 
 # ----------------------------------------------------------------------------
@@ -47,7 +52,7 @@ $(eval $(call stage,2_floorplan,1_synth.v,floorplan))
 $(eval $(call stage,3_scan_swap,2_floorplan.odb,scan_swap))
 $(eval $(call stage,4_pins,3_scan_swap.odb,pins))
 $(eval $(call stage,5_grid,4_pins.odb,power_grid))
-$(eval $(call stage,5a_spares,5_grid.odb,spare_cells,flow/spare_sites.tcl))
+$(eval $(call stage,5a_spares,5_grid.odb,spare_cells,$(SPARE_SITES)))
 $(eval $(call stage,6_gplace,5a_spares.odb,global_place))
 $(eval $(call stage,7_stitch,6_gplace.odb,scan_stitch))
 $(eval $(call stage,8_place,7_stitch.odb,place))
@@ -58,6 +63,11 @@ $(eval $(call stage,11_route,10_grt.odb,detail_route))
 $(eval $(call stage,12_eco,11_route.odb,eco))
 $(eval $(call stage,13_shift,12_eco.odb,eco_shift))
 $(eval $(call stage,13a_func_hold,13_shift.odb,func_hold))
+
+# The level's spare group sites, from its floorplan and the ECO reach
+.PHONY: spare-sites
+spare-sites: $(FLOW_DIR)/2_floorplan.odb
+	python3 scripts/spare_sites.py 175 $(FLOW_DIR)/2_floorplan.def > $(SPARE_SITES)
 
 floorplan: $(FLOW_DIR)/5a_spares.odb
 place: $(FLOW_DIR)/8_place.odb
@@ -79,7 +89,7 @@ $(FLOW_DIR)/final.gds: $(FINAL).odb scripts/merge_gds.py
 
 # Placement beside routing density, for runs/
 picture-routed: $(FINAL).odb
-	klayout -zz -r scripts/picture_routed.py -rd def=$(FINAL).def -rd png=runs/routed.png > $(FLOW_DIR)/picture_routed.log 2>&1
+	klayout -zz -r scripts/picture_routed.py -rd def=$(FINAL).def -rd png=$(ROUTED_PICTURE) > $(FLOW_DIR)/picture_routed.log 2>&1
 
 netlist: $(FLOW_DIR)/8_place.v
 
@@ -110,7 +120,7 @@ check-guards-fails: $(FLOW_DIR)/8_place.odb
 	scripts/check_guards_fail.sh $(FLOW_DIR) "$(LAYOUT)"
 
 equiv: $(FLOW_DIR)/8_place.v
-	$(EQUIVALENCE) $(FLOW_DIR) $(WAYS) $(RTL)
+	$(EQUIVALENCE) $(FLOW_DIR) $(WAYS) $(RTL) $(DEFINES)
 
 # After the clock stage, where the spare flops on the scan chains get their
 # clocks; before it their scan hops are not timed.
@@ -123,20 +133,26 @@ picture: $(FLOW_DIR)/8_place.odb
 # ----------------------------------------------------------------------------
 # Model and testbench
 # ----------------------------------------------------------------------------
-TB_DIR    ?= build/tb
+TB_DIR    ?= build/tb$(LEVEL_SUFFIX)
 TEST      ?= workload
 SEED      ?= 1
 KIT_SRAM   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
+# Bench defines of each level, the same as in its design description
+TB_DEFINES_balkhash_tmu      =
+TB_DEFINES_balkhash_tmu_4way = +define+TB_DUT=balkhash_tmu_4way '+define+TB_CASES="tests/cases/4way/"' \
+                               +define+TB_DRAIN_LIMIT=560 +define+TB_DRAIN_LIMIT_FULL=1088
+
 model:
 	python3 tests/cases/generate_cases.py
+	python3 tests/cases/generate_cases.py --ways 4
 
 # The same compile as sign-off's bench check, with the kit's macro models.
 sim:
 	mkdir -p $(TB_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal --top-module tb_balkhash_tmu -Mdir $(TB_DIR) \
-	    +define+FUNCTIONAL tb/tb_balkhash_tmu.sv $(RTL) \
+	    +define+FUNCTIONAL $(addprefix +define+,$(DEFINES)) $(TB_DEFINES_$(LEVEL)) tb/tb_balkhash_tmu.sv $(RTL) \
 	    $(KIT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	    $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/models/sg13g2_slgcp_1.v > $(TB_DIR)/build.log 2>&1
 	$(TB_DIR)/Vtb_balkhash_tmu +test=$(TEST) +seed=$(SEED) +period_ns=6.667
@@ -145,17 +161,26 @@ sim:
 # Sign-off groups run in CI
 # ----------------------------------------------------------------------------
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function$(LEVEL_SUFFIX)
 
 # Continuous integration: the function checks, the flow to placement and
 # every check on it
 # Full sign-off: the flow to GDS from what is committed, the command on the
 # routed database, then the project's own checks
-SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLAGS ?=
-OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails ready-proof ready-proof-fails
+OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails
 
+# Both levels, then the RTL proof that serves both
 signoff:
+	status=0; \
+	for level in $(LEVELS); do \
+	    $(MAKE) signoff-level LEVEL=$$level || { echo "signoff: $$level failed"; status=1; }; \
+	done; \
+	$(MAKE) ready-proof || { echo "signoff: ready-proof failed"; status=1; }; \
+	$(MAKE) ready-proof-fails || { echo "signoff: ready-proof-fails failed"; status=1; }; \
+	exit $$status
+
+signoff-level:
 	$(MAKE) gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -181,11 +206,19 @@ ready-proof-fails:
 spare-map: $(FINAL).odb
 	python3 scripts/spare_map.py $(FINAL).def $(COMMIT) > runs/spare_map.rst
 
+LEVEL_CHECKS = function place check-floorplan check-floorplan-fails check-guards-fails equiv early
+
 ci:
 	passed=0; failed=0; \
-	for check in function ready-proof ready-proof-fails place check-floorplan check-floorplan-fails check-guards-fails equiv early; do \
+	for check in ready-proof ready-proof-fails; do \
 	    if $(MAKE) $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: $$check failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	for level in $(LEVELS); do \
+	    for check in $(LEVEL_CHECKS); do \
+	        if $(MAKE) $$check LEVEL=$$level; then passed=$$((passed + 1)); \
+	        else echo "ci: $$check of $$level failed"; failed=$$((failed + 1)); fi; \
+	    done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -210,21 +243,21 @@ FORCE:
 # Both read the routed layout as the last run left it, and never start the flow.
 # Run make eco gds first.
 PINNED       ?= taskset -c 0-3
-SLACK_DIR     = build/slack
-HANDOFF_DIR   = build/handoff
+SLACK_DIR     = $(LEVEL_BUILD)/slack
+HANDOFF_DIR   = $(LEVEL_BUILD)/handoff
 COMMIT        = $(shell git describe --always --dirty)
 
 .PHONY: stage-slack stage-slack-fails handoff handoff-fails drc-full-deck
 
 stage-slack:
 	mkdir -p $(SLACK_DIR)
-	SLACK_COMMIT=$(COMMIT) SLACK_DB=$(FINAL).odb $(PINNED) $(LAYOUT) scripts/stage_slack.tcl > $(SLACK_DIR)/stage_slack.log 2>&1 \
+	SLACK_COMMIT=$(COMMIT) SLACK_DB=$(FINAL).odb SLACK_OUT=$(STAGE_SLACK) $(PINNED) $(LAYOUT) scripts/stage_slack.tcl > $(SLACK_DIR)/stage_slack.log 2>&1 \
 	    || { tail -3 $(SLACK_DIR)/stage_slack.log; exit 1; }
 	tail -1 $(SLACK_DIR)/stage_slack.log
 
 # A layout without parasitics and a stage with no register must stop the table.
 stage-slack-fails:
-	scripts/stage_slack_fails.sh $(FLOW_DIR) "$(PINNED) $(LAYOUT)"
+	SLACK_DIR=$(SLACK_DIR) scripts/stage_slack_fails.sh $(FLOW_DIR) "$(PINNED) $(LAYOUT)"
 
 # Every view from the routed database and sign-off's extractions, which a
 # sign-off run in SIGNOFF_OUT left in its parasitics folder.
@@ -247,7 +280,7 @@ handoff:
 	    > $(HANDOFF_DIR)/work/lef_antenna.log || { cat $(HANDOFF_DIR)/work/lef_antenna.log; exit 1; }
 	cut -c1-160 $(HANDOFF_DIR)/work/lef_antenna.log
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp runs/stage_slack.rst $(HANDOFF_DIR)/$(DESIGN)_stage_slack.rst
+	cp $(STAGE_SLACK) $(HANDOFF_DIR)/$(DESIGN)_stage_slack.rst
 	scripts/check_handoff.py $(HANDOFF_DIR) $(FINAL).odb $(FLOW_DIR)/final.gds $(HANDOFF_SIGNOFF)
 	scripts/port_budget.py $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_DIR)/$(DESIGN).func.sdc \
 	    $(HANDOFF_SIGNOFF)/../report.json 's_axis_tready' 's_axis_tdata[0]' 'm_axis_tvalid' 'm_axis_tdata[0]'
@@ -263,9 +296,9 @@ handoff-fails:
 # The drc check alone on the routed layout, from a configuration generated
 # from the sign-off one with the extra rules switched on. It runs in its own
 # output folder and takes over an hour; start it in the background.
-FULL_DECK_DIR  = build/deck
+FULL_DECK_DIR  = $(LEVEL_BUILD)/deck
 FULL_DECK_TOML = $(FULL_DECK_DIR)/$(DESIGN).toml
-FULL_DECK_OUT ?= build/signoff/full_deck
+FULL_DECK_OUT ?= build/signoff/full_deck$(LEVEL_SUFFIX)
 FULL_DECK_PIN ?= taskset -c 8-11
 
 drc-full-deck: $(FLOW_DIR)/final.gds

@@ -1,11 +1,16 @@
 # ============================================================================
-# settings.tcl : layout settings of balkhash_tmu, by stage
+# settings.tcl : layout settings of both levels, by stage
 # ============================================================================
+
+# The level (balkhash_tmu or balkhash_tmu_4way) comes from LEVEL, and its
+# own outline, ways and spare sites from flow/levels.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "balkhash_tmu"}]
+source flow/levels/$level.tcl
 
 # ----------------------------------------------------------------------------
 # Views and run
 # ----------------------------------------------------------------------------
-set design         balkhash_tmu
+set design         $level
 set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef       $platform_dir/lef/sg13g2_tech.lef
@@ -21,7 +26,7 @@ set corner_libs    [dict create \
                $sram_dir/lib/${macro_64}_fast_1p32V_m55C.lib \
                $sram_dir/lib/${macro_32}_fast_1p32V_m55C.lib]]
 set sdc_file       constraints/balkhash_tmu.sdc
-set flow_dir       [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set flow_dir       [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : $level_flow_dir}]
 set thread_count   8
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
@@ -32,16 +37,13 @@ set target_utilization 0.53
 set core_aspect        1.6
 set core_margin        10.0
 
-# Outline fixed at RTL freeze from the synthesized netlist with scan flops
-set core_sites         3888
-set core_rows          308
+# The level's file fixes the outline in sites and rows.
 set site_name          CoreSite
 set site_width         0.48
 set row_height         3.78
 
 # Macro slices, one for each way, stacked from the south core edge
 set way_pattern        {^way\\?\[(\d+)}
-set way_count          3
 set macro_orientation  MX
 set macro_gap          20.0
 set channel_height     80.0

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source flow/stage.tcl
-source flow/spare_sites.tcl
+source $spare_sites_file
 open_stage 5_grid
 
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # ============================================================================
 # spare_sites.tcl : spare cell group sites, generated
 # ============================================================================
-# Written by scripts/spare_sites.py 175; do not edit. 56 groups,
+# Written by scripts/spare_sites.py 175 from the floorplan; do not edit. 56 groups,
 # the farthest standard-cell site 174.0 um (Manhattan, round the macros) from a group.
 
 set spare_reach_um 175

@@ -25,7 +25,7 @@ import os
 import re
 import sys
 
-DESIGN = "balkhash_tmu"
+DESIGN = os.environ.get("DESIGN", "balkhash_tmu")
 VIEWS = [
     f"{DESIGN}.gds",
     f"{DESIGN}.lef",

@@ -7,7 +7,7 @@ import os
 import sys
 import pya
 
-design = "balkhash_tmu"
+design = os.environ.get("DESIGN", "balkhash_tmu")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram")
 macros = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"]

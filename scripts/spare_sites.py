@@ -2,9 +2,12 @@
 # ============================================================================
 # spare_sites.py : spare cell group sites from the ECO reach
 # ============================================================================
-"""Write flow/spare_sites.tcl: one site for each spare cell group.
+"""Write a level's spare sites file: one site for each spare cell group.
 
-    python3 scripts/spare_sites.py REACH_UM > flow/spare_sites.tcl
+    python3 scripts/spare_sites.py REACH_UM FLOORPLAN_DEF > flow/spare_sites.tcl
+
+The core and the macro rows are read from the level's floorplan DEF
+(2_floorplan.def), the macro sizes from the kit's LEF.
 
 Sites lie on a diamond lattice whose pitch is the reach, so that every
 standard-cell site is within the reach (Manhattan) of a group. Lattice points
@@ -13,15 +16,53 @@ gets a group of its own, chosen greedily. Distances go round the macro block:
 the channels between macro rows open only at their ends.
 """
 
+import os
+import re
 import sys
 
 import numpy as np
 
-# Outline and macros of the frozen floorplan, um
-CORE = (10.08, 11.34, 1876.32, 1175.58)
-MACRO_ROWS = (11.34, 210.12, 408.90)
-MACROS = [(332.64, y, 332.64 + 784.48, y + 118.78) for y in MACRO_ROWS] \
-    + [(1137.12, y, 1137.12 + 416.64, y + 118.78) for y in MACRO_ROWS]
+SRAM_LEF = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+
+
+def macro_size(master):
+    with open(os.path.join(SRAM_LEF, master + ".lef")) as lef:
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.M)
+    if not size:
+        raise SystemExit(f"spare_sites: no SIZE in the LEF of {master}")
+    return float(size.group(1)), float(size.group(2))
+
+
+def read_floorplan(path):
+    """Core box from the rows, and macro boxes, west macros first, in um."""
+    with open(path) as def_file:
+        text = def_file.read()
+    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)
+    if not rows:
+        raise SystemExit(f"spare_sites: no rows in {path}")
+    x0 = min(int(r[0]) for r in rows) / units
+    y0 = min(int(r[1]) for r in rows) / units
+    x1 = max(int(r[0]) + int(r[2]) * int(r[3]) for r in rows) / units
+    top = max(int(r[1]) for r in rows)
+    heights = sorted({int(b[1]) - int(a[1]) for a, b in zip(sorted(rows, key=lambda r: int(r[1])),
+                                                            sorted(rows, key=lambda r: int(r[1]))[1:])} - {0})
+    row_height = heights[0] / units
+    y1 = top / units + row_height
+    macros = []
+    for name, master, x, y in re.findall(
+            r"^\s*- (\S+) (RM_IHPSG13_\S+) \+ (?:FIRM|FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M):
+        width, height = macro_size(master)
+        macros.append((int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
+    if not macros:
+        raise SystemExit(f"spare_sites: no macros in {path}")
+    return (x0, y0, x1, y1), sorted(macros, key=lambda box: (box[0], box[1]))
+
+
+CORE, MACROS = read_floorplan(sys.argv[2]) if len(sys.argv) > 2 else (None, None)
+if CORE is None:
+    raise SystemExit("usage: spare_sites.py REACH_UM FLOORPLAN_DEF")
+MACRO_ROWS = tuple(sorted({box[1] for box in MACROS}))
 HALO = (12.0, 6.0)
 GROUP = (30.0, 8.0)
 
@@ -61,10 +102,11 @@ def off_macro(point):
 
 
 # Macro block, the closed channels between its rows, and their open ends
-BLOCK_WEST = MACROS[0][0] - HALO[0]
-BLOCK_EAST = MACROS[-1][2] + HALO[0]
-BLOCK_TOP = MACROS[2][3] + HALO[1]
-CHANNELS = [(MACROS[row][3], MACROS[row + 1][1]) for row in range(len(MACRO_ROWS) - 1)]
+BLOCK_WEST = min(box[0] for box in MACROS) - HALO[0]
+BLOCK_EAST = max(box[2] for box in MACROS) + HALO[0]
+BLOCK_TOP = max(box[3] for box in MACROS) + HALO[1]
+ROW_TOPS = [max(box[3] for box in MACROS if box[1] == y) for y in MACRO_ROWS]
+CHANNELS = [(ROW_TOPS[row], MACRO_ROWS[row + 1]) for row in range(len(MACRO_ROWS) - 1)]
 
 
 def channel_of(points):
@@ -161,7 +203,7 @@ def main():
     print("# " + "=" * 76)
     print("# spare_sites.tcl : spare cell group sites, generated")
     print("# " + "=" * 76)
-    print(f"# Written by scripts/spare_sites.py {reach:g}; do not edit. {len(sites)} groups,")
+    print(f"# Written by scripts/spare_sites.py {reach:g} from the floorplan; do not edit. {len(sites)} groups,")
     print(f"# the farthest standard-cell site {worst:.1f} um (Manhattan, round the macros) from a group.")
     print()
     print(f"set spare_reach_um {reach:g}")

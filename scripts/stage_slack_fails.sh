@@ -7,7 +7,7 @@
 set -u
 flow_dir=$1
 layout=$2
-work=build/slack/cases
+work=${SLACK_DIR:-build/slack}/cases
 mkdir -p "$work"
 passed=0
 failed=0
@@ -36,7 +36,7 @@ expect() {
 SLACK_DB=$flow_dir/10_grt.odb expect no_spef "parasitics missing"
 
 # A SPEF of the clock input net alone leaves every other driver unannotated.
-printf '%s\n' '*SPEF "IEEE 1481-1998"' '*DESIGN "balkhash_tmu"' '*DATE "0"' '*VENDOR "none"' \
+printf '%s\n' '*SPEF "IEEE 1481-1998"' "*DESIGN \"${DESIGN:-balkhash_tmu}\"" '*DATE "0"' '*VENDOR "none"' \
     '*PROGRAM "none"' '*VERSION "0"' '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"' \
     '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER [ ]' '*T_UNIT 1 NS' '*C_UNIT 1 PF' \
     '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' '*D_NET clk 0.001' '*CONN' '*P clk I' '*CAP' \

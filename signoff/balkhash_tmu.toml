@@ -1,8 +1,8 @@
 # ============================================================================
-# balkhash_tmu.toml : sign-off configuration of the block
+# balkhash_tmu.toml : sign-off configuration of the three-way block
 # ============================================================================
 
-include = ["signoff/balkhash_tmu.limits.toml", "signoff/balkhash_tmu.common.toml"]
+include = ["signoff/balkhash_tmu.limits.toml", "signoff/balkhash_tmu.common.toml", "signoff/balkhash_tmu.power.toml"]
 design  = "design.json"
 
 # The routed block with its spare cells, after the last repair stage, and its

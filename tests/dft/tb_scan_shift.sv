@@ -31,7 +31,11 @@ module tb_scan_shift;
     logic [7:0] scan_in = '0;
     wire  [7:0] scan_out;
 
+`ifdef BALKHASH_TMU_4WAY
+    balkhash_tmu_4way dut (
+`else
     balkhash_tmu dut (
+`endif
         .clk           (clk),
         .rst_n         (1'b1),
         .s_axis_tvalid (1'b0),

@@ -53,7 +53,11 @@ module tb_xcheck;
     wire [31:0]   hrdata;
     wire [7:0]    scan_out;
 
+`ifdef BALKHASH_TMU_4WAY
+    balkhash_tmu_4way dut (
+`else
     balkhash_tmu dut (
+`endif
         .clk           (clk),
         .rst_n         (rst_n),
         .s_axis_tvalid (s_axis_tvalid),
