@@ -170,14 +170,15 @@ function:
 SIGNOFF_FLAGS ?=
 OWN_CHECKS   = check-floorplan scan-sim scan-sim-fails xcheck xcheck-fails
 
-# Both levels, then the RTL proof that serves both
+# Both levels, then the proofs on the RTL
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
 	    $(MAKE) signoff-level LEVEL=$$level || { echo "signoff: $$level failed"; status=1; }; \
 	done; \
-	$(MAKE) ready-proof || { echo "signoff: ready-proof failed"; status=1; }; \
-	$(MAKE) ready-proof-fails || { echo "signoff: ready-proof-fails failed"; status=1; }; \
+	for check in ready-proof ready-proof-fails select-proof select-proof-fails; do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
 	exit $$status
 
 signoff-level:
@@ -201,6 +202,14 @@ ready-proof:
 ready-proof-fails:
 	scripts/ready_proof.sh build/formal/ready_fails fails
 
+# The derivative's parallel best-pair choice against the serial scan, proved
+# on the RTL at four ways, and seen to fail on a spoilt copy
+.PHONY: select-proof select-proof-fails
+select-proof:
+	scripts/select_proof.sh build/formal/select
+select-proof-fails:
+	scripts/select_proof.sh build/formal/select_fails fails
+
 # Spare cells still free in the routed layout
 .PHONY: spare-map
 spare-map: $(FINAL).odb
@@ -210,7 +219,7 @@ LEVEL_CHECKS = function place check-floorplan check-floorplan-fails check-guards
 
 ci:
 	passed=0; failed=0; \
-	for check in ready-proof ready-proof-fails; do \
+	for check in ready-proof ready-proof-fails select-proof select-proof-fails; do \
 	    if $(MAKE) $$check; then passed=$$((passed + 1)); \
 	    else echo "ci: $$check failed"; failed=$$((failed + 1)); fi; \
 	done; \

@@ -46,7 +46,6 @@ set row_height         3.78
 set way_pattern        {^way\\?\[(\d+)}
 set macro_orientation  MX
 set macro_gap          20.0
-set channel_height     80.0
 set macro_halo_x       10.0
 set macro_halo_y       4.0
 set row_min_width      10.0
@@ -127,6 +126,10 @@ set route_seed          1
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      10
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2}
+
+# Wire capacitance of sign-off's slow and fast RC corners against the
+# extraction rules, for levels timed at those corners
+set corner_cap_scale    {slow 1.12 fast 0.88}
 
 # ----------------------------------------------------------------------------
 # ECO

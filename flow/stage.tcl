@@ -203,7 +203,41 @@ proc report_stage {name} {
 # Extracted parasitics for timing. The timer takes an extraction only through
 # SPEF, so it is written and read back.
 proc extract_for_timing {name} {
+    if {!$::extract_at_corners} {
+        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+        write_spef $::flow_dir/$name.spef
+        read_spef $::flow_dir/$name.spef
+        return
+    }
+
+    # The platform's RC script leaves the cuts at a thousandth of an ohm, so
+    # the extraction takes the technology LEF's cut resistances, and each
+    # corner gets the wire capacitance that sign-off gives it.
+    set tech [ord::get_db_tech]
+    set kept {}
+    dict for {layer ohms} [lef_cut_resistances] {
+        lappend kept $layer [[$tech findLayer $layer] getResistance]
+        [$tech findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    foreach {layer ohms} $kept { [$tech findLayer $layer] setResistance $ohms }
     write_spef $::flow_dir/$name.spef
-    read_spef $::flow_dir/$name.spef
+    foreach corner {slow fast} {
+        set scaled $::flow_dir/${name}_$corner.spef
+        exec python3 scripts/spef_scale.py $::flow_dir/$name.spef $scaled [dict get $::corner_cap_scale $corner]
+        read_spef -corner $corner $scaled
+    }
+}
+
+# Resistance of each cut layer in the technology LEF, in ohms
+proc lef_cut_resistances {} {
+    set file [open $::tech_lef]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach {all layer body} [regexp -all -inline {LAYER (\S+)\s+TYPE CUT ;(.*?)END \1} $text] {
+        if {[regexp {\n\s*RESISTANCE ([0-9.]+) ;} $body -> ohms]} { dict set found $layer $ohms }
+    }
+    if {[dict size $found] == 0} { error "extract: no cut resistance in $::tech_lef" }
+    return $found
 }
