@@ -429,6 +429,7 @@ bucket, once that register is empty.
 The drain time is counted from the edge that accepts the TLAST beat to the edge
 that registers the end-of-event record. It is at most 560 cycles when no bucket
 holds more than two segments, and at most 832 cycles with every way full.
+The four-way derivative's bounds are given in section 13.1.
 
 5.5 Configuration
 -----------------
@@ -1300,3 +1301,218 @@ the stage where they miss it: placement and clock tree, the repair on the
 extracted routes, the shift stage for the scan paths of mode ``shift``, and
 the last functional stage for what the shift stage's resizing takes below the
 margin at the macro inputs.
+
+13 The four-way derivative
+==========================
+
+13.1 Design
+-----------
+
+``balkhash_tmu_4way`` is the same block at four ways per bucket, for sector
+groups of higher occupancy, released as a hard macro of its own beside
+``balkhash_tmu``. It is the top of section 1 built with the define
+``BALKHASH_TMU_4WAY``, which names the module ``balkhash_tmu_4way`` and sets
+``WAYS`` to 4. Every other module, and every instance and register name
+below the top, is shared with the three-way block. The function, the ports
+and their pin order, the register map, the latency of 14 cycles, the rate of
+one segment per two cycles, the clocks, the modes, the port budgets, the
+layers and the limits are those of release 1.3. The derivative differs in the
+items of the following table.
+
+==============================  ===========================  ===========================
+Item                            ``balkhash_tmu``             ``balkhash_tmu_4way``
+==============================  ===========================  ===========================
+Ways, comparator lanes          3                            4
+Macros                          3 + 3                        4 + 4
+Capacity                        768 segments                 1,024 segments
+``IDENT``                       0x544D0203                   0x544D0204
+Drain bound, full table         832 cycles                   1,088 cycles
+Drain bound, two per bucket     560 cycles                   560 cycles
+Planned size                    40,000 cells                 46,000 cells
+==============================  ===========================  ===========================
+
+The drain reads a bucket at most every second cycle and emits one record a
+cycle, so a bucket of n segments takes max(2, n) cycles. With at most n
+segments in any bucket the drain is therefore at most 256 x max(2, n) + 64
+cycles: 560 for two, 832 for three and 1,088 for four. The testbench checks
+the bound of two where no bucket holds more, and 1,088 otherwise.
+
+13.2 Units at four ways
+-----------------------
+
+The way fields of the decision, the write log, the drain and the records are
+two bits wide, which holds four ways. Each unit changes as the following table
+gives.
+
+======================  ===============================================================
+Unit                    At four ways
+======================  ===============================================================
+``tmu_way``             Four instances, one macro pair each
+``tmu_lane``            Four instances, each fed the new segment and its way's word
+``tmu_inflight``        The C0 patch of section 5.3 for four words, in parallel; the
+                        compare against the two logged writes and the segment one slot
+                        ahead does not deepen with the ways
+``tmu_select``          Pass tests and valid update for four lanes; the best pair is
+                        chosen by comparing every pair of lanes at once (13.3); the
+                        free way is the lowest of four invalid ways
+``tmu_flush``           The drain emits up to four records a bucket
+``tmu_ahb_regs``        ``IDENT`` reads ``WAYS`` = 4 in bits 7:0
+``tmu_refit``           None; one pair leaves C2 at most
+======================  ===============================================================
+
+The new segment fans out to four lanes and to the write data of four ways, so
+its C1 and C2 registers and the write data registers drive about a third more
+loads than at three ways. The cuts reach four lanes in the same way, and the
+reciprocal serves only the two refit channels. These nets are buffered by the
+layout's repair.
+
+13.3 Best pair and decision
+---------------------------
+
+At three ways the best pair is the passing way with the lowest score, the
+lowest such way on a tie, found in a serial scan, and the z0 window is tested
+on the chosen lane's difference. At four ways that scan and the test after it made the
+C2 decision 0.26 ns late by synthesis's estimate at 6.667 ns (trial synthesis
+record, four ways). The derivative
+therefore compares the scores of every pair of lanes at once. Lane i wins when
+it passes, no passing lane before it has a score lower than or equal to its
+own, and no passing lane after it has a lower score, which selects the same
+lane as the serial scan. Each lane's z0 test is made beside the comparators,
+and the decision takes the test of the winning lane. The estimate then met the
+period with 0.07 ns, and its latest path moved to the refit's F4 stage, as at
+three ways. The three-way block keeps the serial scan, so that its
+signed-off netlist stays unchanged.
+
+13.4 Stage budgets
+------------------
+
+The stages are those of section 5.2, at 6.667 ns. The read-modify-write loop of
+a bucket spans edges 3 to 10. C0 patches the registered read data with the two
+logged writes and the segment ahead, C1 and C2 test the pairs, and the decision
+reaches the macro inputs at edge 9. Only C2 deepens with the ways. The
+following table gives the plan for each stage against the three-way block's
+signed-off stage slack (stage slack table of release 1.3).
+
+=========  ====  ==================================  ==============  ============================================
+Stage      Edge  Work                                1.3, 3 ways     Plan at four ways
+=========  ====  ==================================  ==============  ============================================
+I2         2     Read address at the macro inputs    from the table  Drain or hash bucket to 32 address flops
+CAP        4     Read data at the macro pins         from the table  A fourth slice, one more capture channel
+C0         5     Patch, differences, variance sums   from the table  Capture to lanes up to 1.6 mm, repair
+C1         6     Squares, limits, tag compare        from the table  Four lanes side by side above the stack
+C2         7     Pass tests, best pair, decision     from the table  Parallel choice (13.3)
+F0 to F5   8-13  Refit                               from the table  Unchanged logic, refit in the northeast
+OUT        14    Output register                     from the table  Unchanged, drained-record register
+=========  ====  ==================================  ==============  ============================================
+
+A stage must end at or above 0 ns at sign-off, and hold at or above
++0.017 ns in both modes at every corner. The figures that the layout reached
+are in the derivative's stage slack table, which replaces this plan.
+
+The derivative's routed stages are timed in the flow at sign-off's RC corners:
+the cut resistances of the technology LEF, where the platform's RC script
+leaves them at a thousandth of an ohm, and the wire capacitance scaled by 1.12
+at the slow corner and 0.88 at the fast one. On the platform's extraction the
+first routed pass read +0.24 ns on the read address of way 2, where sign-off
+read -0.26 ns, because weak drivers on the long drain address nets are slowed
+most by the added capacitance. The three-way block keeps release 1.3's
+extraction, so that its database stays as signed off.
+
+13.5 Outline
+------------
+
+The outline is a rectangle near 1.6:1, long edge to the north, sized so that
+the starting utilization with the scan flops, the ready flops and the spare
+cells counted stays at or below 53.0%. The floorplan check holds this level at
+53.0% with no band above it. The sizes follow in the following table, from the
+synthesized netlist of the trial at four ways.
+
+======================================  ======================================  ======================
+Quantity                                Arithmetic                              Value
+======================================  ======================================  ======================
+Standard cells with scan flops          measured at the floorplan               808,676 um2
+Eight macros                            4 x 93,180.7 + 4 x 49,488.3             570,676 um2
+Spare groups at a reach of 175 um       68 x 199.6                              13,573 um2
+Total                                                                           1,392,925 um2
+Core                                    4,288 sites x 340 rows                  2,058.24 x 1,285.20 um
+Core area                                                                       2,645,250 um2
+Utilization, without and with spares    1,379,352 and 1,392,925 over the core   52.14% and 52.66%
+Aspect ratio                            2,058.24 / 1,285.20                     1.601
+Die                                     core plus 10.08 and 11.34 um a side     2,078.40 x 1,307.88 um
+======================================  ======================================  ======================
+
+The 0.34 point left under 53.0% holds the growth of the netlist between the
+trial and the freeze. The outline is fixed in the level's layout settings
+after the first routed pass.
+
+13.6 Macro placement and channels
+---------------------------------
+
+The four way slices are stacked along the south edge and centered, as in
+section 9.2, with the same orientation, gap and keep-outs, and the macros block
+Metal1 to Metal4. The channel above each slice is 50 um high, against 80 um at
+three ways. In the first routed pass with 80 um channels a way's own capture,
+address and write registers took a fifth of its channel, and the placer filled
+the rest with a third of the refit's registers and part of the lanes, which
+left the F4 and output stages 0.1 ns short at sign-off's corners. A 50 um
+channel holds a way's registers and the hold padding of its macro inputs. The ways lie against the lanes: way 3 is
+nearest the logic band, and way 0's capture channel reaches the lanes through
+the side columns. The lanes, the select unit and the in-flight patch stay in
+the center of the band directly above the stack, ingest and hash in the
+northwest under the input pins, and refit and output in the northeast under
+the output pins. Both 128-bit buses keep the north edge, which is 192 um
+longer than at three ways.
+
+==============================  ===========================================  ============
+Quantity                        Arithmetic                                   Value
+==============================  ===========================================  ============
+Slice width                     784.48 + 20 + 416.64                         1,221.12 um
+Slice pitch, macro and channel  118.78 + 50                                  168.78 um
+Stack height                    4 x 168.78                                   675.12 um
+Side column width, each         (2,058.24 - 1,221.12) / 2                    418.56 um
+Logic band above the stack      1,285.20 - 675.12                            610.08 um
+Area left to standard cells     2,645,250 - 570,676                          2,074,574 um2
+Cell density in that area       (808,676 + 13,573) / 2,074,574               40%
+==============================  ===========================================  ============
+
+The logic band is 42 um taller than at three ways, and the side columns are
+96 um wider, for logic that grows by about a tenth.
+
+13.7 Pins, grid and layers
+--------------------------
+
+The pins follow section 9.3 on the longer die, the north groups spread over
+2,078 um at a pitch of about 7.7 um. The grid follows section 9.5: TopMetal1
+straps at a 60 um pitch over the full height, which are the supply pins, and
+Metal5 straps across each of the eight macros. The chip feeds the straps at
+their ends, and sign-off's drop analysis takes the same feed points. Signals
+use Metal1 to Metal5 and TopMetal2 stays free.
+
+13.8 Clock tree
+---------------
+
+The tree is built as in section 12.4, on Metal4 and Metal5 with a skew bound of
+0.10 ns. Each macro row's capture, address and write registers are clustered
+by the tree builder within the row's channel, so each row gets its own
+subtrees. The fourth way adds about 800 sinks to the tree, most of them in its
+lane and its capture and write registers. The die is a tenth wider,
+so the target is a mean insertion of at most 1.60 ns to the registers of
+``clk`` at the slow corner in sign-off, against the 1.536 ns that the
+three-way block reached. The port budgets from the clock pin of section 12.3
+hold with up to about 2.9 ns of insertion.
+
+13.9 Spare cells and scan
+-------------------------
+
+The spare groups follow section 11 with the reach of 175 um on the larger core,
+which gives 68 groups from the spare sites script on the final floorplan. Scan follows section 7.4:
+eight chains, chains 0 to 6 on ``clk`` balanced by length and chain 7 on
+``hclk``, with the spare flops on the chains of their clock.
+
+13.10 Power
+-----------
+
+The derivative's goal is at most 44.6 mW on its own workload at 150 MHz, 1.25
+times release 1.3's 35.66 mW: four thirds of the macro and per-way share and
+the rest unchanged. This is an estimate, and it is restated from the first
+power run with its reason if it is wrong.

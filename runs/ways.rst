@@ -40,3 +40,23 @@ the standard cells take 722,788 um2, against the 590,000 um2 of the estimate,
 so the core is larger than the 1,760 x 1,100 um first expected (see the
 layout flow document, section 3). ``WAYS`` = 2 is nearer 30,000 cells, but
 with four macros.
+
+4 Four-way trial at 6.667 ns
+============================
+
+The derivative was synthesized at 6.667 ns with the flow's synthesis script,
+``WAYS`` = 4 and the define of the derivative, on the RTL of release 1.3 and
+then on the RTL with the parallel best-pair choice (commit 9cfb0bd). The
+figures are synthesis's own estimate of the layout, as in section 2.
+
+===============================  =======  =========  ===============  ==========================================
+RTL                              Cells    Registers  Slack estimate   Latest path
+===============================  =======  =========  ===============  ==========================================
+Release 1.3, serial choice       44,933   7,158      missed, 0.26 ns  ``lane[1].u_lane.c2_dk2`` to ``f0_looper``
+Parallel choice (9cfb0bd)        44,151   7,158      met, 0.07 ns     ``u_refit.f4_wa_curv`` to ``f5_k_a``
+===============================  =======  =========  ===============  ==========================================
+
+The same synthesis of the three-way block at 6.667 ns met with 0.14 ns on both
+RTL versions, and its netlist is the same file, byte for byte, before and after
+the change. The derivative's floorplan measured 808,676 um2 of standard cells
+with scan flops on the parallel choice's netlist.
