@@ -213,7 +213,7 @@ select-proof-fails:
 # Spare cells still free in the routed layout
 .PHONY: spare-map
 spare-map: $(FINAL).odb
-	python3 scripts/spare_map.py $(FINAL).def $(COMMIT) > runs/spare_map.rst
+	python3 scripts/spare_map.py $(FINAL).def $(COMMIT) > $(SPARE_MAP)
 
 LEVEL_CHECKS = function place check-floorplan check-floorplan-fails check-guards-fails equiv early
 

@@ -11,3 +11,4 @@ LEVEL_SUFFIX =
 SPARE_SITES  = flow/spare_sites.tcl
 STAGE_SLACK  = runs/stage_slack.rst
 ROUTED_PICTURE = runs/routed.png
+SPARE_MAP    = runs/spare_map.rst

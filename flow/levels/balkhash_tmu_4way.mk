@@ -11,3 +11,4 @@ LEVEL_SUFFIX = _4way
 SPARE_SITES  = flow/spare_sites_4way.tcl
 STAGE_SLACK  = runs/stage_slack_4way.rst
 ROUTED_PICTURE = runs/routed_4way.png
+SPARE_MAP    = runs/spare_map_4way.rst
