@@ -484,3 +484,59 @@ buffers, 56 delay cells and 56 diodes. A spare is free while its inputs are on
 its group's tie nets, ``spare_G_low`` and ``spare_G_high``. The spare flops
 are on the scan chains, so a flop that a change takes keeps its scan path. A
 spare flop on a gated leaf runs only while that gate is open.
+
+11 The four-way derivative
+==========================
+
+``balkhash_tmu_4way`` is a hard macro of its own for sector groups of higher
+occupancy: the same block with four ways per bucket, eight SRAM macros, four
+comparator lanes and 1,024 segments of capacity (Balkhash-TMU block
+specification, section 13). Its ports, their order and edges, the register
+map, the latency of 14 cycles, the rate of one segment per two cycles, the
+clocks, the modes, the port budgets, the scan ports and the supply scheme are
+those of ``balkhash_tmu``, and sections 2 to 10 apply to it with the figures
+below. Its hand-off views are built by ``make handoff
+LEVEL=balkhash_tmu_4way`` into ``build/4way/handoff/`` and carry the name
+``balkhash_tmu_4way``. The figures come from the derivative's sign-off on its
+routed database (sha256 4a38aa00747050c3...), recorded in "Balkhash-TMU
+release 1.4".
+
+The differences that the chip sees are given in the following table.
+
+==================================  ==========================  ==========================
+Item                                ``balkhash_tmu``            ``balkhash_tmu_4way``
+==================================  ==========================  ==========================
+Die                                 1,886.40 x 1,186.92 um      2,078.40 x 1,307.88 um
+Macros inside                       6                           8
+Ways, capacity                      3, 768 segments             4, 1,024 segments
+``IDENT``                           0x544D0203                  0x544D0204
+Drain, at most two per bucket       560 cycles (533 measured)   560 cycles (533 measured)
+Drain, full table                   832 cycles (790 measured)   1,088 cycles (1,046 measured)
+Power on the workload, typical      35.66 mW                    43.51 mW
+Clock network power                 5.84 mW                     7.25 mW
+Macro power                         13.96 mW                    17.83 mW
+Mean ``clk`` insertion, slow        1.536 ns                    1.626 ns
+Static IR drop, worst rail          0.096%                      0.116%
+Supply straps, each net             31 at 60 um                 34 at 60 um
+North pin pitch                     6.72 um                     7.68 um
+``m_axis_tvalid`` pin, x            1,820.16 um                 2,040.00 um
+Scan chains, flops                  6,410 in 8 chains           7,215 in 8 chains
+Spare groups                        56                          68
+==================================  ==========================  ==========================
+
+The pins keep the order, edges and layers of section 3, spread over the longer
+edges, so a segment finder that abuts the derivative takes its own pin places,
+which are in the derivative's LEF. The west edge keeps the split at 45% of
+the height between the clock, reset and scan group and the AHB-Lite group.
+
+Seen from the ports, the derivative stores a fourth segment in a bucket before
+a fifth overflows, so fewer overflow records leave in a busy event, and the
+drain of a full table takes 256 cycles more. Software tells the two blocks
+apart by ``IDENT`` bits 7:0. With at most n segments in any bucket a drain
+takes at most 256 x max(2, n) + 64 cycles.
+
+The tightest stream port counted from the clock pin is ``m_axis_tlast``, with
++0.280 ns against its 2.9 ns budget, and the insertion at the slow corner
+spans 0.849 to 1.831 ns (hand-off port budget check). The derivative's
+spare cells are listed in its own spare map, "Balkhash-TMU spare map, four-way
+derivative".

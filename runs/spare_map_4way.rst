@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. spare_map.rst : free spare cells of the routed layout, generated
+.. spare_map_4way.rst : free spare cells of the routed layout, generated
 .. ===========================================================================
 
-======================
-Balkhash-TMU spare map
-======================
+===========================================
+Balkhash-TMU spare map, four-way derivative
+===========================================
 
 Written by ``scripts/spare_map.py`` from the routed layout of commit 6bee0b8;
 do not edit. The position is the group's south-west corner, and each kind

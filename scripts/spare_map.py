@@ -9,6 +9,7 @@
 A spare is free while every input but its clock is on its group's tie nets.
 """
 
+import os
 import re
 import sys
 
@@ -74,13 +75,16 @@ def main():
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
 
+    derivative = os.environ.get("DESIGN") == "balkhash_tmu_4way"
+    file_name = "spare_map_4way.rst" if derivative else "spare_map.rst"
+    title = "Balkhash-TMU spare map" + (", four-way derivative" if derivative else "")
     print(".. " + "=" * 75)
-    print(".. spare_map.rst : free spare cells of the routed layout, generated")
+    print(f".. {file_name} : free spare cells of the routed layout, generated")
     print(".. " + "=" * 75)
     print()
-    print("=" * 22)
-    print("Balkhash-TMU spare map")
-    print("=" * 22)
+    print("=" * len(title))
+    print(title)
+    print("=" * len(title))
     print()
     print(f"Written by ``scripts/spare_map.py`` from the routed layout of commit {commit};")
     print("do not edit. The position is the group's south-west corner, and each kind")
