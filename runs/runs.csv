@@ -73,3 +73,6 @@ date,level,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,co
 2026-12-23,balkhash_tmu_4way,6bee0b8,13a_func_hold,0.192,0.000,0.100,,,2645250,915468,"50 um channels, sign-off RC corners; flow timing"
 2026-12-23,balkhash_tmu_4way,6bee0b8,signoff,0.230,0.000,0.065,,0,2645250,915838,second pass sign-off: every check passed but record (no row yet); 43.51 mW; mean insertion 1.626 ns
 2026-12-23,balkhash_tmu_4way,6bee0b8,signoff,0.230,0.000,0.065,,0,2645250,915838,"the same database with --record: SIGNOFF PASS 29, 19 figures written to runs/signoff.csv; die goals in"
+2026-12-24,balkhash_tmu,1439063,release,0.148,0.000,0.031,,0,2172751,806287,"release 1.4 run, both levels on a clean clone: SIGNOFF PASS 30 with --release and the record; every own check passed; database sha256 3a4717cc55db4fd9, the same as release 1.3"
+2026-12-24,balkhash_tmu_4way,1439063,release,0.230,0.000,0.065,,0,2645250,915838,"release 1.4 run: SIGNOFF PASS 30 with --release and the record 21/21; every own check passed; database sha256 4a38aa00747050c3, the same as the build of the second pass"
+2026-12-24,balkhash_tmu_4way,6bee0b8,drc_full_deck,,,,,0,2645250,,"the kit whole DRC deck with the extra rules on the derivative GDS of the second pass (the same database as the release run); drc passed; 5,654 s; density not checked"
