@@ -32,6 +32,36 @@ from the spare map (`runs/spare_map.rst`).
 
 ![Routed block of release 1.3: placement (left) and routing density (right)](runs/routed.png)
 
+Release 1.4 adds `balkhash_tmu_4way`, a four-way derivative for sector groups
+of higher occupancy: the same RTL built with the define `BALKHASH_TMU_4WAY`,
+eight SRAM macros, four comparator lanes and 1,024 segments, with release
+1.3's function, ports, pin order, register map (`IDENT` 0x544D0204), latency,
+rate and clocks (specification section 13, review rows R47 to R58). One flow
+builds both levels (`LEVEL=balkhash_tmu_4way` selects the derivative), and
+`make signoff` signs off both. The release run on commit 1439063 gave SIGNOFF
+PASS on both levels with `--release` and every own check
+(`runs/release_1_4.rst`); the three-way block's routed database is release
+1.3's (sha256 3a4717cc55db4fd9...), so its figures below stand. The
+derivative's integration notes are section 11 of `doc/integration.rst`.
+
+![Routed four-way derivative of release 1.4: placement (left) and routing density (right)](runs/routed_4way.png)
+
+| Target, derivative | Limit or goal | Release 1.4 (1439063) | Source |
+|---|---|---|---|
+| Compute clock, slow corner, 5% OCV | 6.667 ns, setup at least 0 | +0.230 ns | slack and goals checks |
+| Hold, all corners, both modes | at least +0.017 ns | +0.065 ns | slack and goals checks |
+| Power on its workload, typical | at most 44.6 mW (estimate) | 43.51 mW | power and goals checks |
+| Latency, rate | exactly 14, 2.0 | 14 in every run, 2.0 | bench check |
+| Drain | 560 (two per bucket), 1,088 (full table) | 533 and 1,046 | bench |
+| Stream ports, from registers and from the clock pin | 2.9 ns | met, tightest from the pin `m_axis_tlast` +0.280 ns | `scripts/port_budget.py` |
+| Mean insertion, slow | plan 1.60 ns | 1.626 ns, missed by 0.026 ns | clocks check figure |
+| Outline | near 1.6:1, at most 53.0% at the start | die 2,078.40 x 1,307.88 um, 1.601:1, 52.66% | goals, `make check-floorplan LEVEL=balkhash_tmu_4way` |
+| Cells | 1.5 times the planned 46,000 | 44,143 | size check |
+| IR drop | 3% per rail | 0.116% | ir check |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 98.9% branches; 29 of 30, 20 of 20 | coverage, mutants |
+| DRC, LVS | no marker | none; whole deck with extra rules passed (5,654 s) | drc, lvs checks, `runs/release_1_4.rst` |
+| Parallel best-pair choice | equal to the serial scan | proved (`make select-proof`), spoilt copy rejected | own check |
+
 ## Targets and results
 
 The following table sets each target of the specification and each goal
@@ -155,6 +185,14 @@ on 6aefd77, after the records, 7 of 7 in 164 s, and on e3eee45, 9 of 9
 in 219 s, the proof and its spoilt copies included. The outline is fixed at 1,866.24 x 1,164.24 um
 of core (die 1,886.40 x 1,186.92 um), which the locked goals hold.
 
+Release 1.4, open for the derivative: mean insertion 1.626 ns against the
+plan's 1.60 ns; the drain checked against two bounds only (R55); the outline
+held by the derivative's own goals, not by its locked limits (R51); the north
+pin places differ from the three-way block's (R50); no second clean-clone
+repeat and no CI run on the release commit before its record (the
+derivative's database was built twice with the same result). The rest of this
+section is release 1.3's and holds for the three-way block.
+
 Open: nothing against the sign-off command or the locked limits. The locked
 open-items list `tb/pending` lets any item stand, and none is open. Against
 the plan of the grade:
@@ -209,11 +247,13 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Work |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's lock, design, bench, coverage and mutant checks, the proof of `s_axis_tready` with its spoilt copies, the flow to placement, the floorplan check, the flow's guards, equivalence and early sign-off after the spare clock stage |
+| `make ci` | The test command, run by `.ci/run`, on both levels: sign-off's lock, design, bench, coverage and mutant checks, the two proofs with their spoilt copies, the flow to placement, the floorplan check, the flow's guards, equivalence and early sign-off after the spare clock stage |
 | `make model` | Regenerate the test cases from the reference model |
 | `make sim TEST=workload` | Build and run one testbench run |
 | `make place`, `make eco`, `make gds` | The flow to placement, to the routed block, to the merged GDS |
 | `make signoff` | The flow to GDS, sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
+| `LEVEL=balkhash_tmu_4way` | On any flow, check or view target, the four-way derivative in place of the three-way block (build folders `build/flow_4way`, `build/4way`) |
+| `make select-proof`, `make select-proof-fails` | The proof that the derivative's parallel best-pair choice equals the serial scan (Yosys), and a spoilt tie rule rejected |
 | `make ready-proof`, `make ready-proof-fails` | The proof that `s_axis_tready` equals release 1.2's gate in every cycle of mode `func` (Yosys and SymbiYosys), and the same proof failing on two spoilt copies of the RTL |
 | `make spare-map` | The map of free spare cells, `runs/spare_map.rst` |
 | `make stage-slack`, `make handoff` | The per-stage slack table; the hand-off views under `build/handoff/`, after a sign-off run |
