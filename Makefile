@@ -381,3 +381,23 @@ power-groups:
 # A run folder without the workload's activity must stop it.
 power-groups-fails:
 	scripts/power_groups_fails.sh $(FINAL).def $(POWER_RUN) "$(PINNED) openroad -no_splash -exit -threads 4"
+
+# ----------------------------------------------------------------------------
+# Area report
+# ----------------------------------------------------------------------------
+# Area by unit, cell class and register of the synthesized netlist and both
+# layouts, read from AREA_FLOW_DIR as the flow left them. The flow is not
+# started; a missing input stops the report.
+AREA_FLOW_DIR ?= $(FLOW_DIR)
+AREA_DIR      ?= build/area/$(DESIGN)
+AREA_LABEL    ?= working tree
+AREA_INPUTS    = --netlist $(AREA_FLOW_DIR)/1_synth.v --placed $(AREA_FLOW_DIR)/8_place.def \
+                 --routed $(AREA_FLOW_DIR)/$(notdir $(FINAL)).def --start $(AREA_FLOW_DIR)/5a_spares.def
+
+.PHONY: area-report area-report-fails
+area-report:
+	python3 scripts/area_report.py --level $(DESIGN) $(AREA_INPUTS) --out $(AREA_DIR) --label "$(AREA_LABEL)"
+
+# The clean inputs must pass and every spoilt copy must stop the report.
+area-report-fails:
+	scripts/area_report_fails.sh $(DESIGN) $(AREA_FLOW_DIR) $(AREA_DIR)/cases
