@@ -367,8 +367,8 @@ Edge     Stage   Work
 2        I2      Center sums, quantization, bucket and tag, macro read address
 3        RD      Macro read edge
 4        CAP     Read data registered at the macro pins
-5        C0      In-flight patch, differences, variance sums
-6        C1      Squares, limits, z0 difference, tag compare
+5        C0      In-flight patch, differences, variance sums, z0 difference, tag compare
+6        C1      Squares, limits
 7        C2      Pass tests, valid update, best pair, z0 window, free way, decision
 8        F0      Leading zeros, normalization, seed
 9        F1      ``t``
@@ -1862,3 +1862,149 @@ Bit that ignores its mask              Both macro types
 Second start, compute reset, fabric    Both levels
 reset during and after a test
 =====================================  ========================================
+
+15 Area recovery
+================
+
+15.1 Starting point
+-------------------
+
+The outlines were sized for a starting utilization of 53% (section 9.1). With
+release 1.2's change, the speed grade and the memory test, ``balkhash_tmu``
+grew to 54.27% and ``balkhash_tmu_4way`` to 53.58% (section 14.9), and the
+three-way block draws 36.50 mW on the workload against its 36.6 mW goal.
+Release 1.6 takes both levels back to 53.00% or less in the same outlines,
+with the same pins, clocks, latency, rate and function. Its targets are given
+in the following table. Every other limit and goal of release 1.5 stays, and
+the floorplan check holds both levels to 53.00% with no band.
+
+=========================================  ====================  ====================
+Target                                     ``balkhash_tmu``      ``balkhash_tmu_4way``
+=========================================  ====================  ====================
+Starting utilization, counted as in 14.9   at most 53.00%        at most 53.00%
+Power on the workload, typical             at most 35.6 mW       at most 43.53 mW
+=========================================  ====================  ====================
+
+``make area-report`` splits the synthesized netlist, the placed layout and the
+routed layout of a level by unit and by cell class, and lists the flops by
+register, width and stage. Combinational cells carry no hierarchy in the flat
+netlist, so each is counted to the units whose registers it feeds, in equal
+shares. In release 1.5 flops are half of the standard-cell area of the
+synthesized netlist, and each takes 63.5 um2 once swapped for scan, so the
+recovery is made in registers. The report of release 1.5 is kept in
+``runs/area_recovery.rst``.
+
+15.2 Registers removed
+----------------------
+
+Each comparator lane held its own copy of the new segment's fields at C0 and
+C1, and carried the stored segment's fields through C1 and C2, although the
+in-flight carrier already holds the first and the differences and sums
+computed at C0 determine the second. The select stage and the refit carried
+the stored fields on, and the refit held the new fields beside its products
+at F5. The changes in the following table remove these registers.
+
+=======  ==================================================================  =======  =======
+Stage    Change                                                              3 ways   4 ways
+=======  ==================================================================  =======  =======
+C0       The lanes read the in-flight carrier's C0 registers of the new      252      336
+         segment (tag, k, s, z0, vk, vs) in place of copies of their own
+C1       The tag compare and the z0 difference move to C0. Each lane holds   294      392
+         ``tag_equal`` and ``dz`` in place of the new and stored tag and
+         z0, and no longer holds the stored k, s, vk and vs
+C2       Each lane holds ``dk`` and ``ds`` in place of the stored k, s,      102      136
+         z0, vk and vs
+F0       The select stage registers the best pair's ``dk``, ``ds`` and       17       17
+         ``dz`` in place of its stored k, s, z0, vk and vs
+F5       The new k, s, z0, vk and vs are no longer held beside the products  68       68
+Total    Flops                                                               733      949
+Total    Area as scan flops, um2                                             46,546   60,262
+Total    Points of the core                                                  2.14     2.28
+=======  ==================================================================  =======  =======
+
+The stored fields are recovered exactly in the refit's F0 stage, beside the
+leading-zero count, from the registered differences and variance sums, as
+given in the following table. Every difference is the exact 17-bit value of
+section 4.3, and every sum the exact 11-bit value of section 4.5, so each
+recovered field equals the stored field bit for bit.
+
+=================  ==========================================
+Field              Recovered as
+=================  ==========================================
+Stored ``k``       ``k_n - dk``, low 16 bits
+Stored ``s``       ``s_n - ds``, low 16 bits
+Stored ``z0``      ``z0_n - dz``, low 16 bits
+Stored ``vk``      ``vsum_curv - vk_n``, low 10 bits
+Stored ``vs``      ``vsum_slope - vs_n``, low 10 bits
+=================  ==========================================
+
+For a looper link and an overflow single, F3 loads the weights
+``wa = 32768`` and ``wb = 0`` into both channels in place of the computed
+ones. F4 then forms ``k_n * 32768`` and 0, and F5's rounding and saturating
+sum returns ``k_n`` exactly, and likewise ``s_n``, ``z0_n``, ``vk_n`` and
+``vs_n``, so the output register reads F5's sums for every record and the
+new fields need no registers of their own at F5. The stored z0 and both IDs
+stay at F5 for the looper link. The F4 weight registers and the F5 product
+registers then load for every record (their clock gates are enabled by the
+record's valid bit at F3 and at F4), not only for merges.
+
+For a decision other than a merge or looper, the select stage registers the
+differences of way 0, as it registered way 0's stored fields before. For an
+overflow single the fields recovered from them are multiplied by a zero
+weight, and the stored z0 and ID that they give are dropped by the output
+register.
+
+The table counts the register bits of the RTL. Bit 16 of ``f0_dk``,
+``f0_ds`` and ``f0_dz`` is read by nothing, since the recovery keeps the low
+16 bits, and synthesis leaves these bits out, so the synthesized netlist
+loses 742 flops at three ways and 960 at four. The recovery adds five
+subtractors (68 bits) and the choice of the fixed weights, and removes the
+68-bit choice between merged and new fields at F5, the per-lane C0 clock
+gates and the tie cells of the removed flops.
+
+15.3 What stays
+---------------
+
+Every unit, macro, lane and refit channel keeps its size and function, and the
+pipeline keeps its stages, its latency of 14 cycles and its rate. Section 5.2's
+table changes only in that C0 also compares the tags and forms ``dz``, and C1
+keeps the squares and the limits. The lanes keep their own copies of the
+active cuts, whose paths into the limit products had 0.29 ns of slack in
+release 1.5 (``runs/stage_slack.rst``, section 2), and the in-flight carrier,
+the write log, the ways and the spare groups are unchanged. Full scan, the
+clock gates and the memory test stay. The changed registers load behind the
+clock gates of their stages, as before. The stage budgets of sections 12.2 and 13.4 are
+those of their releases, with the tag compare at C1.
+
+15.4 Timing
+-----------
+
+The C0 paths gain the tag compare and the z0 difference, both in parallel with
+the ``dk`` and ``ds`` differences that already set the stage (0.272 ns and
+0.284 ns of slack at sign-off in release 1.5), and the new segment's
+registers of the in-flight carrier now drive every lane over the wire that
+led to the lane copies, with 10 to 17 loads a bit. The C2 path selects 34
+new bits by the best pair (``dk`` and ``ds``), and the registered ``dz``
+hangs 17 loads on the z0 test's path to the decision, whose slack was
+0.130 ns at three ways. The F0 stage gains five
+subtractions in parallel with the leading-zero count, which had 0.69 ns of
+slack. F3 gains the choice of fixed weights beside the choice of the weights
+for a zero variance sum, and F5 loses the choice between the merged and the
+new fields.
+
+15.5 Verification
+-----------------
+
+The testbench's cases and the model are unchanged, and every record must stay
+bit-exact against the model on both levels. ``make recovery-proof`` proves the
+changed datapath equal to release 1.5's (commit 3d30f25) at three and at four
+ways, for every input sequence from any state. Each copy holds the in-flight
+carrier, the lanes, the select stage and the refit, wired as its top wires
+them, and both take the same inputs: the new segment after the hash, the
+captured read data, the phase, the configuration strobe and the active cuts
+and window. Every output is compared in every cycle: the refit's record, the
+decision, the way and write data that the table takes, and the write log.
+Registers of equal name and meaning are paired and proved equal by induction
+over enough cycles that every register of one copy only is reloaded from
+paired ones. ``make recovery-proof-fails`` gives it spoilt copies of the new
+units and sees it fail.

@@ -42,8 +42,10 @@ set core_width  [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# The outline is frozen, so a netlist that has grown or shrunk shows here
-if {abs($utilization - $target_utilization) > 0.01} {
+# The outline is frozen, so a netlist that has grown shows here. Area
+# recovery may leave it up to three points below the target, and anything
+# smaller is taken for an incomplete netlist.
+if {$utilization > $target_utilization + 0.01 || $utilization < $target_utilization - 0.03} {
     error [format "floorplan: utilization %.2f%% on the frozen outline, target %.0f%%" \
         [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
 }

@@ -181,11 +181,9 @@ module balkhash_tmu #(
     wire [9:0]  f0_new_vk;
     wire [9:0]  f0_new_vs;
     wire [10:0] f0_new_id;
-    wire [15:0] f0_stored_k;
-    wire [15:0] f0_stored_s;
-    wire [15:0] f0_stored_z0;
-    wire [9:0]  f0_stored_vk;
-    wire [9:0]  f0_stored_vs;
+    wire [16:0] f0_dk;
+    wire [16:0] f0_ds;
+    wire [16:0] f0_dz;
     wire [10:0] f0_stored_id;
     wire [10:0] f0_vsum_curv;
     wire [10:0] f0_vsum_slope;
@@ -283,14 +281,13 @@ module balkhash_tmu #(
     // In-flight patch
     // ------------------------------------------------------------------------
 
-    wire                cap_valid;
-    wire [15:0]         cap_tag;
-    wire [15:0]         cap_k;
-    wire [15:0]         cap_s;
-    wire [15:0]         cap_z0;
-    wire [9:0]          cap_vk;
-    wire [9:0]          cap_vs;
     wire                c0_valid;
+    wire [15:0]         c0_tag;
+    wire [15:0]         c0_k;
+    wire [15:0]         c0_s;
+    wire [15:0]         c0_z0;
+    wire [9:0]          c0_vk;
+    wire [9:0]          c0_vs;
     wire [WAYS*64-1:0]  patched_64;
     wire [WAYS*32-1:0]  patched_32;
     wire                c1_valid;
@@ -338,14 +335,13 @@ module balkhash_tmu #(
         .f0_new_vk    (f0_new_vk),
         .f0_new_vs    (f0_new_vs),
         .f0_new_id    (f0_new_id),
-        .cap_valid    (cap_valid),
-        .cap_tag      (cap_tag),
-        .cap_k        (cap_k),
-        .cap_s        (cap_s),
-        .cap_z0       (cap_z0),
-        .cap_vk       (cap_vk),
-        .cap_vs       (cap_vs),
         .c0_valid     (c0_valid),
+        .c0_tag       (c0_tag),
+        .c0_k         (c0_k),
+        .c0_s         (c0_s),
+        .c0_z0        (c0_z0),
+        .c0_vk        (c0_vk),
+        .c0_vs        (c0_vs),
         .patched_64   (patched_64),
         .patched_32   (patched_32),
         .c1_valid     (c1_valid),
@@ -382,12 +378,9 @@ module balkhash_tmu #(
     wire [WAYS-1:0]    c2_tag_equal;
     wire [WAYS*11-1:0] c2_vk_sum;
     wire [WAYS*11-1:0] c2_vs_sum;
+    wire [WAYS*17-1:0] c2_dk;
+    wire [WAYS*17-1:0] c2_ds;
     wire [WAYS-1:0]    c2_stored_valid;
-    wire [WAYS*16-1:0] c2_stored_k;
-    wire [WAYS*16-1:0] c2_stored_s;
-    wire [WAYS*16-1:0] c2_stored_z0;
-    wire [WAYS*10-1:0] c2_stored_vk;
-    wire [WAYS*10-1:0] c2_stored_vs;
     wire [WAYS*11-1:0] c2_stored_id;
 
     generate
@@ -399,14 +392,13 @@ module balkhash_tmu #(
                 .config_load     (config_load),
                 .cut_curv        (cut_curv),
                 .cut_slope       (cut_slope),
-                .cap_valid       (cap_valid),
-                .cap_tag         (cap_tag),
-                .cap_k           (cap_k),
-                .cap_s           (cap_s),
-                .cap_z0          (cap_z0),
-                .cap_vk          (cap_vk),
-                .cap_vs          (cap_vs),
                 .c0_valid        (c0_valid),
+                .c0_tag          (c0_tag),
+                .c0_k            (c0_k),
+                .c0_s            (c0_s),
+                .c0_z0           (c0_z0),
+                .c0_vk           (c0_vk),
+                .c0_vs           (c0_vs),
                 .patched_64      (patched_64[w*64 +: 64]),
                 .patched_32      (patched_32[w*32 +: 32]),
                 .c1_valid        (c1_valid),
@@ -414,16 +406,13 @@ module balkhash_tmu #(
                 .c2_ds2          (c2_ds2[w*15 +: 15]),
                 .c2_limit_k      (c2_limit_k[w*15 +: 15]),
                 .c2_limit_s      (c2_limit_s[w*15 +: 15]),
+                .c2_dk           (c2_dk[w*17 +: 17]),
+                .c2_ds           (c2_ds[w*17 +: 17]),
                 .c2_dz           (c2_dz[w*17 +: 17]),
                 .c2_tag_equal    (c2_tag_equal[w]),
                 .c2_vk_sum       (c2_vk_sum[w*11 +: 11]),
                 .c2_vs_sum       (c2_vs_sum[w*11 +: 11]),
                 .c2_stored_valid (c2_stored_valid[w]),
-                .c2_stored_k     (c2_stored_k[w*16 +: 16]),
-                .c2_stored_s     (c2_stored_s[w*16 +: 16]),
-                .c2_stored_z0    (c2_stored_z0[w*16 +: 16]),
-                .c2_stored_vk    (c2_stored_vk[w*10 +: 10]),
-                .c2_stored_vs    (c2_stored_vs[w*10 +: 10]),
                 .c2_stored_id    (c2_stored_id[w*11 +: 11])
             );
         end
@@ -457,12 +446,9 @@ module balkhash_tmu #(
         .c2_tag_equal    (c2_tag_equal),
         .c2_vk_sum       (c2_vk_sum),
         .c2_vs_sum       (c2_vs_sum),
+        .c2_dk           (c2_dk),
+        .c2_ds           (c2_ds),
         .c2_stored_valid (c2_stored_valid),
-        .c2_stored_k     (c2_stored_k),
-        .c2_stored_s     (c2_stored_s),
-        .c2_stored_z0    (c2_stored_z0),
-        .c2_stored_vk    (c2_stored_vk),
-        .c2_stored_vs    (c2_stored_vs),
         .c2_stored_id    (c2_stored_id),
         .log8_valid      (log8_valid),
         .log8_insert     (log8_insert),
@@ -482,11 +468,9 @@ module balkhash_tmu #(
         .f0_new_vk       (f0_new_vk),
         .f0_new_vs       (f0_new_vs),
         .f0_new_id       (f0_new_id),
-        .f0_stored_k     (f0_stored_k),
-        .f0_stored_s     (f0_stored_s),
-        .f0_stored_z0    (f0_stored_z0),
-        .f0_stored_vk    (f0_stored_vk),
-        .f0_stored_vs    (f0_stored_vs),
+        .f0_dk           (f0_dk),
+        .f0_ds           (f0_ds),
+        .f0_dz           (f0_dz),
         .f0_stored_id    (f0_stored_id),
         .f0_vsum_curv    (f0_vsum_curv),
         .f0_vsum_slope   (f0_vsum_slope)
@@ -528,11 +512,9 @@ module balkhash_tmu #(
         .f0_new_vk     (f0_new_vk),
         .f0_new_vs     (f0_new_vs),
         .f0_new_id     (f0_new_id),
-        .f0_stored_k   (f0_stored_k),
-        .f0_stored_s   (f0_stored_s),
-        .f0_stored_z0  (f0_stored_z0),
-        .f0_stored_vk  (f0_stored_vk),
-        .f0_stored_vs  (f0_stored_vs),
+        .f0_dk         (f0_dk),
+        .f0_ds         (f0_ds),
+        .f0_dz         (f0_dz),
         .f0_stored_id  (f0_stored_id),
         .f0_vsum_curv  (f0_vsum_curv),
         .f0_vsum_slope (f0_vsum_slope),

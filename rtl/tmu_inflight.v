@@ -38,17 +38,14 @@ module tmu_inflight #(
     input  wire [9:0]           f0_new_vs,
     input  wire [10:0]          f0_new_id,
 
-    // new segment into the lane clones
-    output reg                  cap_valid,
-    output reg  [15:0]          cap_tag,
-    output reg  [15:0]          cap_k,
-    output reg  [15:0]          cap_s,
-    output reg  [15:0]          cap_z0,
-    output reg  [9:0]           cap_vk,
-    output reg  [9:0]           cap_vs,
-
-    // patched ways in C0
+    // new segment and patched ways in C0, into the lanes
     output reg                  c0_valid,
+    output reg  [15:0]          c0_tag,
+    output reg  [15:0]          c0_k,
+    output reg  [15:0]          c0_s,
+    output reg  [15:0]          c0_z0,
+    output reg  [9:0]           c0_vk,
+    output reg  [9:0]           c0_vs,
     output reg  [WAYS*64-1:0]   patched_64,
     output reg  [WAYS*32-1:0]   patched_32,
 
@@ -77,6 +74,8 @@ module tmu_inflight #(
     // Stage valids
     // ------------------------------------------------------------------------
 
+    reg cap_valid;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cap_valid <= 1'b0;
@@ -96,14 +95,14 @@ module tmu_inflight #(
     // ------------------------------------------------------------------------
 
     reg  [7:0]  cap_bucket;
+    reg  [15:0] cap_tag;
+    reg  [15:0] cap_k;
+    reg  [15:0] cap_s;
+    reg  [15:0] cap_z0;
+    reg  [9:0]  cap_vk;
+    reg  [9:0]  cap_vs;
     reg  [10:0] cap_id;
     reg  [7:0]  c0_bucket;
-    reg  [15:0] c0_tag;
-    reg  [15:0] c0_k;
-    reg  [15:0] c0_s;
-    reg  [15:0] c0_z0;
-    reg  [9:0]  c0_vk;
-    reg  [9:0]  c0_vs;
     reg  [10:0] c0_id;
     reg  [7:0]  c1_bucket;
     reg  [15:0] c1_tag;

@@ -20,11 +20,9 @@ module tmu_refit (
     input  wire [9:0]  f0_new_vk,
     input  wire [9:0]  f0_new_vs,
     input  wire [10:0] f0_new_id,
-    input  wire [15:0] f0_stored_k,
-    input  wire [15:0] f0_stored_s,
-    input  wire [15:0] f0_stored_z0,
-    input  wire [9:0]  f0_stored_vk,
-    input  wire [9:0]  f0_stored_vs,
+    input  wire [16:0] f0_dk,
+    input  wire [16:0] f0_ds,
+    input  wire [16:0] f0_dz,
     input  wire [10:0] f0_stored_id,
     input  wire [10:0] f0_vsum_curv,
     input  wire [10:0] f0_vsum_slope,
@@ -57,7 +55,7 @@ module tmu_refit (
     reg [5:1] stage_looper;
     reg [5:1] stage_overflow;
 
-    wire [4:0] merge_valid  = {stage_merge[4:1], f0_merge};
+    wire [2:0] merge_valid  = {stage_merge[2:1], f0_merge};
     wire [5:0] record_valid = {stage_merge, f0_merge} | {stage_looper, f0_looper}
                             | {stage_overflow, f0_overflow};
 
@@ -84,6 +82,20 @@ module tmu_refit (
     // ------------------------------------------------------------------------
 
     localparam RECORD_BITS = 184;
+
+    // The stored fields come back exactly from the differences and sums of
+    // the pair test, so the lanes and select carry no copy of them.
+    wire [16:0] stored_k_difference  = {f0_new_k[15], f0_new_k} - f0_dk;
+    wire [16:0] stored_s_difference  = {f0_new_s[15], f0_new_s} - f0_ds;
+    wire [16:0] stored_z0_difference = {f0_new_z0[15], f0_new_z0} - f0_dz;
+    wire [10:0] stored_vk_difference = f0_vsum_curv - {1'b0, f0_new_vk};
+    wire [10:0] stored_vs_difference = f0_vsum_slope - {1'b0, f0_new_vs};
+
+    wire [15:0] f0_stored_k  = stored_k_difference[15:0];
+    wire [15:0] f0_stored_s  = stored_s_difference[15:0];
+    wire [15:0] f0_stored_z0 = stored_z0_difference[15:0];
+    wire [9:0]  f0_stored_vk = stored_vk_difference[9:0];
+    wire [9:0]  f0_stored_vs = stored_vs_difference[9:0];
 
     wire [RECORD_BITS-1:0] f0_record = {
         f0_way, f0_bucket, f0_tag, f0_new_id, f0_stored_id,
@@ -172,10 +184,14 @@ module tmu_refit (
     wire [26:0] wa_sum_slope = wa_product_slope + 27'd512;
     wire [26:0] wb_sum_slope = wb_product_slope + 27'd512;
 
-    wire [15:0] wa_curv  = f3_zero_curv  ? 16'd16384 : saturate_unsigned(wa_sum_curv[26:10]);
-    wire [15:0] wb_curv  = f3_zero_curv  ? 16'd16384 : saturate_unsigned(wb_sum_curv[26:10]);
-    wire [15:0] wa_slope = f3_zero_slope ? 16'd16384 : saturate_unsigned(wa_sum_slope[26:10]);
-    wire [15:0] wb_slope = f3_zero_slope ? 16'd16384 : saturate_unsigned(wb_sum_slope[26:10]);
+    // Looper links and overflow singles take the weights 1 and 0, so that
+    // F4 and F5 return the new segment's fields unchanged.
+    wire f3_pass = !stage_merge[3];
+
+    wire [15:0] wa_curv  = f3_pass ? 16'd32768 : f3_zero_curv  ? 16'd16384 : saturate_unsigned(wa_sum_curv[26:10]);
+    wire [15:0] wb_curv  = f3_pass ? 16'd0     : f3_zero_curv  ? 16'd16384 : saturate_unsigned(wb_sum_curv[26:10]);
+    wire [15:0] wa_slope = f3_pass ? 16'd32768 : f3_zero_slope ? 16'd16384 : saturate_unsigned(wa_sum_slope[26:10]);
+    wire [15:0] wb_slope = f3_pass ? 16'd0     : f3_zero_slope ? 16'd16384 : saturate_unsigned(wb_sum_slope[26:10]);
 
     reg [15:0] f4_wa_curv;
     reg [15:0] f4_wb_curv;
@@ -184,7 +200,7 @@ module tmu_refit (
 
     wire f4_weight_clk;
 
-    tmu_clock_gate u_f4_weight_gate (.clk(clk), .enable(merge_valid[3]), .test_enable(scan_en), .gated_clk(f4_weight_clk));
+    tmu_clock_gate u_f4_weight_gate (.clk(clk), .enable(record_valid[3]), .test_enable(scan_en), .gated_clk(f4_weight_clk));
 
     always @(posedge f4_weight_clk) begin
         f4_wa_curv  <= wa_curv;
@@ -234,16 +250,11 @@ module tmu_refit (
     reg [15:0] f5_tag;
     reg [10:0] f5_new_id;
     reg [10:0] f5_stored_id;
-    reg [15:0] f5_new_k;
-    reg [15:0] f5_new_s;
-    reg [15:0] f5_new_z0;
-    reg [9:0]  f5_new_vk;
-    reg [9:0]  f5_new_vs;
     reg [15:0] f5_stored_z0;
 
     wire f5_product_clk;
 
-    tmu_clock_gate u_f5_product_gate (.clk(clk), .enable(merge_valid[4]), .test_enable(scan_en), .gated_clk(f5_product_clk));
+    tmu_clock_gate u_f5_product_gate (.clk(clk), .enable(record_valid[4]), .test_enable(scan_en), .gated_clk(f5_product_clk));
 
     always @(posedge f5_product_clk) begin
         f5_k_a       <= round_product(k_a_product);
@@ -262,11 +273,6 @@ module tmu_refit (
         f5_tag       <= f4_tag;
         f5_new_id    <= f4_new_id;
         f5_stored_id <= f4_stored_id;
-        f5_new_k     <= f4_new_k;
-        f5_new_s     <= f4_new_s;
-        f5_new_z0    <= f4_new_z0;
-        f5_new_vk    <= f4_new_vk;
-        f5_new_vs    <= f4_new_vs;
         f5_stored_z0 <= f4_stored_z0;
     end
 
@@ -278,17 +284,15 @@ module tmu_refit (
     wire [15:0] merged_s  = saturate_sum(f5_s_a, f5_s_b);
     wire [15:0] merged_z0 = saturate_sum(f5_z0_a, f5_z0_b);
 
-    wire f5_merge = stage_merge[5];
-
     always @(posedge out_clk) begin
         out_way       <= f5_way;
         out_bucket    <= f5_bucket;
         out_tag       <= f5_tag;
-        out_k         <= f5_merge ? merged_k : f5_new_k;
-        out_s         <= f5_merge ? merged_s : f5_new_s;
-        out_z0        <= f5_merge ? merged_z0 : f5_new_z0;
-        out_vk        <= f5_merge ? f5_merged_vk : f5_new_vk;
-        out_vs        <= f5_merge ? f5_merged_vs : f5_new_vs;
+        out_k         <= merged_k;
+        out_s         <= merged_s;
+        out_z0        <= merged_z0;
+        out_vk        <= f5_merged_vk;
+        out_vs        <= f5_merged_vs;
         out_stored_z0 <= f5_stored_z0;
         out_new_id    <= f5_new_id;
         out_stored_id <= f5_stored_id;

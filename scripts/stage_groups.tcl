@@ -29,10 +29,10 @@ set stage_groups {
          u_inflight.cap_* u_inflight.u_cap_gate.*}}
     {CAP 4 "Read data at the macro pins"
         {way[*].u_way.read_data_* way[*].u_way.u_cap_gate.*
-         u_inflight.c0_* u_inflight.u_c0_gate.* lane[*].u_lane.c0_new_* lane[*].u_lane.u_c0_gate.*}}
-    {C0 5 "Patch, differences, variance sums"
+         u_inflight.c0_* u_inflight.u_c0_gate.*}}
+    {C0 5 "Patch, differences, variance sums, tag compare"
         {lane[*].u_lane.c1_* lane[*].u_lane.u_c1_gate.* u_inflight.c1_* u_inflight.u_c1_gate.*}}
-    {C1 6 "Squares, limits, tag compare"
+    {C1 6 "Squares, limits"
         {lane[*].u_lane.c2_* lane[*].u_lane.u_c2_gate.* u_inflight.c2_* u_inflight.u_c2_gate.*}}
     {C2 7 "Pass tests, best pair, decision"
         {u_select.f0_* u_select.u_f0_gate.*}}

@@ -298,14 +298,6 @@ proc register_pins {base pins_by_cell} {
 
 # Original, its slice of bits, and the clone in each lane
 set clone_sets {
-    {u_inflight.c0_tag     {}   c0_new_tag_lane}
-    {u_inflight.c0_k       {}   c0_new_k_lane}
-    {u_inflight.c0_s       {}   c0_new_s_lane}
-    {u_inflight.c0_z0      {}   c0_new_z0_lane}
-    {u_inflight.c0_vk      {}   c0_new_vk_lane}
-    {u_inflight.c0_vs      {}   c0_new_vs_lane}
-    {u_inflight.c1_tag     {}   c1_new_tag}
-    {u_inflight.c1_z0      {}   c1_new_z0}
     {u_flush.pending_config 15:0  cut_curv_lane}
     {u_flush.pending_config 31:16 cut_slope_lane}
 }
@@ -400,8 +392,9 @@ given in the following table.
 2 Clones
 ========
 
-Each lane keeps its own copy of the new segment's fields and of the active
-cuts, so that the lane logic is driven locally. The cut registers are loaded
+Each lane keeps its own copy of the active cuts, so that the limit products
+are driven locally, and reads the new segment's fields from the in-flight
+carrier's registers, which no lane copies. The cut registers are loaded
 from the pending configuration when it becomes active, and no other register
 holds the active cuts. Fanout counts the loads on the outputs of each bit in
 the routed database, the next flop of its scan chain included. The clones are
@@ -409,7 +402,7 @@ given in the following table, each beside its original.
 
 [rst_table {Clone Bits Fanout Original {Slack into} {Slack from}} $clone_rows]
 
-The worst slack of each clone group, over its three lanes, is given in the
+The worst slack of each clone group, over its lanes, is given in the
 following table with the fanout of the original.
 
 [rst_table {Group {Original fanout} {Slack into} {Slack from}} $group_rows]

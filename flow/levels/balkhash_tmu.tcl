@@ -12,9 +12,8 @@ set channel_height     80.0
 set core_sites         3888
 set core_rows          308
 
-# Release 1.4's 53.48% starting utilization and the memory test's cells with
-# their tie cells
-set utilization_ceiling 0.5435
+# The outline's sizing target, with no band
+set utilization_ceiling 0.5300
 
 set spare_sites_file   flow/spare_sites.tcl
 

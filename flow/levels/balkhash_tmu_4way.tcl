@@ -15,9 +15,8 @@ set channel_height     50.0
 set core_sites         4288
 set core_rows          340
 
-# Release 1.4's 52.66% starting utilization and the memory test's cells with
-# their tie cells
-set utilization_ceiling 0.5360
+# The outline's sizing target, with no band
+set utilization_ceiling 0.5300
 
 set spare_sites_file   flow/spare_sites_4way.tcl
 
