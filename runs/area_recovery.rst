@@ -91,7 +91,15 @@ layout run.
   side-by-side simulation (R74 to R83).
 * On commit e1b1673 sign-off's lock, design, bench and coverage checks
   passed on both levels (bench: latency 14, rate 2.0, drain 533 cycles).
-  The mutants and the remaining sign-off checks were not run on the new RTL
-  when this record was written.
+  Sign-off's mutants check then passed with 26 of 30 caught at three ways
+  and 27 of 30 at four (bars 85%), and 20 of 20 control mutants on both.
+  Two survivors are new with the changed mutant set and stay open for a
+  better test: bit 4 of lane 1's ``c1_ds`` inverted into its square
+  (three ways), and bit 1 of the slope reciprocal's ``y1_product`` stuck at
+  0 before its rounding (both levels). The inverted launch-gate clock and the
+  stuck ``A_BIST_WEN`` of release 1.5 survive as before.
+* CI (``.ci/run`` in a clean clone of commit d7224c0 with an empty HOME)
+  passed 20 of 20. The remaining sign-off checks were not run on the new
+  RTL.
 * The CAP margin of +0.025 ns at three ways is thin.
 * Bit 16 of ``f0_dk``, ``f0_ds`` and ``f0_dz`` (R75) stays in the RTL.

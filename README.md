@@ -34,6 +34,7 @@ not yet passed.
 | Hold | at least +0.017 ns | +0.056 ns | +0.040 ns | sign-off slack check, trial |
 | Flops, synthesized | | 5,814 (6,556) | 6,416 (7,376) | `make area-report` |
 | Latency, rate, bench, coverage | as release 1.5 | 14, 2.0, pass | 14, 2.0, pass | sign-off bench and coverage checks on e1b1673 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (two new survivors, open) | 27 of 30, 20 of 20 | sign-off mutants check on e1b1673 |
 
 Release 1.5, below, stays the signed-off release until release 1.6's release
 run passes. It is rebuilt from commit bc4d446 with `make signoff
