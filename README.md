@@ -36,6 +36,8 @@ not yet passed.
 | Latency, rate, bench, coverage | as release 1.5 | 14, 2.0, pass | 14, 2.0, pass | sign-off bench and coverage checks on e1b1673 |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (two new survivors, open) | 27 of 30, 20 of 20 | sign-off mutants check on e1b1673 |
 
+![Trial layout of release 1.6, three-way block, commit e1b1673: placement (left) and routing density (right)](runs/routed_1_6_trial.png)
+
 Release 1.5, below, stays the signed-off release until release 1.6's release
 run passes. It is rebuilt from commit bc4d446 with `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone.
