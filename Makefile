@@ -401,3 +401,24 @@ area-report:
 # The clean inputs must pass and every spoilt copy must stop the report.
 area-report-fails:
 	scripts/area_report_fails.sh $(DESIGN) $(AREA_FLOW_DIR) $(AREA_DIR)/cases
+
+# ----------------------------------------------------------------------------
+# Area recovery proof
+# ----------------------------------------------------------------------------
+# The recovered lanes, select and refit against release 1.5's, at three and
+# four ways, and the same proof seen to fail on spoilt copies
+.PHONY: recovery-proof recovery-proof-fails
+
+recovery-proof:
+	status=0; \
+	for ways in 3 4; do \
+	    $(PINNED) scripts/recovery_proof.sh build/formal/recovery_$$ways $$ways || status=1; \
+	done; \
+	exit $$status
+
+recovery-proof-fails:
+	status=0; \
+	for ways in 3 4; do \
+	    $(PINNED) scripts/recovery_proof.sh build/formal/recovery_fails_$$ways $$ways fails || status=1; \
+	done; \
+	exit $$status

@@ -1998,7 +1998,7 @@ new fields.
 The testbench's cases and the model are unchanged, and every record must stay
 bit-exact against the model on both levels. ``make recovery-proof`` proves the
 changed datapath equal to release 1.5's (commit 3d30f25) at three and at four
-ways, for every input sequence from any state. Each copy holds the in-flight
+ways, for every input sequence with scan enable low, from any state in which the paired registers agree (induction over six cycles). The clock gates are modelled as enables. Each copy holds the in-flight
 carrier, the lanes, the select stage and the refit, wired as its top wires
 them, and both take the same inputs: the new segment after the hash, the
 captured read data, the phase, the configuration strobe and the active cuts
