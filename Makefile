@@ -209,7 +209,8 @@ OWN_CHECKS   = check-floorplan check-macro-clocks check-macro-clocks-fails scan-
                memory-test-gates
 
 # Proofs and memory test simulations on the RTL, both levels in each
-RTL_CHECKS   = ready-proof ready-proof-fails select-proof select-proof-fails memory-test-sim memory-test-sim-fails
+RTL_CHECKS   = ready-proof ready-proof-fails select-proof select-proof-fails memory-test-sim memory-test-sim-fails \
+               recovery-proof recovery-proof-fails
 
 # Both levels, then the checks on the RTL
 signoff:
@@ -409,16 +410,29 @@ area-report-fails:
 # four ways, and the same proof seen to fail on spoilt copies
 .PHONY: recovery-proof recovery-proof-fails
 
+# The two numbers of ways run side by side, each with its own log.
 recovery-proof:
+	mkdir -p build/formal; rm -f build/formal/recovery_[34].rc build/formal/recovery_[34].txt
+	for ways in 3 4; do \
+	    ( $(PINNED) scripts/recovery_proof.sh build/formal/recovery_$$ways $$ways > build/formal/recovery_$$ways.txt 2>&1; \
+	      echo $$? > build/formal/recovery_$$ways.rc ) & \
+	done; wait; \
 	status=0; \
 	for ways in 3 4; do \
-	    $(PINNED) scripts/recovery_proof.sh build/formal/recovery_$$ways $$ways || status=1; \
+	    cat build/formal/recovery_$$ways.txt; \
+	    [ "$$(cat build/formal/recovery_$$ways.rc)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
 recovery-proof-fails:
+	mkdir -p build/formal; rm -f build/formal/recovery_fails_*.rc build/formal/recovery_fails_*.txt
+	for ways in 3 4; do \
+	    ( $(PINNED) scripts/recovery_proof.sh build/formal/recovery_fails_$$ways $$ways fails > build/formal/recovery_fails_$$ways.txt 2>&1; \
+	      echo $$? > build/formal/recovery_fails_$$ways.rc ) & \
+	done; wait; \
 	status=0; \
 	for ways in 3 4; do \
-	    $(PINNED) scripts/recovery_proof.sh build/formal/recovery_fails_$$ways $$ways fails || status=1; \
+	    cat build/formal/recovery_fails_$$ways.txt; \
+	    [ "$$(cat build/formal/recovery_fails_$$ways.rc)" = 0 ] || status=1; \
 	done; \
 	exit $$status

@@ -32,20 +32,35 @@ fail() {
 # Release 1.5 units
 # ----------------------------------------------------------------------------
 
-git cat-file -e "$release^{commit}" 2> /dev/null || fail "commit $release (release 1.5) is not in this repository"
+snapshot=formal/recovery/release_1_5
+files="tmu_inflight.v tmu_lane.v tmu_select.v tmu_refit.v balkhash_tmu.v tmu_clock_gate.v tmu_recip.v"
+(cd "$snapshot" && sha256sum --quiet -c SHA256SUMS) > "$out/snapshot.txt" 2>&1 ||
+    fail "the snapshot in $snapshot does not match its SHA256SUMS, see $out/snapshot.txt"
+[ "$(wc -l < "$snapshot/SHA256SUMS")" -eq 7 ] || fail "$snapshot/SHA256SUMS does not list the seven files"
+
+# Where the history holds release 1.5, the snapshot must still equal it.
+if git cat-file -e "$release^{commit}" 2> /dev/null; then
+    for file in $files; do
+        git show "$release:rtl/$file" | cmp -s - "$snapshot/$file" ||
+            fail "$snapshot/$file differs from rtl/$file of $release; rerun scripts/recovery_snapshot.sh"
+    done
+    echo "$name: snapshot equals commit $release"
+else
+    echo "$name: commit $release is not in this clone's history; the committed snapshot is used as its SHA256SUMS give it"
+fi
 
 # The clock gate and the reciprocal serve both versions.
 for file in tmu_clock_gate.v tmu_recip.v; do
-    git diff --quiet "$release" -- "rtl/$file" || fail "rtl/$file differs from release 1.5 and cannot be shared"
+    cmp -s "$snapshot/$file" "rtl/$file" || fail "rtl/$file differs from release 1.5 and cannot be shared"
 done
 
 mkdir -p "$out/release" "$out/recovery" "$out/shared"
 for unit in tmu_inflight tmu_lane tmu_select tmu_refit; do
-    git show "$release:rtl/$unit.v" > "$out/release/$unit.v.orig" 2> /dev/null || fail "no rtl/$unit.v in $release"
+    cp "$snapshot/$unit.v" "$out/release/$unit.v.orig"
     sed "s/^module $unit /module ${unit}_release /" "$out/release/$unit.v.orig" > "$out/release/$unit.v.rtl"
-    grep -q "^module ${unit}_release " "$out/release/$unit.v.rtl" || fail "no module ${unit}_release in the copy of $release:rtl/$unit.v"
+    grep -q "^module ${unit}_release " "$out/release/$unit.v.rtl" || fail "no module ${unit}_release in the copy of $snapshot/$unit.v"
 done
-git show "$release:rtl/balkhash_tmu.v" > "$out/release/balkhash_tmu.v" 2> /dev/null || fail "no rtl/balkhash_tmu.v in $release"
+cp "$snapshot/balkhash_tmu.v" "$out/release/balkhash_tmu.v"
 
 # ----------------------------------------------------------------------------
 # Harness wiring against each version's top
