@@ -1995,10 +1995,16 @@ new fields.
 15.5 Verification
 -----------------
 
-The testbench's cases and the model are unchanged, and every record must stay
-bit-exact against the model on both levels. ``make recovery-proof`` proves the
-changed datapath equal to release 1.5's (commit 3d30f25) at three and at four
-ways, for every input sequence with scan enable low, from any state in which the paired registers agree (induction over six cycles). The clock gates are modelled as enables. Each copy holds the in-flight
+The model is unchanged, and every record must stay bit-exact against it on
+both levels. The cases are those of release 1.5, except that the arithmetic
+case ends with pairs one step inside and one step outside each cut in every
+lane. They cover both channels and both signs, bit 4 of the difference at 0
+and at 1, and a small and a large cut, because the earlier cases all passed
+on a copy whose lane 1 inverted bit 4 of ``ds`` in its square. ``make recovery-proof`` proves the changed
+datapath equal to release 1.5's (commit 3d30f25) at three and at four ways,
+for every input sequence with scan enable low, from any state in which the
+paired registers agree (induction over six cycles). The clock gates are
+modelled as enables. Each copy holds the in-flight
 carrier, the lanes, the select stage and the refit, wired as its top wires
 them, and both take the same inputs: the new segment after the hash, the
 captured read data, the phase, the configuration strobe and the active cuts

@@ -1148,6 +1148,110 @@ def rounding_pair(config, rng, sum_k, sum_s):
             return first, second
 
 
+# ----------------------------------------------------------------------------
+# Pairs at the edges of the cuts
+# ----------------------------------------------------------------------------
+
+def edge_sum(cut, magnitude, tight_inside, rng):
+    """A variance sum whose limit makes magnitude the largest passing one."""
+    inside = bm.square_difference(magnitude, 0)
+    outside = bm.square_difference(magnitude + 1, 0)
+    if outside == inside or outside >= 32767:
+        return None
+    limit = inside if tight_inside else outside - 1
+    sums = [vsum for vsum in range(2047) if bm.cut_limit(cut, vsum, 0) == limit]
+    return rng.choice(sums) if sums else None
+
+
+def edge_difference(cut, band, sign, bit4, tight_inside, rng):
+    while True:
+        magnitude = rng.randint(*band)
+        if (sign * magnitude >> 4) & 1 != bit4:
+            continue
+        vsum = edge_sum(cut, magnitude, tight_inside, rng)
+        if vsum is not None:
+            return magnitude, vsum
+
+
+def edge_pair(config, key, channel, difference, vsum, rng):
+    """A stored segment and a new one that differ by difference in channel."""
+    other = "s" if channel == "k" else "k"
+    stored_variance = rng.randint(max(0, vsum - 1023), min(1023, vsum))
+    stored = placed_segment(config, *key, rng,
+                            k=rng.choice((1, -1)) * rng.randint(3000, 12000),
+                            **{"v" + channel: stored_variance})
+    new = dict(stored)
+    new[channel] = stored[channel] + difference
+    new[other] = stored[other] + rng.randint(-11, 11)
+    new["z0"] = stored["z0"] + rng.randint(-60, 60)
+    new["v" + channel] = vsum - stored_variance
+    new["v" + other] = rng.randint(0, 1023)
+    return stored, new
+
+
+def pair_passes(config, new, stored):
+    segments = []
+    for fields in (new, stored):
+        segment = bm.Segment(*pack_segment(fields, 0))
+        segment.bucket, segment.tag = bm.hash_segment(segment, config)
+        segments.append(segment)
+    assert segments[0].bucket == segments[1].bucket
+    return bm.pair_test(segments[0], segments[1], config)[0]
+
+
+def interleave(sequences):
+    merged = []
+    for index in range(max(len(items) for items in sequences)):
+        merged += [items[index] for items in sequences if index < len(items)]
+    return merged
+
+
+def cut_edge_events(scenario):
+    rng = random.Random(1212)
+
+    # A small cut on one channel and a large one on the other, then the
+    # reverse, so that each channel meets short and long differences.
+    small_bands = ((12, 60), (60, 250), (250, 520), (520, 780))
+    large_bands = ((200, 800), (800, 1500), (1500, 2200), (2200, 2880))
+    seen = {}
+    for cut_curv, cut_slope in ((0x0013, 0x0107), (0x0109, 0x0017)):
+        scenario.set_config(cut_curv=cut_curv, cut_slope=cut_slope)
+        config = scenario.config()
+        cuts = {"k": cut_curv, "s": cut_slope}
+        edges = [(lane, channel, sign, bit4)
+                 for lane in range(WAYS) for channel in ("k", "s")
+                 for sign in (1, -1) for bit4 in (0, 1)]
+        buckets = rng.sample(range(256), len(edges))
+        sequences = []
+        for bucket, (lane, channel, sign, bit4) in zip(buckets, edges):
+            index = 2 * (sign < 0) + bit4
+            bands = small_bands if cuts[channel] < 0x0020 else large_bands
+            magnitude, vsum = edge_difference(
+                cuts[channel], bands[(index + lane) % 4], sign, bit4,
+                (index + lane) % 2 == 0, rng)
+
+            # Blockers of other tags fill the lower ways, so the stored
+            # segment lands in way lane. The inside pair frees that way
+            # again before the outside pair takes it.
+            keys = keys_for_bucket(bucket, rng, lane + 1)
+            sequence = [placed_segment(config, *key, rng)
+                        for key in keys[:lane]]
+            for step, passing in ((0, True), (1, False)):
+                stored, new = edge_pair(config, keys[lane], channel,
+                                        sign * (magnitude + step), vsum, rng)
+                assert pair_passes(config, new, stored) == passing
+                sequence += [stored, new]
+                seen.setdefault((lane, channel), set()).add(
+                    (sign * (magnitude + step)) & 0x1FFFF)
+            sequences.append(sequence)
+        scenario.event(interleave(sequences))
+
+    # every lane sees bits 0 to 4 of both differences at 0 and at 1
+    for values in seen.values():
+        for bit in range(5):
+            assert {value >> bit & 1 for value in values} == {0, 1}
+
+
 def test_arith():
     rng = random.Random(808)
     scenario = Scenario("arith", 400)
@@ -1282,6 +1386,8 @@ def test_arith():
         pairs += [rounding_pair(config, rng, sum_k, sum_s),
                   rounding_pair(config, rng, sum_s, sum_k)]
     pair_event(pairs)
+
+    cut_edge_events(scenario)
     scenario.take_snapshot()
     return scenario
 
