@@ -92,3 +92,7 @@ date,level,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,co
 2026-12-24,balkhash_tmu_4way,1f44d85,release,0.103,0.000,0.047,,0,2645250,939199,"release run: SIGNOFF PASS 30 with the record 21/21; own floorplan check failed on utilization 53.58% against the derived ceiling 53.55% (tie cells left out); database sha256 80fc19b71a26e38c; repeated on a second clone with the same result"
 2026-12-24,balkhash_tmu,bc4d446,release,0.099,0.000,0.055,,0,2172751,831772,"ceilings corrected to 54.35% and 53.60%: release run on a clean clone, SIGNOFF PASS 30 with the record, every own check passed, same database 302eead1d3d316ce; CI 20/20 in 900 s"
 2026-12-24,balkhash_tmu_4way,bc4d446,release,0.103,0.000,0.047,,0,2645250,939199,"release run: SIGNOFF PASS 30 with the record, every own check passed (floorplan 31/31), same database 80fc19b71a26e38c"
+2026-12-24,balkhash_tmu,e1b1673,trial,0.027,0.000,0.056,,,2172751,776694,"area recovery, working tree: flow through 13a_func_hold, sign-off slack and power only; 34.83 mW; start utilization 52.14%"
+2026-12-24,balkhash_tmu_4way,e1b1673,trial,0.159,0.000,0.040,,,2645250,871841,"area recovery, working tree: flow through 13a_func_hold, sign-off slack and power only; 42.04 mW; start utilization 51.30%"
+2026-12-24,balkhash_tmu,86d477e,record,0.027,0.000,0.056,,0,2172751,776694,"whole sign-off with --record on the database of a clean clone of 37b73d8 (same flow inputs; sha256 47cb73227ae21814, equal to the trial's): SIGNOFF PASS 29; 34.83 mW; mutants 27/30, 20/20"
+2026-12-24,balkhash_tmu_4way,86d477e,record,0.159,0.000,0.040,,0,2645250,871841,"whole sign-off with --record on the same clone's database (sha256 9acc2e165efa19fe, equal to the trial's): SIGNOFF PASS 29; 42.04 mW; mutants 27/30, 20/20"
