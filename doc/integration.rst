@@ -18,7 +18,9 @@ counters through an AHB-Lite slave on its own clock. The behaviour at the ports
 is given in the Balkhash-TMU interface, and the design in the Balkhash-TMU
 block specification.
 
-The block is signed off at release 1.3, the 150 MHz grade of release 1.2.
+The current release of both blocks is release 1.6. Section 13 gives the
+figures that it changed, which replace the older ones in these notes.
+The block was first signed off at release 1.3, the 150 MHz grade of release 1.2.
 Release 1.2's function (bit 65 of the end-of-event record, ``IDENT`` version
 2, section 10) is part of the RTL, and the outline, macros, pins, latency and
 rate are those of release 1.2. The figures of these notes come from the
@@ -608,3 +610,38 @@ A test accesses every macro in every cycle, so it draws more power than the
 workload. Its power and static drop on the routed layout are in the release
 record and in section 4.
 
+
+13 Release 1.6
+==============
+
+Release 1.6 removes registers inside the comparator lanes, the select stage
+and the refit of both blocks (Balkhash-TMU block specification, section 15).
+Nothing changes at the ports: the pins and their places, the outlines, the
+macros, the register map and ``IDENT``, the latency, the rate, the drain
+bounds, the clocks, the modes and the memory test are those of release 1.5,
+and the records are bit-exact against release 1.5's for every input. The
+figures of the hand-off views change, and the values of sections 4, 8 and 11
+are replaced by those of the following table, from the release run on commit
+fadb18d recorded in "Balkhash-TMU release 1.6" (release 1.5 in brackets).
+
+==================================  ===========================  ===========================
+Figure                              ``balkhash_tmu``             ``balkhash_tmu_4way``
+==================================  ===========================  ===========================
+Power on the workload, typical      34.83 mW (36.50)             42.04 mW (43.53)
+Clock network power                 5.99 mW                      7.41 mW
+Macro power                         13.96 mW                     17.82 mW
+Setup slack, slow corner            +0.027 ns (+0.099)           +0.159 ns (+0.103)
+Hold slack, all corners             +0.056 ns (+0.055)           +0.040 ns (+0.047)
+Mean ``clk`` insertion, slow        1.500 ns (1.534)             1.546 ns (1.521)
+``clk`` insertion, slow, span       0.650 to 2.003 ns            0.814 to 1.839 ns
+Static IR drop, worst rail          0.090% (0.099%)              0.120% (0.107%)
+Tightest stream input               ``s_axis_tvalid``, +0.538    ``s_axis_tvalid``, +0.605
+                                    ns from the registers        ns from the registers
+Tightest stream output              ``m_axis_tdata[25]``,        ``m_axis_tdata[11]``,
+                                    +1.120 ns from the pin       +0.838 ns from the pin
+Registers                           5,814 (6,556)                6,416 (7,376)
+==================================  ===========================  ===========================
+
+The spare groups keep their number and content. Their places and the free
+cells of the release databases are in the spare maps, "Balkhash-TMU spare
+map" and "Balkhash-TMU spare map, four-way derivative".

@@ -77,29 +77,17 @@ F4     0.119       0.220       0.229       0.260
 At three ways the worst path is now the macro read path into the capture
 registers (CAP), +0.025 ns from ``A_DOUT[63]`` of way 1's 256x64 macro,
 0.071 ns less than in release 1.5. The RTL of that path did not change, so
-the loss comes from the new placement, and it is the first item of the next
-layout run.
+the loss comes from the new placement. It was not worked on in this
+release (release record, section 3).
 
-3 Not run or open
-=================
+3 Outcome
+=========
 
-* The release run of release 1.6, its repeat, CI on the release commit and
-  the whole DRC deck on the release GDS were not run.
-* ``make recovery-proof``, the proof of section 15.5, was being written and
-  has not passed yet; the RTL rests on the testbench (every case of both
-  levels, seeds 1 to 3, and the bench check of sign-off) and on the review's
-  side-by-side simulation (R74 to R83).
-* On commit e1b1673 sign-off's lock, design, bench and coverage checks
-  passed on both levels (bench: latency 14, rate 2.0, drain 533 cycles).
-  Sign-off's mutants check then passed with 26 of 30 caught at three ways
-  and 27 of 30 at four (bars 85%), and 20 of 20 control mutants on both.
-  Two survivors are new with the changed mutant set and stay open for a
-  better test: bit 4 of lane 1's ``c1_ds`` inverted into its square
-  (three ways), and bit 1 of the slope reciprocal's ``y1_product`` stuck at
-  0 before its rounding (both levels). The inverted launch-gate clock and the
-  stuck ``A_BIST_WEN`` of release 1.5 survive as before.
-* CI (``.ci/run`` in a clean clone of commit d7224c0 with an empty HOME)
-  passed 20 of 20. The remaining sign-off checks were not run on the new
-  RTL.
-* The CAP margin of +0.025 ns at three ways is thin.
-* Bit 16 of ``f0_dk``, ``f0_ds`` and ``f0_dz`` (R75) stays in the RTL.
+The release run of release 1.6 on commit fadb18d rebuilt both trial
+databases byte for byte and signed them off ("Balkhash-TMU release 1.6").
+``make recovery-proof`` passed on both numbers of ways and its spoilt copies
+were rejected. The lane-1 mutant that survived sign-off's draw on commit
+e1b1673 is caught by the pairs at the cut edges that the arithmetic case
+gained, and the reciprocal's survivor cannot change an output (release
+record, section 4). The CAP margin at three ways and bit 16 of ``f0_dk``,
+``f0_ds`` and ``f0_dz`` stay open.

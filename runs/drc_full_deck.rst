@@ -161,3 +161,45 @@ Total           0        3,732 wall
 
 The density rules were not run, and the SRAMs' insides were not checked, as
 before.
+
+7 Release 1.6
+=============
+
+Release 1.4's run on the derivative (5,654 s, no marker) is recorded in
+"Balkhash-TMU release 1.4". On release 1.5 the deck was started on both GDS
+files beside other runs and had not finished when its record was written.
+
+For release 1.6 the GDS files came from a clean clone of commit 37b73d8,
+built with ``make gds`` for each level before the release run. Its routed
+databases are byte-identical to those of both release runs on fadb18d
+(sha256 47cb73227ae21814... and 9acc2e165efa19fe...), whose commits differ
+from 37b73d8 only in proofs, test cases and records, and the three-way GDS
+differs from the release run's only in its time stamps (KLayout's layout compare, ``LayoutDiff``, found the two identical).
+
+.. code-block:: text
+
+   make drc-full-deck FULL_DECK_PIN="taskset -c 0-9"
+   make drc-full-deck LEVEL=balkhash_tmu_4way FULL_DECK_PIN="taskset -c 0-14"
+
+   PASS  drc          3 of 3 items passed, 4790 s          (balkhash_tmu)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+   (balkhash_tmu_4way: running when this record was written)
+
+Each check held the GDS to the database (0 missing shapes, 0 differing
+cells), the deck item reads "ran 862 KLayout rules", and each of the nine
+report databases holds no marker. The three-way run started at 17:55 UTC and
+took 4,790 s. The last two parts of the extra rules, each on one core, set
+that time, ending 4,307 s and 4,791 s after the start.
+
+The plan of this release was to run each deck alone. The
+three-way deck ran first, but not alone: beside it ran, on other cores, the
+recovery proof's spoilt copies (first 10 minutes), the power group reports,
+the test case's bench, coverage and mutant runs, the whole sign-off runs
+that recorded the figures of both levels (from 18:37) and the two release
+runs (from 18:59). The derivative's deck started at 19:22, when the
+three-way deck had finished, beside the two release runs. Running them
+alone, one after the other, would have left too little time for the
+release runs after them. The three-way deck finished, so the time-out seen
+at release 1.5 did not recur there, but its run time includes that load.

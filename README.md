@@ -13,34 +13,59 @@ the cuts, hash shifts, z0 window and counters, and, from release 1.5, the
 control and results of the block's own memory test. The design is specified in
 `doc/specification.rst`, its ports and registers in `doc/interface.rst`.
 
-## Release 1.6, in progress: area recovery
+## Release 1.6: area recovery
 
-Release 1.6 takes both levels back to at most 53.00% starting utilization in
-the same outlines, and the three-way block to at most 35.6 mW, by removing
-registers that copied the new segment in each lane and carried the stored
-fields from C0 to F5 (specification section 15, review rows R74 to R83,
-`runs/area_recovery.rst`). The RTL change is on main. The following table
-gives trial figures from layouts of commit e1b1673 built in the working tree,
-with sign-off's slack and power checks only. They are not release figures:
-the release run, its repeat, CI on a release commit and the whole DRC deck
-have not been run, and the proof of section 15.5 (`make recovery-proof`) has
-not yet passed.
+Release 1.6 takes both levels back under 53.00% starting utilization in the
+same outlines, and the three-way block under 35.6 mW, with the pins, clocks,
+latency, rate, function and register map of release 1.5. The lanes read the
+in-flight carrier's registers instead of their own copies of the new
+segment, the tag compare and the z0 difference move to C0, the lanes and the
+select stage carry the differences in place of the stored fields, the refit
+recovers the stored fields from them at F0, and F3 forces fixed weights for
+records other than merges, so that F5 needs no copies of the new fields.
+That removes 742 flops at three ways and 960 at four. The plan is section 15
+of `doc/specification.rst`, its independent review is rows R74 to R83 of
+`doc/design_review.rst`, the area report and the trial layouts are in
+`runs/area_recovery.rst`, and the record of the release is
+`runs/release_1_6.rst`.
 
-| Target | Limit or goal | `balkhash_tmu`, trial | `balkhash_tmu_4way`, trial | Source |
+Both levels are signed off at release 1.6. `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit fadb18d beside the locked
+files gave SIGNOFF PASS on both levels (30 checks each, the record 21 of 21),
+with every own check passing in the same run, and a second clean clone of
+fadb18d repeated it with the same routed databases (sha256
+47cb73227ae21814... and 9acc2e165efa19fe...). CI passed on fadb18d, 22 of 22
+in 1,846 s with an empty `HOME`. The following table gives the targets of
+both levels against that release run, with release 1.5's figures in
+brackets.
+
+| Target | Limit or goal | `balkhash_tmu` | `balkhash_tmu_4way` | Source |
 |---|---|---|---|---|
-| Utilization at the start | at most 53.00% | 52.14% (54.27% in 1.5) | 51.30% (53.58%) | `make check-floorplan`, `make area-report` |
-| Power on the workload, typical | at most 35.6 and 43.53 mW | 34.83 mW | 42.04 mW | sign-off power check, trial |
-| Setup, slow corner | at least 0 | +0.027 ns (CAP, macro read) | +0.159 ns | sign-off slack check, trial |
-| Hold | at least +0.017 ns | +0.056 ns | +0.040 ns | sign-off slack check, trial |
-| Flops, synthesized | | 5,814 (6,556) | 6,416 (7,376) | `make area-report` |
-| Latency, rate, bench, coverage | as release 1.5 | 14, 2.0, pass | 14, 2.0, pass | sign-off bench and coverage checks on e1b1673 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 20 of 20 (two new survivors, open) | 27 of 30, 20 of 20 | sign-off mutants check on e1b1673 |
+| Utilization at the start | at most 53.00% (specification section 15) | 52.14% (54.27% in 1.5) | 51.30% (53.58%) | `make check-floorplan` |
+| Power on the workload, typical | at most 35.6 and 43.53 mW | 34.83 mW (36.50) | 42.04 mW (43.53) | power check |
+| Compute clock, slow corner, 5% OCV | 6.667 ns, setup at least 0 | +0.027 ns (+0.099) | +0.159 ns (+0.103) | slack and goals checks |
+| Hold, all corners, both modes | at least +0.017 ns | +0.056 ns (+0.055) | +0.040 ns (+0.047) | slack and goals checks |
+| Latency, rate | exactly 14, 2.0 | 14, 2.0 | 14, 2.0 | bench check |
+| Drain | 560 and 832 (three-way), 560 and 1,088 (four-way) cycles | 529 to 790, 533 on the workload | 529 to 1,046, 533 on the workload | bench check |
+| Memory test, start to done | at most 8,192 cycles | 6,661 cycles; 29 simulations with planted faults pass | 6,661 cycles; 29 simulations with planted faults pass | `make memory-test-sim` |
+| Stream ports from the registers and the clock pin | 2.9 ns | met from both; tightest `s_axis_tvalid` +0.538 ns from the registers, `m_axis_tdata[25]` +1.120 ns from the pin | met from both; tightest `s_axis_tvalid` +0.605 ns from the registers, `m_axis_tdata[11]` +0.838 ns from the pin | `scripts/port_budget.py` |
+| Mean insertion, slow | plan at most 1.56 and 1.65 ns | 1.500 ns (1.534) | 1.546 ns (1.521) | clocks check figure |
+| Static IR drop, workload | 3% per rail | 0.090% (0.099%) | 0.120% (0.107%) | ir check |
+| Synthesized cells | 1.5 times the planned 40,000 and 46,000 | 39,755 (40,312) | 44,411 (45,224) | size check |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.1%; 27 of 30, 20 of 20 | 100%, 99.1%; 27 of 30, 20 of 20 | coverage, mutants |
+| Recovered datapath | equal to release 1.5's | proved, 4,676 pairs; two spoilt copies rejected | proved, 5,255 pairs; two spoilt copies rejected | `make recovery-proof` |
+| DRC, LVS | no marker | main rules none, LVS clean; whole deck with the extra rules, 862 rules, none (4,790 s) | main rules none, LVS clean; whole deck with the extra rules running | drc and lvs checks, `runs/drc_full_deck.rst` |
 
-![Trial layout of release 1.6, three-way block, commit e1b1673: placement (left) and routing density (right)](runs/routed_1_6_trial.png)
+![Routed three-way block of release 1.6: placement (left) and routing density (right)](runs/routed.png)
 
-Release 1.5, below, stays the signed-off release until release 1.6's release
-run passes. It is rebuilt from commit bc4d446 with `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone.
+![Routed four-way derivative of release 1.6: placement (left) and routing density (right)](runs/routed_4way.png)
+
+Release 1.5 is rebuilt from commit bc4d446 with `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone beside the locked files, with an
+empty `build/` folder. The locked files have not changed since, so its lock
+check should pass, and its record check compares its own `runs/signoff.csv`;
+that rebuild was not run again for release 1.6. The tables of release 1.5
+below are those of its release run, and its pictures are in bc4d446.
 
 ## Release 1.5: the memory test
 
@@ -83,9 +108,6 @@ and 1.4's figures in brackets.
 | Stream ports from the registers and the clock pin | 2.9 ns | met from both | met from both | `scripts/port_budget.py` |
 | DRC, LVS | no marker | main rules none, LVS clean; extra rules not finished | main rules none, LVS clean; extra rules not finished | drc and lvs checks |
 
-![Routed three-way block of release 1.5: placement (left) and routing density (right)](runs/routed.png)
-
-![Routed four-way derivative of release 1.5: placement (left) and routing density (right)](runs/routed_4way.png)
 
 ## Earlier releases
 
@@ -261,6 +283,39 @@ or from the clock pin. Views are built, not committed.
 
 ## What is closed and what is open
 
+Release 1.6, both levels. Closed: the release run and its repeat on commit
+fadb18d (SIGNOFF PASS 30 on each level, every own check, the same databases),
+CI on fadb18d, both levels under 53.00% starting utilization (52.14% and
+51.30%) and under their power targets (34.83 mW against 35.6, 42.04 mW
+against 43.53), the recovery proof against release 1.5 at three and four
+ways with its spoilt copies, the whole DRC deck with the extra rules on the
+three-way GDS (no marker, 4,790 s), and the lane-1 mutant that survived
+sign-off's draw, now caught by the arithmetic case.
+
+Release 1.6, open:
+
+- The whole DRC deck with the extra rules on the derivative's GDS was still
+  running when this was written; only the main rules are checked on it.
+- Both decks ran beside other runs (the record and release runs), not alone
+  as planned, to leave time for the release runs after them.
+- The three-way block's setup margin is +0.027 ns, on the macro read into
+  the capture registers (CAP), which the new placement made 0.071 ns tighter
+  than in release 1.5; no layout change was tried for it.
+- Three mutants survive on each level: bit 1 of the slope reciprocal's
+  `y1_product` stuck at 0, which cannot change an output because that bit is
+  always 0 (shown by reading the RTL, not by a proof run), and release 1.5's
+  two test-logic survivors.
+- `make select-proof` treats every register as loading in every cycle, so
+  it holds for the gated registers only where both copies' gate enables
+  agree, which it does not check.
+- Bit 16 of `f0_dk`, `f0_ds` and `f0_dz` stays in the RTL, read by nothing
+  (review row R75); synthesis removes it.
+- Not run, as before: density rules, the inside of the SRAMs, glitch power,
+  read-back of the views by a chip flow, the ready proof in mode `shift`.
+
+The rest of this section is older and holds for what release 1.6 did not
+change.
+
 Release 1.5, both levels. Closed: `make signoff SIGNOFF_FLAGS=--release`
 on a clean clone of commit 1f44d85 gave SIGNOFF PASS on both levels, 30
 checks each with the lock compared and the record 21 of 21, and a second
@@ -380,13 +435,15 @@ and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Work |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`, on both levels: sign-off's lock, design, bench, coverage and mutant checks, the two proofs with their spoilt copies, the memory test simulations with their spoilt copies, the flow to placement, the floorplan check, the flow's guards, equivalence and early sign-off after the spare clock stage |
+| `make ci` | The test command, run by `.ci/run`, on both levels: sign-off's lock, design, bench, coverage and mutant checks, the three proofs with their spoilt copies, the memory test simulations with their spoilt copies, the flow to placement, the floorplan check, the flow's guards, equivalence and early sign-off after the spare clock stage |
 | `make model` | Regenerate the test cases from the reference model |
 | `make sim TEST=workload` | Build and run one testbench run |
 | `make place`, `make eco`, `make gds` | The flow to placement, to the routed block, to the merged GDS |
 | `make signoff` | The flow to GDS, sign-off and the project's own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `LEVEL=balkhash_tmu_4way` | On any flow, check or view target, the four-way derivative in place of the three-way block (build folders `build/flow_4way`, `build/4way`) |
 | `make select-proof`, `make select-proof-fails` | The proof that the derivative's parallel best-pair choice equals the serial scan (Yosys), and a spoilt tie rule rejected |
+| `make recovery-proof`, `make recovery-proof-fails` | The proof that release 1.6's in-flight carrier, lanes, select stage and refit equal release 1.5's at three and four ways (Yosys, from the snapshot in `formal/recovery/release_1_5/`), and two spoilt copies rejected at each |
+| `make area-report`, `make area-report-fails` | Area of the synthesized netlist, the placed and the routed layout by unit and cell class, with every register's width and stage; and spoilt inputs that must stop it |
 | `make ready-proof`, `make ready-proof-fails` | The proof that `s_axis_tready` equals release 1.2's gate in every cycle of mode `func` (Yosys and SymbiYosys), and the same proof failing on two spoilt copies of the RTL |
 | `make spare-map` | The map of free spare cells, `runs/spare_map.rst` |
 | `make stage-slack`, `make handoff` | The per-stage slack table; the hand-off views under `build/handoff/`, after a sign-off run |
