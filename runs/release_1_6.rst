@@ -86,9 +86,10 @@ Logic, groups (mW)               2.60            2.56            2.74           
 The power groups come from OpenROAD's timer on sign-off's typical
 extraction and workload activity, and total 36.32, 34.60, 43.38 and
 41.89 mW, a little under sign-off's own figures. The registers account for
-most of the saving. The clock gates that clocked only removed registers (the
-lanes' C0 copies and the refit's F5 copies of the new fields) went with them,
-3 at three ways and 4 at four; every remaining register group keeps its gate.
+most of the saving. Each lane's C0 clock gate, which clocked only the
+removed copies of the new segment, went with them (3 at three ways, 4 at
+four), as section 15.2 of the specification plans. Every remaining register
+group keeps its gate.
 The derivative's clock buffers and repair buffers grew slightly with its
 new placement.
 
