@@ -47,7 +47,7 @@ brackets.
 | Hold, all corners, both modes | at least +0.017 ns | +0.056 ns (+0.055) | +0.040 ns (+0.047) | slack and goals checks |
 | Latency, rate | exactly 14, 2.0 | 14, 2.0 | 14, 2.0 | bench check |
 | Drain | 560 and 832 (three-way), 560 and 1,088 (four-way) cycles | 529 to 790, 533 on the workload | 529 to 1,046, 533 on the workload | bench check |
-| Memory test, start to done | at most 8,192 cycles | 6,661 cycles; 29 simulations with planted faults pass | 6,661 cycles; 29 simulations with planted faults pass | `make memory-test-sim` |
+| Memory test, start to done | at most 8,192 cycles | 6,661 cycles; 29 simulations with planted faults pass | 6,661 cycles; 29 simulations with planted faults pass | `make memory-test-sim`, `make memory-test-gates` |
 | Stream ports from the registers and the clock pin | 2.9 ns | met from both; tightest `s_axis_tvalid` +0.538 ns from the registers, `m_axis_tdata[25]` +1.120 ns from the pin | met from both; tightest `s_axis_tvalid` +0.605 ns from the registers, `m_axis_tdata[11]` +0.838 ns from the pin | `scripts/port_budget.py` |
 | Mean insertion, slow | plan at most 1.56 and 1.65 ns | 1.500 ns (1.534) | 1.546 ns (1.521) | clocks check figure |
 | Static IR drop, workload | 3% per rail | 0.090% (0.099%) | 0.120% (0.107%) | ir check |
