@@ -173,8 +173,9 @@ For release 1.6 the GDS files came from a clean clone of commit 37b73d8,
 built with ``make gds`` for each level before the release run. Its routed
 databases are byte-identical to those of both release runs on fadb18d
 (sha256 47cb73227ae21814... and 9acc2e165efa19fe...), whose commits differ
-from 37b73d8 only in proofs, test cases and records, and the three-way GDS
-differs from the release run's only in its time stamps (KLayout's layout compare, ``LayoutDiff``, found the two identical).
+from 37b73d8 only in proofs, test cases, check lists and documents, and the three-way GDS
+and the four-way GDS differ from the release run's only in their time stamps
+(KLayout's layout compare, ``LayoutDiff``, found each pair identical).
 
 .. code-block:: text
 
@@ -185,7 +186,9 @@ differs from the release run's only in its time stamps (KLayout's layout compare
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
            note: density was not checked
 
-   (balkhash_tmu_4way: running when this record was written)
+   PASS  drc          3 of 3 items passed, 5977 s          (balkhash_tmu_4way)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
 
 Each check held the GDS to the database (0 missing shapes, 0 differing
 cells), the deck item reads "ran 862 KLayout rules", and each of the nine
@@ -201,5 +204,6 @@ that recorded the figures of both levels (from 18:37) and the two release
 runs (from 18:59). The derivative's deck started at 19:22, when the
 three-way deck had finished, beside the two release runs. Running them
 alone, one after the other, would have left too little time for the
-release runs after them. The three-way deck finished, so the time-out seen
-at release 1.5 did not recur there, but its run time includes that load.
+release runs after them. Both decks finished, the derivative's in 5,977 s
+(release 1.4: 5,654 s), so the time-out seen at release 1.5 did not recur,
+but their run times include that load.

@@ -184,14 +184,12 @@ databases. Both clean clones and the earlier build gave the same databases
 (sha256 47cb73227ae21814... and 9acc2e165efa19fe...).
 
 The kit's whole DRC deck with the extra rules ran on both GDS files
-(``runs/drc_full_deck.rst``, section 7). The three-way deck passed with no marker in 4,790 s. The derivative's deck
-started at 19:22 UTC and was still running when this record was written.
+(``runs/drc_full_deck.rst``, section 7). Both passed with no marker, 862 rules each, in 4,790 s at three ways and
+5,977 s at four.
 
 6 Open items
 ============
 
-- The derivative's whole DRC deck was still running when this record was
-  written; its extra rules are unchecked until it ends.
 - Both decks ran beside other runs, not alone as planned (``runs/drc_full_deck.rst``,
   section 7).
 - The three-way block's setup margin is +0.027 ns, on the macro read path

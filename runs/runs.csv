@@ -99,3 +99,4 @@ date,level,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,co
 2026-12-24,balkhash_tmu,fadb18d,release,0.027,0.000,0.056,,0,2172751,776694,"release 1.6 run on a clean clone: SIGNOFF PASS 30 with --release and the record 21/21; every own check passed (floorplan 29/29, 52.14%); database sha256 47cb73227ae21814; repeated on a second clone with the same database; CI 22/22 in 1846 s"
 2026-12-24,balkhash_tmu_4way,fadb18d,release,0.159,0.000,0.040,,0,2645250,871841,"release 1.6 run: SIGNOFF PASS 30 with the record 21/21; every own check passed (floorplan 31/31, 51.30%); database sha256 9acc2e165efa19fe; repeated on a second clone with the same database"
 2026-12-24,balkhash_tmu,37b73d8,drc-full-deck,,,,,0,2172751,776694,"whole DRC deck with the extra rules on the GDS of the release database: 862 rules, no marker, 4790 s, beside other runs"
+2026-12-24,balkhash_tmu_4way,37b73d8,drc-full-deck,,,,,0,2645250,871841,"whole DRC deck with the extra rules on the GDS of the release database: 862 rules, no marker, 5977 s, beside the release runs"

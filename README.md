@@ -54,7 +54,7 @@ brackets.
 | Synthesized cells | 1.5 times the planned 40,000 and 46,000 | 39,755 (40,312) | 44,411 (45,224) | size check |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.1%; 27 of 30, 20 of 20 | 100%, 99.1%; 27 of 30, 20 of 20 | coverage, mutants |
 | Recovered datapath | equal to release 1.5's | proved, 4,676 pairs; two spoilt copies rejected | proved, 5,255 pairs; two spoilt copies rejected | `make recovery-proof` |
-| DRC, LVS | no marker | main rules none, LVS clean; whole deck with the extra rules, 862 rules, none (4,790 s) | main rules none, LVS clean; whole deck with the extra rules running | drc and lvs checks, `runs/drc_full_deck.rst` |
+| DRC, LVS | no marker | main rules none, LVS clean; whole deck with the extra rules, 862 rules, none (4,790 s) | main rules none, LVS clean; whole deck with the extra rules, 862 rules, none (5,977 s) | drc and lvs checks, `runs/drc_full_deck.rst` |
 
 ![Routed three-way block of release 1.6: placement (left) and routing density (right)](runs/routed.png)
 
@@ -288,14 +288,12 @@ fadb18d (SIGNOFF PASS 30 on each level, every own check, the same databases),
 CI on fadb18d, both levels under 53.00% starting utilization (52.14% and
 51.30%) and under their power targets (34.83 mW against 35.6, 42.04 mW
 against 43.53), the recovery proof against release 1.5 at three and four
-ways with its spoilt copies, the whole DRC deck with the extra rules on the
-three-way GDS (no marker, 4,790 s), and the lane-1 mutant that survived
+ways with its spoilt copies, the whole DRC deck with the extra rules on both
+GDS files (no marker, 4,790 s and 5,977 s), and the lane-1 mutant that survived
 sign-off's draw, now caught by the arithmetic case.
 
 Release 1.6, open:
 
-- The whole DRC deck with the extra rules on the derivative's GDS was still
-  running when this was written; only the main rules are checked on it.
 - Both decks ran beside other runs (the record and release runs), not alone
   as planned, to leave time for the release runs after them.
 - The three-way block's setup margin is +0.027 ns, on the macro read into
