@@ -181,9 +181,9 @@ module balkhash_tmu #(
     wire [9:0]  f0_new_vk;
     wire [9:0]  f0_new_vs;
     wire [10:0] f0_new_id;
-    wire [16:0] f0_dk;
-    wire [16:0] f0_ds;
-    wire [16:0] f0_dz;
+    wire [15:0] f0_dk;
+    wire [15:0] f0_ds;
+    wire [15:0] f0_dz;
     wire [10:0] f0_stored_id;
     wire [10:0] f0_vsum_curv;
     wire [10:0] f0_vsum_slope;
@@ -378,8 +378,8 @@ module balkhash_tmu #(
     wire [WAYS-1:0]    c2_tag_equal;
     wire [WAYS*11-1:0] c2_vk_sum;
     wire [WAYS*11-1:0] c2_vs_sum;
-    wire [WAYS*17-1:0] c2_dk;
-    wire [WAYS*17-1:0] c2_ds;
+    wire [WAYS*16-1:0] c2_dk;
+    wire [WAYS*16-1:0] c2_ds;
     wire [WAYS-1:0]    c2_stored_valid;
     wire [WAYS*11-1:0] c2_stored_id;
 
@@ -406,8 +406,8 @@ module balkhash_tmu #(
                 .c2_ds2          (c2_ds2[w*15 +: 15]),
                 .c2_limit_k      (c2_limit_k[w*15 +: 15]),
                 .c2_limit_s      (c2_limit_s[w*15 +: 15]),
-                .c2_dk           (c2_dk[w*17 +: 17]),
-                .c2_ds           (c2_ds[w*17 +: 17]),
+                .c2_dk           (c2_dk[w*16 +: 16]),
+                .c2_ds           (c2_ds[w*16 +: 16]),
                 .c2_dz           (c2_dz[w*17 +: 17]),
                 .c2_tag_equal    (c2_tag_equal[w]),
                 .c2_vk_sum       (c2_vk_sum[w*11 +: 11]),

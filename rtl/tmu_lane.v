@@ -31,8 +31,8 @@ module tmu_lane (
     output reg  [14:0] c2_ds2,
     output reg  [14:0] c2_limit_k,
     output reg  [14:0] c2_limit_s,
-    output reg  [16:0] c2_dk,
-    output reg  [16:0] c2_ds,
+    output reg  [15:0] c2_dk,
+    output reg  [15:0] c2_ds,
     output reg  [16:0] c2_dz,
     output reg         c2_tag_equal,
     output reg  [10:0] c2_vk_sum,
@@ -127,8 +127,8 @@ module tmu_lane (
         c2_ds2          <= ds2;
         c2_limit_k      <= limit_k;
         c2_limit_s      <= limit_s;
-        c2_dk           <= c1_dk;
-        c2_ds           <= c1_ds;
+        c2_dk           <= c1_dk[15:0];
+        c2_ds           <= c1_ds[15:0];
         c2_dz           <= c1_dz;
         c2_tag_equal    <= c1_tag_equal;
         c2_vk_sum       <= c1_vk_sum;

@@ -20,9 +20,9 @@ module tmu_refit (
     input  wire [9:0]  f0_new_vk,
     input  wire [9:0]  f0_new_vs,
     input  wire [10:0] f0_new_id,
-    input  wire [16:0] f0_dk,
-    input  wire [16:0] f0_ds,
-    input  wire [16:0] f0_dz,
+    input  wire [15:0] f0_dk,
+    input  wire [15:0] f0_ds,
+    input  wire [15:0] f0_dz,
     input  wire [10:0] f0_stored_id,
     input  wire [10:0] f0_vsum_curv,
     input  wire [10:0] f0_vsum_slope,
@@ -85,15 +85,12 @@ module tmu_refit (
 
     // The stored fields come back exactly from the differences and sums of
     // the pair test, so the lanes and select carry no copy of them.
-    wire [16:0] stored_k_difference  = {f0_new_k[15], f0_new_k} - f0_dk;
-    wire [16:0] stored_s_difference  = {f0_new_s[15], f0_new_s} - f0_ds;
-    wire [16:0] stored_z0_difference = {f0_new_z0[15], f0_new_z0} - f0_dz;
     wire [10:0] stored_vk_difference = f0_vsum_curv - {1'b0, f0_new_vk};
     wire [10:0] stored_vs_difference = f0_vsum_slope - {1'b0, f0_new_vs};
 
-    wire [15:0] f0_stored_k  = stored_k_difference[15:0];
-    wire [15:0] f0_stored_s  = stored_s_difference[15:0];
-    wire [15:0] f0_stored_z0 = stored_z0_difference[15:0];
+    wire [15:0] f0_stored_k  = f0_new_k - f0_dk;
+    wire [15:0] f0_stored_s  = f0_new_s - f0_ds;
+    wire [15:0] f0_stored_z0 = f0_new_z0 - f0_dz;
     wire [9:0]  f0_stored_vk = stored_vk_difference[9:0];
     wire [9:0]  f0_stored_vs = stored_vs_difference[9:0];
 

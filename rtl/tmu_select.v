@@ -30,8 +30,8 @@ module tmu_select #(
     input  wire [WAYS-1:0]      c2_tag_equal,
     input  wire [WAYS*11-1:0]   c2_vk_sum,
     input  wire [WAYS*11-1:0]   c2_vs_sum,
-    input  wire [WAYS*17-1:0]   c2_dk,
-    input  wire [WAYS*17-1:0]   c2_ds,
+    input  wire [WAYS*16-1:0]   c2_dk,
+    input  wire [WAYS*16-1:0]   c2_ds,
     input  wire [WAYS-1:0]      c2_stored_valid,
     input  wire [WAYS*11-1:0]   c2_stored_id,
 
@@ -56,9 +56,9 @@ module tmu_select #(
     output reg  [9:0]           f0_new_vk,
     output reg  [9:0]           f0_new_vs,
     output reg  [10:0]          f0_new_id,
-    output reg  [16:0]          f0_dk,
-    output reg  [16:0]          f0_ds,
-    output reg  [16:0]          f0_dz,
+    output reg  [15:0]          f0_dk,
+    output reg  [15:0]          f0_ds,
+    output reg  [15:0]          f0_dz,
     output reg  [10:0]          f0_stored_id,
     output reg  [10:0]          f0_vsum_curv,
     output reg  [10:0]          f0_vsum_slope
@@ -202,9 +202,9 @@ module tmu_select #(
         f0_new_vk     <= c2_vk;
         f0_new_vs     <= c2_vs;
         f0_new_id     <= c2_id;
-        f0_dk         <= c2_dk[best_way*17 +: 17];
-        f0_ds         <= c2_ds[best_way*17 +: 17];
-        f0_dz         <= best_dz;
+        f0_dk         <= c2_dk[best_way*16 +: 16];
+        f0_ds         <= c2_ds[best_way*16 +: 16];
+        f0_dz         <= best_dz[15:0];
         f0_stored_id  <= c2_stored_id[best_way*11 +: 11];
         f0_vsum_curv  <= c2_vk_sum[best_way*11 +: 11];
         f0_vsum_slope <= c2_vs_sum[best_way*11 +: 11];

@@ -281,7 +281,7 @@ check() {
 }
 
 # Stored k recovered as the sum of new k and the difference
-spoil tmu_refit.v 's/= {f0_new_k\[15\], f0_new_k} - f0_dk;/= {f0_new_k[15], f0_new_k} + f0_dk;/'
+spoil tmu_refit.v 's/= f0_new_k - f0_dk;/= f0_new_k + f0_dk;/'
 check refit_sum tmu_refit.v
 
 # z0 difference taken the wrong way round
