@@ -66,7 +66,7 @@ port's delay from ``clk`` is the flop's clock to output and the wire to the
 pin. In every cycle of mode ``func`` it has the value that the gate of
 release 1.2 gave from the present state: the sequencer's input enable, and
 no first beat held or the second cycle of a slot (specification, section
-12.3). ``make ready-proof`` proves this on the RTL.
+5.1). ``make ready-proof`` proves this on the RTL.
 
 A segment is two beats, a first beat and a second beat, in that order. The
 block counts ``clk`` cycles in pairs, called slots, from the release of the
@@ -608,7 +608,7 @@ events only: the block closes the input, waits until the end-of-event record
 has left, tests, and opens the input again. It runs March C- on a
 checkerboard and a solid background and three elements that check the
 macros' bit mask, and every word is 0 at its end, so the table is empty (the
-Balkhash-TMU block specification, section 14). From the cycle in which it
+Balkhash-TMU block specification, section 13). From the cycle in which it
 starts to the cycle in which it is done are at most 6,661 cycles of ``clk``,
 about 44.4 us at 150 MHz. ``STATUS`` bit 2 then falls within 3 cycles of
 ``hclk`` and 2 of ``clk``, in the same cycle in which ``MBIST_RESULT`` bit 0

@@ -319,6 +319,35 @@ are the values of ``n`` and ``w``. The merged variance is ``va * wa`` rounded
 by 15 bits and saturated to 0..1023. The merged z0 is formed like a merged
 value, from ``z0_n`` and ``z0_w`` with the weights of the slope channel.
 
+
+4.6 Stored fields in the refit
+------------------------------
+
+The refit does not receive the stored segment's fields. It recovers them from
+the new segment's fields and from the differences and variance sums of the
+pair test, as given in the following table. Every difference is the exact
+value of section 4.3, and every sum the exact 11-bit value of section 4.5, so
+each recovered field equals the stored field bit for bit. The recovery keeps
+only the low 16 bits, so ``dk``, ``ds`` and ``dz`` reach the refit in 16 bits.
+
+=================  ==========================================
+Field              Recovered as
+=================  ==========================================
+Stored ``k``       ``k_n - dk``, low 16 bits
+Stored ``s``       ``s_n - ds``, low 16 bits
+Stored ``z0``      ``z0_n - dz``, low 16 bits
+Stored ``vk``      ``vsum_curv - vk_n``, low 10 bits
+Stored ``vs``      ``vsum_slope - vs_n``, low 10 bits
+=================  ==========================================
+
+A looper link and an overflow single take fixed weights, ``wa = 32768`` and
+``wb = 0`` in both channels. The rounded and saturated sums then return the
+new segment's ``k``, ``s``, ``z0``, ``vk`` and ``vs`` exactly, so every
+record's fields come from the same sums. For a decision other than a merge or
+a looper, the differences of way 0 are carried, and the fields recovered from
+them are weighted by 0. The stored z0 and ID of a looper link are carried to
+the output unchanged.
+
 5 Operation
 ===========
 
@@ -333,7 +362,12 @@ the second beat only in the second cycle of a slot. A sender that keeps
 within an event.
 
 ``s_axis_tready`` does not depend on ``s_axis_tvalid``, and the sender may
-pause between the two beats of a segment.
+pause between the two beats of a segment. The port is driven by a flop of its
+own, ``u_ingest.s_axis_tready``, loaded with the next state of the input gate
+(``input_enable``, ``held`` and ``phase``), so that it has the gate's value in
+every cycle and no logic lies between the flop and the pin. An equal flop,
+``u_ingest.ready``, takes the beats. The port's flop is fixed in the top row
+under its pin.
 
 ``s_axis_tlast`` is read with the second beat. With it, the segment is the last
 of its event. The input then closes until the event is drained, and opens again
@@ -370,10 +404,10 @@ Edge     Stage   Work
 5        C0      In-flight patch, differences, variance sums, z0 difference, tag compare
 6        C1      Squares, limits
 7        C2      Pass tests, valid update, best pair, z0 window, free way, decision
-8        F0      Leading zeros, normalization, seed
+8        F0      Leading zeros, normalization, seed, stored fields (4.6)
 9        F1      ``t``
 10       F2      ``y1``
-11       F3      Weights
+11       F3      Weights, fixed weights of other records
 12       F4      Weighted products
 13       F5      Sums and saturation
 14       OUT     Output register, ``m_axis_tvalid`` high
@@ -383,6 +417,17 @@ The latency is 14 cycles for every merged track, looper link and overflow
 record. The record is valid on ``m_axis_*`` in the cycle that follows edge 14,
 counting the edge that accepts the second beat as edge 0. The output carries at
 most one record a cycle and never stalls.
+
+The comparator lanes hold no copy of the new segment. They read its tag,
+``k``, ``s``, ``z0``, ``vk`` and ``vs`` from the in-flight carrier's C0
+registers, and carry ``tag_equal``, ``dz``, ``dk``, ``ds`` and the variance
+sums in place of the stored fields. Each lane keeps its own copy of the active
+cuts. ``dk`` and ``ds`` leave C2 in their low 16 bits, and ``dz`` keeps 17 for
+the z0 window test. The select stage registers the best pair's ``dk``, ``ds``
+and ``dz`` at F0, where the refit recovers the stored fields (section 4.6).
+Because F3 forces the weights of looper links and overflow singles, the F4
+weight registers and the F5 product registers load for every record, their
+clock gates enabled by the record's valid bit at F3 and F4.
 
 5.3 Table and in-flight writes
 ------------------------------
@@ -423,13 +468,17 @@ segment has been decided and written. The drain reads the buckets from 0 to 255.
 Each valid way leaves as a single record with bit 116 clear, in way order, and
 the bucket's ways are written invalid. A drained record is chosen from the
 read data at the macro pins and registered in the flush unit, and the output
-register takes it in the next cycle. The end-of-event record follows the last
-bucket, once that register is empty.
+register takes it in the next cycle. Merged tracks, looper links and overflow
+records do not pass that register. The end-of-event record follows the last
+bucket, once that register is empty. The end-of-event condition follows from
+the captured valid bits at the macro rows, and drives ``m_axis_tlast``,
+``m_axis_tvalid``, the output data gate, ``overflow_seen``, the event counts
+and the ready flops.
 
 The drain time is counted from the edge that accepts the TLAST beat to the edge
 that registers the end-of-event record. It is at most 560 cycles when no bucket
 holds more than two segments, and at most 832 cycles with every way full.
-The four-way derivative's bounds are given in section 13.1.
+The four-way derivative's bounds are given in section 12.1.
 
 5.5 Configuration
 -----------------
@@ -563,8 +612,8 @@ Offset   Name                Access  Reset         Fields
                                                    [1] snapshot in progress, [2] memory test in
                                                    progress
 0x024    ``MBIST_CONTROL``   RW      0             [0] start, reads 0, [1] diagnostic, [15:8]
-                                                   diagnostic address (section 14.5)
-0x028    ``MBIST_RESULT``    RO      0             Memory test result (section 14.5)
+                                                   diagnostic address (section 13.5)
+0x028    ``MBIST_RESULT``    RO      0             Memory test result (section 13.5)
 0x010    ``CUT_CURV``        RW      0x00000040    [15:0] ``cut_curv``
 0x014    ``CUT_SLOPE``       RW      0x00000040    [15:0] ``cut_slope``
 0x018    ``HASH_SHIFT``      RW      0x00000404    [3:0] ``shift_center``, [11:8] ``shift_radius``
@@ -577,13 +626,13 @@ Offset   Name                Access  Reset         Fields
 0x050    ``CNT_OVERFLOW``    RO      0             Snapshot copy
 0x054    ``CNT_EVENTS``      RO      0             Snapshot copy
 0x058    ``CNT_PROTOCOL``    RO      0             Snapshot copy
-0x060    ``MBIST_MACRO_0``   RO      0             First fail of macro 0 to 7 (section 14.5)
+0x060    ``MBIST_MACRO_0``   RO      0             First fail of macro 0 to 7 (section 13.5)
  to      to ``_7``
 0x07C
 =======  ==================  ======  ============  =================================================
 
-The ``IDENT`` version is 3 from release 1.5, which adds the memory test of
-section 14, 2 from release 1.2, whose end-of-event record carries the overflow
+The ``IDENT`` version is 3 from release 1.5, which adds the memory test
+(section 13), 2 from release 1.2, whose end-of-event record carries the overflow
 flag of section 3.2, and 1 in release 1.1, so that software can tell them
 apart. Bits that a field does not cover read 0. ``SNAPSHOT`` reads 0. A read in the
 cycle after a write to the same address returns the written value, except
@@ -681,8 +730,42 @@ on ``clk`` and chain 7 on ``hclk``. Clock gates take ``scan_en`` as their test
 enable. A compute and a fabric reset must follow a scan test before functional
 use.
 
-8 Figures
-=========
+
+7.5 Clock tree
+--------------
+
+The tree of ``clk`` is built from the pin on the west edge on Metal4 and
+Metal5, with the tree builder's skew bound at 0.10 ns. A leaf spans at most
+200 um and clusters at most 8 sinks, the fanout limit. The flow's wire
+estimates give Metal4 and Metal5 about a quarter of the lower layers'
+resistance, while the kit's technology LEF gives Metal2 to Metal5 one sheet
+resistance, so the insertion is judged on sign-off's extracted clock latency
+only.
+
+The insertion costs each path the 5% derates on its launch and capture
+branches below their common point, and it is the time by which the chip must
+bring ``clk`` to the block ahead of its neighbours for the port budgets to
+hold as sign-off counts them (section 10.1). The mean insertion to the
+registers of ``clk`` at the slow corner in sign-off is planned at most
+1.56 ns at three ways and 1.65 ns at four, which includes the memory test's
+sinks (section 13.7). The clock power per cycle must not rise from release to
+release.
+
+The macros are not sinks of the tree builder. The flow takes both clock pins
+of every macro, ``A_CLK`` and ``A_BIST_CLK``, off the tree while it is built,
+and then hangs each macro on a clock buffer of its own. That buffer is fed
+from the ``clk`` tree net that puts both the macro's pins a planned 0.15 ns
+ahead of the earliest flop that captures its read data. The macro read path
+of section 10.3 gains that lead. The paths into the macro inputs give it up
+from their setup slack, which the estimate of section 10.4 puts above 4 ns,
+and gain it in hold. ``make check-macro-clocks`` checks the routed layout for
+both pins of every macro on one net.
+
+8 Verification
+==============
+
+8.1 Testbench figures
+---------------------
 
 The testbench prints the figures in the following table.
 
@@ -698,6 +781,45 @@ Figure                          Meaning
                                 idle handshake, in ``hclk`` cycles
 ``snapshot_transfer_hclk N``    The longest snapshot time, in ``hclk`` cycles
 ==============================  ================================================
+
+The ``arith`` case ends with pairs one step inside and one step outside each
+cut in every lane. They cover both channels and both signs, bit 4 of the
+difference at 0 and at 1, and a small and a large cut.
+
+8.2 Proofs
+----------
+
+The proofs in the following table run in the project's own checks, on the
+RTL. Each has a target of the same name with ``-fails`` appended, which gives
+it spoilt copies of the RTL and passes only when every copy is rejected.
+
+=========================  ===============================================  ==========================================
+Target                     Claim                                            Scope
+=========================  ===============================================  ==========================================
+``make ready-proof``       ``s_axis_tready`` equals the gate of             Sequencer and input stage, every other
+                           ``input_enable``, ``held`` and ``phase`` in      input free, reset at any time, unbounded,
+                           every cycle                                      mode ``func``
+``make select-proof``      The derivative's parallel best-pair choice       Select stage at four ways, every register
+                           (section 12.3) selects the lane of the serial    taken as loading in every cycle
+                           scan
+``make recovery-proof``    The in-flight carrier, lanes, select stage and   Three and four ways, scan enable low,
+                           refit equal release 1.5's (commit 3d30f25)       clock gates as enables, induction over
+                                                                            six cycles
+=========================  ===============================================  ==========================================
+
+The recovery proof holds two copies of the in-flight carrier, the lanes, the
+select stage and the refit, wired as their tops wire them, with release 1.5's
+units taken from the snapshot in ``formal/recovery/release_1_5/``. Both take
+the same inputs: the new segment after the hash, the captured read data, the
+phase, the configuration strobe and the active cuts and window. Every output
+is compared in every cycle: the refit's record, the decision, the way and
+write data that the table takes, and the write log. Registers of equal name
+and meaning are paired and proved equal by induction over enough cycles that
+every register of one copy only is reloaded from paired ones.
+
+Because the select proof takes every register as loading in every cycle, it
+holds for the gated registers only where both copies' gate enables agree,
+which it does not check.
 
 9 Floorplan and power
 =====================
@@ -755,11 +877,17 @@ Die                                   core plus 10.08 and 11.34 um a side  1,886
 
 The core is fixed at these 3,888 sites and 308 rows in the layout settings,
 and the floorplan stops if the netlist moves the utilization more than one
-point from 53%. The floorplan check holds every later netlist, spare cells
-included, at or below 53% with the half point of band that release 1.0 had
-above it. Release 1.1's netlist measured 52.45%, and the base of release 1.2
-with its spare cells 52.83%. The hold padding of section 10.4 and the clock trees are added
-by repair and are not part of the definition.
+point from 53%. The floorplan check holds the starting utilization of both
+levels, with the scan flops, the ready flops, the test logic's tie cells and
+the spare cells counted, at or below 53.00% with no band above it. The hold
+padding of section 10.4 and the clock trees are added by repair and are not
+part of the definition.
+
+``make area-report`` splits the synthesized netlist, the placed layout and the
+routed layout of a level by unit and by cell class, and lists the flops by
+register, width and stage. Combinational cells carry no hierarchy in the flat
+netlist, so each is counted to the units whose registers it feeds, in equal
+shares.
 
 9.2 Macro placement
 -------------------
@@ -847,6 +975,18 @@ with the feed points at the TopMetal1 pins. This limit is the block's share of
 the chip's budget, because the drop of the chip's grid down to those pins adds
 to it.
 
+9.6 Power
+---------
+
+Sign-off computes the power on the testbench's workload (``+test=workload``)
+on the final netlist at the typical corner with the nominal extraction, and
+holds it to at most 36.6 mW for ``balkhash_tmu`` and 44.6 mW for
+``balkhash_tmu_4way`` (the latter an estimate, section 12.10). The area
+recovery of release 1.6 set the tighter targets of 35.6 mW and 43.53 mW,
+which sign-off's goals do not hold. The registers load only behind their
+clock gates (section 7.3). The power and drop of a memory test are given in
+section 13.10.
+
 10 Timing budgets
 =================
 
@@ -873,8 +1013,15 @@ Scan, ``shift``                        both    40.0     10.0 (25%)      29.79   
 The minimum external delays are 0.1 ns on stream and AHB-Lite inputs, 0 ns on
 their outputs, and 1% of the period on scan inputs. About 3.4 ns is left inside
 on both streams, so the stream port registers are placed under their pins.
-``s_axis_tready`` is driven by a flop of its own (section 12.3).
+``s_axis_tready`` is driven by a flop of its own (section 5.1).
 ``hreadyout``, ``hresp`` and ``hrdata`` are driven straight from flops.
+
+The hand-off check also counts the stream budgets from the clock pin, where an
+output path holds the tree's insertion and an input path gains it, and fails
+on a miss in either form. An output flop by its pin needs about 0.45 ns of
+clock to output and 0.2 ns of output buffer at the slow corner (estimates from
+the kit's Liberty), so the output budget from the pin holds with up to about
+2.9 ns of insertion.
 
 10.2 Crossings and ``rst_n``
 ----------------------------
@@ -887,8 +1034,7 @@ within one compute period, and the request and acknowledge wires of a
 configuration update within the 12.15 ns that its bound of section 5.5 leaves
 for both in the late case: from the request registered at the end of ``hclk``
 cycle 1 (30.3 ns) and 5 cycles of ``clk`` (33.3 ns) to the acknowledge sampled
-at the end of cycle 4 (75.75 ns). Release 1.2 used 7.0 ns against 7.142 ns.
-The handshakes keep
+at the end of cycle 4 (75.75 ns). The handshakes keep
 the transferred data stable from request to acknowledge, which is at least two
 cycles of the receiving clock, so the data is settled when it is captured.
 
@@ -908,12 +1054,13 @@ Clock to ``A_DOUT``, 5.22 ns with 5% late derate           -5.48
 Left for the wire, setup and derate of the clock paths     0.98
 =========================================================  ==========
 
-The 0.98 ns (1.45 ns at release 1.2's 7.142 ns) must cover the wire to the capture flop, its setup time and the
+The 0.98 ns must cover the wire to the capture flop, its setup time and the
 derate of the clock paths below their common point. The clock to output of
-5.22 ns is taken from the kit's slow-corner Liberty of
-the macro at the expected clock slew and a light load, and is an estimate until
-the routed sign-off. The capture flops are therefore placed at the macro pins,
-with no logic between, and their clock is balanced with the macro clock pins.
+5.22 ns is taken from the kit's slow-corner Liberty of the macro at the
+expected clock slew and a light load, and is an estimate until the routed
+sign-off. The capture flops are therefore placed at the macro pins, with no
+logic between. The macro's clock pins are put a planned 0.15 ns ahead of the
+earliest capture flop (section 7.5), which adds that lead to the 0.98 ns.
 
 10.4 Macro input hold
 ---------------------
@@ -945,6 +1092,32 @@ way, 672 cells in all and about 11,000 um2, placed in the channels. The enable
 pins ``A_MEN``, ``A_WEN`` and ``A_REN`` need about 0.16 ns at the slow corner,
 one delay cell each. The two cells add about 1.1 ns to the write path at the
 slow corner, which still leaves more than 4 ns of setup slack into the macro.
+
+10.5 Stage budgets
+------------------
+
+Every stage of section 5.2 must end at or above 0 ns of setup slack at
+sign-off, at the slow corner with 5% on-chip variation and the maximum-RC
+extraction. The flow extracts at nominal RC and reads about 0.05 to 0.25 ns
+more slack than sign-off, so a stage is planned to keep at least 0.25 ns in
+the flow's own timing. ``make stage-slack`` writes the worst slack of each
+stage, with every cloned register beside its original and its placed fanout,
+from sign-off's extraction of the routed database ("Balkhash-TMU setup slack
+by stage"). No stage is retimed and no pipeline register is added on the path
+of merged tracks, looper links and overflow records, so their latency stays
+14 cycles. The crossings are bounded by section 10.2, not by the period.
+
+10.6 Hold
+---------
+
+Hold must be met by sign-off at every corner in both modes with at least
++0.017 ns. The flow repairs hold with a margin of 0.1 ns, and 0.15 ns at the
+macro inputs, where sign-off's minimum-RC fast corner reads up to 0.11 ns less
+than the flow. Repair pads only the ends that miss the margin, in the stage
+where they miss it: placement and clock tree, the repair on the extracted
+routes, the shift stage for the scan paths of mode ``shift``, and the last
+functional stage for what the shift stage's resizing takes below the margin at
+the macro inputs. It keeps the size of drivers of nets over 300 um.
 
 11 Spare cells and metal-only changes
 =====================================
@@ -1164,158 +1337,10 @@ release 1.3 it is synthesized from the RTL as a scan flop on a chain. Like
 every register, it holds shifted or random data after a scan test, so a
 compute reset must follow a scan test before functional use.
 
-12 The 150 MHz grade
-====================
-
-12.1 Period and what binds
---------------------------
-
-Release 1.3 is the same block with ``clk`` at 6.667 ns (150 MHz) in mode
-``func``, release 1.2's function, the same outline, macros, pins and pin
-order, the latency of 14 cycles and the rate of one segment per two cycles.
-``hclk``, the shift clocks, the port budgets and the uncertainties stay as
-they are. Against release 1.2 every register path of ``clk`` loses
-7.142 - 6.667 = 0.475 ns. This section is the plan of the grade, written
-before its layout: the budgets below are taken from release 1.2's routed
-sign-off, and the figures that the layout reached are in the grade's run
-record.
-
-12.2 Stage budgets
-------------------
-
-The following table gives each stage's worst setup slack in release 1.2's
-routed sign-off at the slow corner (stage slack table of release 1.2) and the
-same slack less 0.475 ns, which is what the stage keeps at 6.667 ns with the
-same logic, wires and clock tree. A stage must end at or above 0 ns at
-sign-off. The flow extracts at nominal RC and reads about 0.05 to 0.25 ns more
-slack than sign-off at maximum RC, so a stage is planned to keep at least
-0.25 ns in the flow's own timing.
-
-=========  ====  ==================================  =============  =============  =====================================
-Stage      Edge  Work                                1.2, 7.142 ns  At 6.667 ns    Plan
-=========  ====  ==================================  =============  =============  =====================================
-I1         1     Center products                     0.819          0.344          repair
-I2         2     Read address at the macro inputs    0.937          0.462          repair
-CAP        4     Read data at the macro pins         0.679          0.204          clock tree (12.4)
-C0         5     Patch, differences, variance sums   0.634          0.159          repair, clock tree
-C1         6     Squares, limits, tag compare        0.708          0.233          repair
-C2         7     Pass tests, best pair, decision     0.846          0.371          repair
-F1         9     ``t``                               0.793          0.318          repair
-F2         10    ``y1``                              0.902          0.427          repair
-F3         11    Weights                             0.623          0.148          repair, clock tree
-F4         12    Weighted products                   0.565          0.090          repair, clock tree
-OUT        14    Output register                     0.371          -0.104         drained record register (12.3)
-Control    -     Sequencer, drain, configuration     0.784          0.309          repair
-Counters   -     Event counters                      1.008          0.533          none
-=========  ====  ==================================  =============  =============  =====================================
-
-Every other stage keeps more than 0.6 ns at 6.667 ns. The reset recovery
-paths keep 0.775 ns. The projection holds the logic, wires and tree of release
-1.2, while the grade is synthesized, placed and clocked anew, so the measured
-stage slack table of the grade replaces it. The crossings are bounded by section 12.5, not by the
-period. No stage is retimed and no pipeline register is added on the path of
-merged tracks, looper links and overflow records, so their latency stays
-14 cycles.
-
-12.3 Output stage and ports
----------------------------
-
-OUT's worst path in release 1.2 ran from the valid bit of a way's captured
-read data at the macro rows, through the choice of the next drained record
-and the output register's data multiplexer, to ``m_axis_tdata`` at the north
-edge, across the whole block. The drained record is therefore chosen from the
-read data and registered in the flush unit, and the output register takes it
-one cycle later. The end-of-event condition still follows from the captured
-valid bits at the macro rows, and drives ``m_axis_tlast``, ``m_axis_tvalid``,
-the output data gate, ``overflow_seen``, the event counts and the ready flops
-of ``s_axis_tready``. These ends are timed in the OUT and Control rows of the
-stage slack table. The end-of-event record waits until that register is empty,
-so every drain takes one cycle more than in release 1.2 (section 5.4 keeps its
-bounds of 560 and 832 cycles). Merged tracks, looper links and overflow
-records do not pass this register.
-
-``s_axis_tready`` was a gate of ``input_enable``, ``held`` and ``phase``,
-whose nets run across the block. In release 1.2 it took 4.246 ns from the
-clock pin to the port. It is now the flop ``u_ingest.s_axis_tready``, loaded
-with the same gate of the next state of those terms, so that it has the same
-value in every cycle, and drives the port alone. ``make ready-proof`` proves
-that equality on the RTL in mode ``func``, with every input of the two units
-free and reset at any time. An equal flop,
-``u_ingest.ready``, takes the beats. The flow fixes the port's flop in the top
-row under its pin before global placement. Its path then holds the clock
-tree's insertion, the flop's clock to output and the port buffer.
-
-The port budgets at 6.667 ns are given in the following table, counted as in
-section 10.1. The time inside is counted from the mean clock arrival at the
-registers, as sign-off counts it. From the clock pin, an output path holds the
-tree's insertion as well, and an input path gains it.
-
-==============================  =======  ===========  ===========  ==================================
-Ports                           Period   External     Inside       From the clock pin, outputs
-==============================  =======  ===========  ===========  ==================================
-``s_axis_*``, ``m_axis_*``      6.667    2.9          3.557        3.557, insertion included
-AHB-Lite, with ``hresetn``      15.15    6.8          8.14         8.14, insertion included
-Scan, ``func``, ``clk``         6.667    1.67 (25%)   4.79         4.79, insertion included
-==============================  =======  ===========  ===========  ==================================
-
-An output flop by its pin needs about 0.45 ns of clock to output and 0.2 ns of
-output buffer at the slow corner, so the output budget from the clock pin
-holds with up to about 2.9 ns of insertion. The hand-off check of the stream
-budgets from the clock pin fails on a miss, where release 1.2 only noted it.
-
-12.4 Clock tree
----------------
-
-Release 1.2's tree reached the logic's registers 1.48 to 1.84 ns after the
-clock pin at the slow corner (mean 1.60 ns), over 8 to 9 levels of buffers and
-clock gates, with 0.19 ns of skew by the tree builder's estimate. The
-insertion costs each path the 5% derates on the launch and capture branches
-below their common point, which with the clock gates' level as the usual
-common point is about 0.08 ns, and the skew between launch and capture adds to
-it directly: the first layout at 6.667 ns with release 1.2's tree settings had
-its worst path launched 0.17 ns after its capture. The insertion is also the
-time by which the chip must bring ``clk`` to the block ahead of its neighbours
-for the port budgets to hold as sign-off counts them.
-
-The target of the grade is a mean insertion of at most 1.50 ns to the
-registers of ``clk`` at the slow corner in sign-off, a tenth less than release
-1.2's at a period a fifteenth shorter, and a skew by the tree builder of at
-most 0.10 ns, half of release 1.2's. The tree is built on Metal4 and Metal5,
-with the tree builder's skew bound at 0.10 ns. The flow's wire estimates give
-these layers about a quarter of the lower layers' resistance, and the kit's
-technology LEF gives Metal2 to Metal5 one sheet resistance, so the target is
-judged on sign-off's extracted clock latency only. The root stays at the pin on the west edge (the pins are fixed),
-and the leaf span stays at 200 um with clusters of at most 8 sinks, the fanout
-limit. The clock power must not rise per cycle.
-
-12.5 Crossings and ``rst_n``
-----------------------------
-
-The bound on every crossing between ``clk`` and ``hclk`` and on every path
-from ``rst_n`` becomes 6.4 ns: the compute period less the setup uncertainty,
-6.457 ns, rounded down, so that a crossing still settles within one cycle of
-the faster clock (section 10.2). The handshake bounds of section 5.5 only
-shorten with the faster ``clk``.
-
-12.6 Hold
----------
-
-Hold must hold by sign-off at every corner in both modes with at least
-+0.017 ns. The flow repairs hold with a margin of 0.1 ns, and 0.15 ns at the
-macro inputs, where sign-off's minimum-RC fast corner reads up to 0.11 ns less
-than the flow, which leaves about 0.04 ns over the goal there. Release 1.2 padded every end within the margin further at each
-repair stage, so each stage after routing added about 1,000 hold cells on scan
-and data inputs that already met it (2,100 cells at release 1.1, 3,087 at
-release 1.2). The grade's repair pads only the ends that miss the margin, in
-the stage where they miss it: placement and clock tree, the repair on the
-extracted routes, the shift stage for the scan paths of mode ``shift``, and
-the last functional stage for what the shift stage's resizing takes below the
-margin at the macro inputs.
-
-13 The four-way derivative
+12 The four-way derivative
 ==========================
 
-13.1 Design
+12.1 Design
 -----------
 
 ``balkhash_tmu_4way`` is the same block at four ways per bucket, for sector
@@ -1347,7 +1372,7 @@ segments in any bucket the drain is therefore at most 256 x max(2, n) + 64
 cycles: 560 for two, 832 for three and 1,088 for four. The testbench checks
 the bound of two where no bucket holds more, and 1,088 otherwise.
 
-13.2 Units at four ways
+12.2 Units at four ways
 -----------------------
 
 The way fields of the decision, the write log, the drain and the records are
@@ -1376,7 +1401,7 @@ loads than at three ways. The cuts reach four lanes in the same way, and the
 reciprocal serves only the two refit channels. These nets are buffered by the
 layout's repair.
 
-13.3 Best pair and decision
+12.3 Best pair and decision
 ---------------------------
 
 At three ways the best pair is the passing way with the lowest score, the
@@ -1393,7 +1418,7 @@ period with 0.07 ns, and its latest path moved to the refit's F4 stage, as at
 three ways. The three-way block keeps the serial scan, so that its
 signed-off netlist stays unchanged.
 
-13.4 Stage budgets
+12.4 Stage budgets
 ------------------
 
 The stages are those of section 5.2, at 6.667 ns. The read-modify-write loop of
@@ -1428,7 +1453,7 @@ read -0.26 ns, because weak drivers on the long drain address nets are slowed
 most by the added capacitance. The three-way block keeps release 1.3's
 extraction, so that its database stays as signed off.
 
-13.5 Outline
+12.5 Outline
 ------------
 
 The outline is a rectangle near 1.6:1, long edge to the north, sized so that
@@ -1455,7 +1480,7 @@ The 0.34 point left under 53.0% holds the growth of the netlist between the
 trial and the freeze. The outline is fixed in the level's layout settings
 after the first routed pass.
 
-13.6 Macro placement and channels
+12.6 Macro placement and channels
 ---------------------------------
 
 The four way slices are stacked along the south edge and centered, as in
@@ -1488,7 +1513,7 @@ Cell density in that area       (808,676 + 13,573) / 2,074,574               40%
 The logic band is 42 um taller than at three ways, and the side columns are
 96 um wider, for logic that grows by about a tenth.
 
-13.7 Pins, grid and layers
+12.7 Pins, grid and layers
 --------------------------
 
 The pins follow section 9.3 on the longer die, the north groups spread over
@@ -1498,20 +1523,20 @@ Metal5 straps across each of the eight macros. The chip feeds the straps at
 their ends, and sign-off's drop analysis takes the same feed points. Signals
 use Metal1 to Metal5 and TopMetal2 stays free.
 
-13.8 Clock tree
+12.8 Clock tree
 ---------------
 
-The tree is built as in section 12.4, on Metal4 and Metal5 with a skew bound of
+The tree is built as in section 7.5, on Metal4 and Metal5 with a skew bound of
 0.10 ns. Each macro row's capture, address and write registers are clustered
 by the tree builder within the row's channel, so each row gets its own
 subtrees. The fourth way adds about 800 sinks to the tree, most of them in its
 lane and its capture and write registers. The die is a tenth wider,
 so the target is a mean insertion of at most 1.60 ns to the registers of
 ``clk`` at the slow corner in sign-off, against the 1.536 ns that the
-three-way block reached. The port budgets from the clock pin of section 12.3
+three-way block reached. The port budgets from the clock pin of section 10.1
 hold with up to about 2.9 ns of insertion.
 
-13.9 Spare cells and scan
+12.9 Spare cells and scan
 -------------------------
 
 The spare groups follow section 11 with the reach of 175 um on the larger core,
@@ -1519,7 +1544,7 @@ which gives 68 groups from the spare sites script on the final floorplan. Scan f
 eight chains, chains 0 to 6 on ``clk`` balanced by length and chain 7 on
 ``hclk``, with the spare flops on the chains of their clock.
 
-13.10 Power
+12.10 Power
 -----------
 
 The derivative's goal is at most 44.6 mW on its own workload at 150 MHz, 1.25
@@ -1527,10 +1552,10 @@ times release 1.3's 35.66 mW: four thirds of the macro and per-way share and
 the rest unchanged. This is an estimate, and it is restated from the first
 power run with its reason if it is wrong.
 
-14 Memory built-in self-test
+13 Memory built-in self-test
 ============================
 
-14.1 Design
+13.1 Design
 -----------
 
 From release 1.5 (``IDENT`` version 3) both levels test their own macros. One
@@ -1546,7 +1571,7 @@ configuration's (section 5.5), and the results are read from the fabric
 behind the synchronized acknowledge. No port is added: the pin list, the pin
 order and the abstract's pins are those of releases 1.3 and 1.4.
 
-14.2 Algorithm
+13.2 Algorithm
 --------------
 
 The test is March C- on two data backgrounds, a checkerboard and then a solid
@@ -1595,9 +1620,9 @@ fault between bits of opposite parity is detected, and one between bits of
 equal parity is claimed only where it inverts the victim. A bit that ignores
 its mask is detected in element 12 (odd bits) or 13 (even bits). The first
 detecting element of each planted fault is checked by the memory test
-simulation (section 14.11).
+simulation (section 13.11).
 
-14.3 Engine and pipeline
+13.3 Engine and pipeline
 ------------------------
 
 The engine holds the element, the address and the operation within the
@@ -1646,7 +1671,7 @@ address. A fault-free macro then fails at that address in element 1, its first
 read there, and every macro reports the same address, which shows the fail
 path to a tester.
 
-14.4 Sequencing with events
+13.4 Sequencing with events
 ---------------------------
 
 The sequencer of section 5.4 holds a captured start as pending and starts the
@@ -1658,7 +1683,7 @@ output register are empty. When the engine is done the input opens as it does
 after an activation. A start captured during an event waits for the event's
 end-of-event record. Both the pending and the running
 test enter the next state from which ``s_axis_tready`` is registered
-(section 12.3). A start captured in the cycle in which the next event's
+(section 5.1). A start captured in the cycle in which the next event's
 first beat is taken therefore waits for that event's end, and one captured a
 cycle earlier holds ``s_axis_tready`` low before the beat is taken. Seen from
 the fabric, whose start crosses asynchronously, the order of a start and a
@@ -1667,7 +1692,7 @@ unchanged. A configuration update may be
 captured and activated during a test, since neither touches the other's
 state. A snapshot is independent of the test, and the test counts nothing.
 
-14.5 Registers and crossing
+13.5 Registers and crossing
 ---------------------------
 
 =======  ====================  ======  =======  =============================================
@@ -1708,7 +1733,7 @@ cleared result valid, so the read multiplexer takes them, selected by result
 valid, without a synchronizer of their own. After the acknowledge the time to
 ``STATUS`` bit 2 at 0 is at most 3 cycles of ``hclk`` and 2 of ``clk``.
 
-14.6 Resets and test
+13.6 Resets and test
 --------------------
 
 A compute reset during a test abandons it: the engine clears its operation at
@@ -1734,7 +1759,7 @@ functional port is selected, as in release 1.4. The engine's flops, the result
 registers and the fabric control are ordinary scan flops on the chains of
 their clock.
 
-14.7 Clocking
+13.7 Clocking
 -------------
 
 The kit's Liberty times ``A_DOUT`` from ``A_CLK`` only, and the test inputs
@@ -1744,21 +1769,20 @@ insertion to a few picoseconds of wire, so a test read is timed by the
 functional read path of section 10.3 and the test inputs by their own setup
 and hold arcs on the same clock. With ``A_BIST_MEN``, ``A_BIST_WEN`` and
 ``A_BIST_REN`` low, the Liberty gives ``A_BIST_CLK`` no internal power, so the
-pin costs only its 3.8 fF in functional operation. With both pins of a macro
-on the tree the tree builder keeps to buffers alone, which cost the three-way
-block's first layouts about 1.1 mW of clock power, so the flow takes the test
-pins off while it builds the tree and joins each to its ``A_CLK`` leaf net
-afterwards. ``make check-macro-clocks`` checks the routed layout for it. The engine's registers sit
+pin costs only its 3.8 fF in functional operation. Both pins of a macro hang
+on the macro's own clock buffer (section 7.5). With both pins of a macro on
+the tree, the tree builder keeps to buffers alone, which cost the three-way
+block's first layouts about 1.1 mW of clock power. The engine's registers sit
 behind a clock gate enabled while a test is pending, running or ending, the
 compare registers behind their own, and the result registers behind one gate
 each, so in functional operation the test logic draws no clock power beyond
 those gates' inputs.
 
-The test adds about 150 to 200 sinks to ``clk``. The plan expects the mean
-insertion to stay within 0.02 ns of release 1.3's and 1.4's: at most 1.56 ns
-for ``balkhash_tmu`` and 1.65 ns for ``balkhash_tmu_4way``.
+The test adds about 150 to 200 sinks to ``clk``, which the planned mean
+insertion of section 7.5 allows for, 0.02 ns over the 1.50 ns and 1.60 ns
+planned for the three-way block and the derivative before the test.
 
-14.8 Placement and timing
+13.8 Placement and timing
 -------------------------
 
 The test inputs fan out from a few engine registers to every macro: the
@@ -1786,36 +1810,17 @@ through ``cap_hold`` keeps its length. The read path at the macro pins (CAP)
 and the read-modify-write loop keep their drivers and lengths, and their
 slack is compared with releases 1.3 and 1.4 in the stage slack tables.
 
-14.9 Area
+13.9 Area
 ---------
 
-The outlines are those of releases 1.3 and 1.4. The test logic may raise the
-starting utilization by its own cells only, at most one point of each core.
-The synthesized netlist of release 1.5, with flops counted as their scan
-twins, grew over release 1.4's by the amounts in the following table. The
-scan swap also gives each flop without reset a tie cell for its reset pin,
-which the synthesized netlist does not hold, about 1,200 um2 for the test
-logic's flops. Each ceiling is release 1.4's measured starting utilization
-plus both, rounded up to the next 0.05 point, and the floorplan check holds
-each level to its ceiling with no band above it.
+The outlines are those of releases 1.3 and 1.4. The test logic adds its
+engine, compare and result units to the netlist, 17,674 um2 at three ways and
+22,792 um2 at four with flops counted as their scan twins (first synthesis of
+release 1.5), about 0.81 and 0.86 point of each core. The scan swap also gives
+each of its flops without reset a tie cell for the reset pin, about 1,200 um2.
+Both levels are held to the starting utilization of section 9.1.
 
-=====================  ====================  ====================
-Item                   ``balkhash_tmu``      ``balkhash_tmu_4way``
-=====================  ====================  ====================
-Core                   2,172,731 um2         2,645,250 um2
-Release 1.4 start      53.48%                52.66%
-Synthesized growth     17,674 um2, 0.81      22,792 um2, 0.86
-Tie cells              about 0.05            about 0.05
-Ceiling                54.35%                53.60%
-Measured, release      54.27%                53.58%
-=====================  ====================  ====================
-
-The first ceilings, 54.30% and 53.55%, left the tie cells out, and the
-derivative's floorplan check failed on them in the release run on commit
-1f44d85 (53.58%). The growth, 0.81 and 0.92 point, stays within the one point
-allowed.
-
-14.10 Power and drop
+13.10 Power and drop
 --------------------
 
 In functional operation the engine is idle, the test inputs are constant and
@@ -1834,11 +1839,11 @@ its own power-grid analysis, fed at every TopMetal1 strap. The same analysis
 on the workload's activity gives the functional drop beside it. The drop is
 held to 3% of each rail.
 
-14.11 Verification
+13.11 Verification
 ------------------
 
 The model gives the register-visible outcome of a test from the algorithm of
-section 14.2, and the ``ahb`` and ``config`` cases of the testbench run
+section 13.2, and the ``ahb`` and ``config`` cases of the testbench run
 fault-free and diagnostic tests, writes during a test, starts during and
 between events, a configuration update during a test, the duration of a test
 read from ``STATUS``, and the events after a test, on both levels.
@@ -1863,154 +1868,32 @@ Second start, compute reset, fabric    Both levels
 reset during and after a test
 =====================================  ========================================
 
-15 Area recovery
-================
+14 Revisions
+============
 
-15.1 Starting point
--------------------
+The releases are given in the following table. Each was signed off by a
+release run, whose record names its commit.
 
-The outlines were sized for a starting utilization of 53% (section 9.1). With
-release 1.2's change, the speed grade and the memory test, ``balkhash_tmu``
-grew to 54.27% and ``balkhash_tmu_4way`` to 53.58% (section 14.9), and the
-three-way block draws 36.50 mW on the workload against its 36.6 mW goal.
-Release 1.6 takes both levels back to 53.00% or less in the same outlines,
-with the same pins, clocks, latency, rate and function. Its targets are given
-in the following table. Every other limit and goal of release 1.5 stays, and
-the floorplan check holds both levels to 53.00% with no band.
+=======  =====  ==========================================================================
+Release  IDENT  Change
+=======  =====  ==========================================================================
+1.0      1      First sign-off, ``clk`` at 7.142 ns (140 MHz)
+1.1      1      Sixteen clock gates on groups clocked without need (section 7.3), clock
+                leaves of 200 um
+1.2      2      Overflow flag in bit 65 of the end-of-event record, made as a metal-only
+                change through spare cells (section 11)
+1.3      2      ``clk`` at 6.667 ns (150 MHz), drained-record register,
+                ``s_axis_tready`` from a flop, tree on Metal4 and Metal5, spare flops on
+                the scan chains
+1.4      2      Four-way derivative ``balkhash_tmu_4way`` (section 12)
+1.5      3      Memory built-in self-test on both levels (section 13)
+1.6      3      Lanes, select stage and refit carry differences in place of the
+                segments' fields (sections 4.6 and 5.2), 742 and 960 flops fewer,
+                starting utilization at most 53.00%
+1.7      3      Bit 16 of ``c2_dk``, ``c2_ds``, ``f0_dk``, ``f0_ds`` and ``f0_dz`` removed,
+                each macro on a clock buffer of its own 0.15 ns ahead of its capture flops
+                (section 7.5), where the tree had balanced it 0.2 to 0.3 ns after them
+=======  =====  ==========================================================================
 
-=========================================  ====================  ====================
-Target                                     ``balkhash_tmu``      ``balkhash_tmu_4way``
-=========================================  ====================  ====================
-Starting utilization, counted as in 14.9   at most 53.00%        at most 53.00%
-Power on the workload, typical             at most 35.6 mW       at most 43.53 mW
-=========================================  ====================  ====================
-
-``make area-report`` splits the synthesized netlist, the placed layout and the
-routed layout of a level by unit and by cell class, and lists the flops by
-register, width and stage. Combinational cells carry no hierarchy in the flat
-netlist, so each is counted to the units whose registers it feeds, in equal
-shares. In release 1.5 flops are half of the standard-cell area of the
-synthesized netlist, and each takes 63.5 um2 once swapped for scan, so the
-recovery is made in registers. The report of release 1.5 is kept in
-``runs/area_recovery.rst``.
-
-15.2 Registers removed
-----------------------
-
-Each comparator lane held its own copy of the new segment's fields at C0 and
-C1, and carried the stored segment's fields through C1 and C2, although the
-in-flight carrier already holds the first and the differences and sums
-computed at C0 determine the second. The select stage and the refit carried
-the stored fields on, and the refit held the new fields beside its products
-at F5. The changes in the following table remove these registers.
-
-=======  ==================================================================  =======  =======
-Stage    Change                                                              3 ways   4 ways
-=======  ==================================================================  =======  =======
-C0       The lanes read the in-flight carrier's C0 registers of the new      252      336
-         segment (tag, k, s, z0, vk, vs) in place of copies of their own
-C1       The tag compare and the z0 difference move to C0. Each lane holds   294      392
-         ``tag_equal`` and ``dz`` in place of the new and stored tag and
-         z0, and no longer holds the stored k, s, vk and vs
-C2       Each lane holds ``dk`` and ``ds`` in place of the stored k, s,      102      136
-         z0, vk and vs
-F0       The select stage registers the best pair's ``dk``, ``ds`` and       17       17
-         ``dz`` in place of its stored k, s, z0, vk and vs
-F5       The new k, s, z0, vk and vs are no longer held beside the products  68       68
-Total    Flops                                                               733      949
-Total    Area as scan flops, um2                                             46,546   60,262
-Total    Points of the core                                                  2.14     2.28
-=======  ==================================================================  =======  =======
-
-The stored fields are recovered exactly in the refit's F0 stage, beside the
-leading-zero count, from the registered differences and variance sums, as
-given in the following table. Every difference is the exact 17-bit value of
-section 4.3, and every sum the exact 11-bit value of section 4.5, so each
-recovered field equals the stored field bit for bit.
-
-=================  ==========================================
-Field              Recovered as
-=================  ==========================================
-Stored ``k``       ``k_n - dk``, low 16 bits
-Stored ``s``       ``s_n - ds``, low 16 bits
-Stored ``z0``      ``z0_n - dz``, low 16 bits
-Stored ``vk``      ``vsum_curv - vk_n``, low 10 bits
-Stored ``vs``      ``vsum_slope - vs_n``, low 10 bits
-=================  ==========================================
-
-For a looper link and an overflow single, F3 loads the weights
-``wa = 32768`` and ``wb = 0`` into both channels in place of the computed
-ones. F4 then forms ``k_n * 32768`` and 0, and F5's rounding and saturating
-sum returns ``k_n`` exactly, and likewise ``s_n``, ``z0_n``, ``vk_n`` and
-``vs_n``, so the output register reads F5's sums for every record and the
-new fields need no registers of their own at F5. The stored z0 and both IDs
-stay at F5 for the looper link. The F4 weight registers and the F5 product
-registers then load for every record (their clock gates are enabled by the
-record's valid bit at F3 and at F4), not only for merges.
-
-For a decision other than a merge or looper, the select stage registers the
-differences of way 0, as it registered way 0's stored fields before. For an
-overflow single the fields recovered from them are multiplied by a zero
-weight, and the stored z0 and ID that they give are dropped by the output
-register.
-
-The table counts the register bits of the RTL. Bit 16 of ``f0_dk``,
-``f0_ds`` and ``f0_dz`` is read by nothing, since the recovery keeps the low
-16 bits, and synthesis leaves these bits out, so the synthesized netlist
-loses 742 flops at three ways and 960 at four. The recovery adds five
-subtractors (68 bits) and the choice of the fixed weights, and removes the
-68-bit choice between merged and new fields at F5, the per-lane C0 clock
-gates and the tie cells of the removed flops.
-
-15.3 What stays
----------------
-
-Every unit, macro, lane and refit channel keeps its size and function, and the
-pipeline keeps its stages, its latency of 14 cycles and its rate. Section 5.2's
-table changes only in that C0 also compares the tags and forms ``dz``, and C1
-keeps the squares and the limits. The lanes keep their own copies of the
-active cuts, whose paths into the limit products had 0.29 ns of slack in
-release 1.5 (``runs/stage_slack.rst``, section 2), and the in-flight carrier,
-the write log, the ways and the spare groups are unchanged. Full scan, the
-clock gates and the memory test stay. The changed registers load behind the
-clock gates of their stages, as before. The stage budgets of sections 12.2 and 13.4 are
-those of their releases, with the tag compare at C1.
-
-15.4 Timing
------------
-
-The C0 paths gain the tag compare and the z0 difference, both in parallel with
-the ``dk`` and ``ds`` differences that already set the stage (0.272 ns and
-0.284 ns of slack at sign-off in release 1.5), and the new segment's
-registers of the in-flight carrier now drive every lane over the wire that
-led to the lane copies, with 10 to 17 loads a bit. The C2 path selects 34
-new bits by the best pair (``dk`` and ``ds``), and the registered ``dz``
-hangs 17 loads on the z0 test's path to the decision, whose slack was
-0.130 ns at three ways. The F0 stage gains five
-subtractions in parallel with the leading-zero count, which had 0.69 ns of
-slack. F3 gains the choice of fixed weights beside the choice of the weights
-for a zero variance sum, and F5 loses the choice between the merged and the
-new fields.
-
-15.5 Verification
------------------
-
-The model is unchanged, and every record must stay bit-exact against it on
-both levels. The cases are those of release 1.5, except that the arithmetic
-case ends with pairs one step inside and one step outside each cut in every
-lane. They cover both channels and both signs, bit 4 of the difference at 0
-and at 1, and a small and a large cut, because the earlier cases all passed
-on a copy whose lane 1 inverted bit 4 of ``ds`` in its square. ``make recovery-proof`` proves the changed
-datapath equal to release 1.5's (commit 3d30f25) at three and at four ways,
-for every input sequence with scan enable low, from any state in which the
-paired registers agree (induction over six cycles). The clock gates are
-modelled as enables. Each copy holds the in-flight
-carrier, the lanes, the select stage and the refit, wired as its top wires
-them, and both take the same inputs: the new segment after the hash, the
-captured read data, the phase, the configuration strobe and the active cuts
-and window. Every output is compared in every cycle: the refit's record, the
-decision, the way and write data that the table takes, and the write log.
-Registers of equal name and meaning are paired and proved equal by induction
-over enough cycles that every register of one copy only is reloaded from
-paired ones. ``make recovery-proof-fails`` gives it spoilt copies of the new
-units and sees it fail.
+The ``IDENT`` column gives the version in bits 15:8. The four-way derivative
+reads the same version with ``WAYS`` = 4 in bits 7:0.

@@ -18,7 +18,7 @@ kept in ``runs/area/balkhash_tmu_release_1_5.txt`` and
 the 644,905 um2 of standard cells in the three-way netlist, and 417,020 um2
 once swapped for scan. The lanes held 1,452 flops and the refit 1,358, most
 of them copies of the new segment and of the stored fields carried from C0
-to F5. The changes are those of specification section 15, reviewed in rows
+to F5. The changes are those of specification sections 4.6 and 5.2, reviewed in rows
 R74 to R83 of the design review. ``make area-report-fails`` shows the report
 stopping on an unmapped register, an unknown master, truncated DEF sections,
 a dropped component, an unparsed line and a missing input.

@@ -15,8 +15,8 @@ the latency of 14 cycles and the rate of one segment per two cycles. Release
 1.2's change (bit 65 of the end-of-event record, ``IDENT`` version 2) was
 applied to the RTL, model, tests and design description, and the result was
 found equal to release 1.2's patched copy file for file (``diff -r``, build
-and repository folders aside). The plan of the grade is section 12 of the
-Balkhash-TMU block specification. Its review found eight faults (design
+and repository folders aside). The plan of the grade, written before its layout, is section 8 of this
+record. Its review found eight faults (design
 review rows R38 to R45), and release 1.2's review had left five (R33 to R37).
 
 At 6.667 ns every register path of ``clk`` loses 0.475 ns against release
@@ -185,8 +185,7 @@ Spare flops clocked / on chains         44 / 0                   46 / 46
 Drain, workload and full table          532, 789 cycles          533, 790 cycles
 ======================================  =======================  =======================
 
-The mean insertion misses the plan's 1.50 ns by 0.036 ns (section 12.4 of the
-specification). The slow view's latest register moved to 2.17 ns: the write
+The mean insertion misses the plan's 1.50 ns by 0.036 ns (section 8 of this record). The slow view's latest register moved to 2.17 ns: the write
 data registers of way 2 behind their gate, whose subtree runs along the macro
 row, where the tree's wires on Metal4 and Metal5 find little room.
 
@@ -377,3 +376,78 @@ nine report databases ("DRC with the kit's extra rules", section 6).
   gate area of its whole net on Metal3, where only 0.3146 of 1.3546 um2 is
   reached by then (review row R46); the views of the release run on
   commit 8bf1cba keep the figure of each layer.
+
+8 Plan of the grade
+===================
+
+This section is the plan of the grade as the Balkhash-TMU block
+specification gave it before the layout (its section 12). What the plan
+settled is now in the specification's sections on the parts: the clock in
+section 7.1, the clock tree in 7.5, the ports in 10.1, the crossings in 10.2,
+the stage budgets in 10.5 and hold in 10.6, the ready flop in 5.1 and the
+drained-record register in 5.4. The projections below are estimates, made
+from release 1.2's routed sign-off before the grade was synthesized, placed
+and clocked anew, and the stage slack table of the grade replaced them.
+
+Against release 1.2 every register path of ``clk`` loses 7.142 - 6.667 =
+0.475 ns. The following table gives each stage's worst setup slack in release
+1.2's routed sign-off at the slow corner (stage slack table of release 1.2)
+and the same slack less 0.475 ns, which is what the stage keeps at 6.667 ns
+with the same logic, wires and clock tree. Every other stage kept more than
+0.6 ns at 6.667 ns, and the reset recovery paths 0.775 ns.
+
+=========  ====  ==================================  =============  =============  =====================================
+Stage      Edge  Work                                1.2, 7.142 ns  At 6.667 ns    Plan
+=========  ====  ==================================  =============  =============  =====================================
+I1         1     Center products                     0.819          0.344          repair
+I2         2     Read address at the macro inputs    0.937          0.462          repair
+CAP        4     Read data at the macro pins         0.679          0.204          clock tree
+C0         5     Patch, differences, variance sums   0.634          0.159          repair, clock tree
+C1         6     Squares, limits, tag compare        0.708          0.233          repair
+C2         7     Pass tests, best pair, decision     0.846          0.371          repair
+F1         9     ``t``                               0.793          0.318          repair
+F2         10    ``y1``                              0.902          0.427          repair
+F3         11    Weights                             0.623          0.148          repair, clock tree
+F4         12    Weighted products                   0.565          0.090          repair, clock tree
+OUT        14    Output register                     0.371          -0.104         drained record register
+Control    -     Sequencer, drain, configuration     0.784          0.309          repair
+Counters   -     Event counters                      1.008          0.533          none
+=========  ====  ==================================  =============  =============  =====================================
+
+OUT's worst path in release 1.2 ran from the valid bit of a way's captured
+read data at the macro rows, through the choice of the next drained record
+and the output register's data multiplexer, to ``m_axis_tdata`` at the north
+edge, across the whole block. ``s_axis_tready`` was a gate of
+``input_enable``, ``held`` and ``phase``, whose nets run across the block,
+and took 4.246 ns from the clock pin to the port. The hand-off check of the
+stream budgets from the clock pin only noted a miss in release 1.2.
+
+
+Release 1.2's tree reached the logic's registers 1.48 to 1.84 ns after the
+clock pin at the slow corner (mean 1.60 ns), over 8 to 9 levels of buffers and
+clock gates, with 0.19 ns of skew by the tree builder's estimate. The
+insertion costs each path the 5% derates on the launch and capture branches
+below their common point, which with the clock gates' level as the usual
+common point is about 0.08 ns, and the skew between launch and capture adds to
+it directly: the first layout at 6.667 ns with release 1.2's tree settings had
+its worst path launched 0.17 ns after its capture. The insertion is also the
+time by which the chip must bring ``clk`` to the block ahead of its neighbours
+for the port budgets to hold as sign-off counts them.
+
+The target of the grade is a mean insertion of at most 1.50 ns to the
+registers of ``clk`` at the slow corner in sign-off, a tenth less than release
+1.2's at a period a fifteenth shorter, and a skew by the tree builder of at
+most 0.10 ns, half of release 1.2's. The tree is built on Metal4 and Metal5,
+with the tree builder's skew bound at 0.10 ns. The flow's wire estimates give
+these layers about a quarter of the lower layers' resistance, and the kit's
+technology LEF gives Metal2 to Metal5 one sheet resistance, so the target is
+judged on sign-off's extracted clock latency only. The root stays at the pin on the west edge (the pins are fixed),
+and the leaf span stays at 200 um with clusters of at most 8 sinks, the fanout
+limit. The clock power must not rise per cycle.
+
+Release 1.2 padded every end within the hold margin further at each repair
+stage, so each stage after routing added about 1,000 hold cells on scan and
+data inputs that already met it (2,100 cells at release 1.1). The plan
+limited the padding to the ends that miss the margin. The plan's bound on the
+crossings, 6.4 ns, was replaced by 6.0 ns after review row R43, so that both
+handshake wires fit 12.15 ns.

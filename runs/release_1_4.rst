@@ -10,7 +10,7 @@ Balkhash-TMU release 1.4
 =========
 
 Release 1.4 adds ``balkhash_tmu_4way``, the four-way derivative (Balkhash-TMU
-block specification, section 13), beside ``balkhash_tmu``, which keeps release
+block specification, section 12), beside ``balkhash_tmu``, which keeps release
 1.3's routed database. ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 clone of commit 1439063 beside the locked files built both levels to GDS and
 gave SIGNOFF PASS on each, 30 checks passed with the record (21 of 21), and

@@ -9,7 +9,7 @@ Balkhash-TMU release 1.5
 1 Release
 =========
 
-Release 1.5 adds the memory test of section 14 of the Balkhash-TMU block
+Release 1.5 adds the memory test of section 13 of the Balkhash-TMU block
 specification to both levels. ``make signoff SIGNOFF_FLAGS=--release`` on a
 clean clone of commit 1f44d85 beside the locked files built both levels to
 GDS and gave SIGNOFF PASS on each: 30 checks passed with the lock compared
@@ -52,7 +52,7 @@ maps and pictures were made from the release run's databases.
 2 Design and verification
 =========================
 
-The plan is section 14 of the Balkhash-TMU block specification. An
+The plan is section 13 of the Balkhash-TMU block specification. An
 independent review of the plan, worked case by case before the RTL, found
 fifteen faults (review rows R59 to R73, one serious: a new start after a
 fabric reset could have taken the earlier test's acknowledge). Each row names
@@ -193,8 +193,8 @@ The repeat on a second clean clone of 1f44d85 gave the same two databases,
 SIGNOFF PASS 30 on both levels and the same verdicts, the same miss included.
 
 The ceilings had left out the tie cells of the test logic's flops without
-reset, so commit bc4d446 corrects them to 54.35% and 53.60% (specification
-section 14.9); nothing else changed. The floorplan check on the release
+reset, so commit bc4d446 corrects them to 54.35% and 53.60% (specification,
+section 13.9, which from release 1.6 holds both levels to 53.00%); nothing else changed. The floorplan check on the release
 databases with the corrected ceiling passes (53.58% against 53.60%). CI
 (``.ci/run`` with an empty ``HOME`` on a clean clone) passed on bc4d446, 20 of
 20 in 900 s. The release run was then repeated on a clean clone of bc4d446: SIGNOFF PASS

@@ -32,7 +32,7 @@ Routed database        sha256 47cb73227ae21814...          sha256 9acc2e165efa19
 Period, setup slack    6.667 ns, +0.027 ns (+0.099)        6.667 ns, +0.159 ns (+0.103)
 Hold slack             +0.056 ns (+0.055)                  +0.040 ns (+0.047)
 Power, workload        34.83 mW (36.50), target 35.6       42.04 mW (43.53), target 43.53
-Utilization, start     52.14% (54.27%), ceiling 53.00%  51.30% (53.58%), ceiling 53.00%
+Utilization, start     52.14% (54.27%), ceiling 53.00%     51.30% (53.58%), ceiling 53.00%
 Latency, rate          14, 2.0                             14, 2.0
 Drain                  533 on the workload, 529 to 790     533 on the workload, 529 to 1,046
 Synthesized cells      39,755 (40,312)                     44,411 (45,224)
@@ -50,8 +50,9 @@ Mutants                27 of 30, 20 of 20                  27 of 30, 20 of 20
 The area report (``make area-report``, ``runs/area/``) of release 1.5 put
 half of the synthesized standard-cell area in flops, and most of the lanes'
 and the refit's flops in copies of the new segment and of the stored fields
-carried from C0 to F5. Section 15 of the Balkhash-TMU block specification
-removes them: the lanes read the in-flight carrier's C0 registers, the tag
+carried from C0 to F5. The plan of section 7 of this record
+removes them, as sections 4.6 and 5.2 of the Balkhash-TMU block
+specification now describe: the lanes read the in-flight carrier's C0 registers, the tag
 compare and ``dz`` move to C0, the lanes and the select stage carry the
 differences in place of the stored fields, the refit recovers the stored
 fields from the differences at F0, and F3 forces the weights 32768 and 0 for
@@ -88,7 +89,7 @@ extraction and workload activity, and total 36.32, 34.60, 43.38 and
 41.89 mW, a little under sign-off's own figures. The registers account for
 most of the saving. Each lane's C0 clock gate, which clocked only the
 removed copies of the new segment, went with them (3 at three ways, 4 at
-four), as section 15.2 of the specification plans. Every remaining register
+four), as the plan of section 7 plans. Every remaining register
 group keeps its gate.
 The derivative's clock buffers and repair buffers grew slightly with its
 new placement.
@@ -204,3 +205,75 @@ The kit's whole DRC deck with the extra rules ran on both GDS files
 - The two test-logic survivors of release 1.5 stand.
 - Not run, as before: density rules, the inside of the SRAMs, glitch power,
   read-back of the views by a chip flow, the ready proof in mode ``shift``.
+
+7 Plan
+======
+
+This section is the plan of the area recovery as the Balkhash-TMU block
+specification gave it before the layout (its section 15). The design that it
+settled is in the specification's sections 4.6, 5.2 and 9.1, and its proof in
+section 8.2. With release 1.2's change, the speed grade and the memory test,
+``balkhash_tmu`` had grown to 54.27% starting utilization and
+``balkhash_tmu_4way`` to 53.58%, and the three-way block drew 36.50 mW on the
+workload against its 36.6 mW goal (release run of release 1.5, commit
+bc4d446). The targets of the release are given in the following table. Every
+other limit and goal of release 1.5 stayed.
+
+=========================================  ====================  ====================
+Target                                     ``balkhash_tmu``      ``balkhash_tmu_4way``
+=========================================  ====================  ====================
+Starting utilization                       at most 53.00%        at most 53.00%
+Power on the workload, typical             at most 35.6 mW       at most 43.53 mW
+=========================================  ====================  ====================
+
+Each comparator lane held its own copy of the new segment's fields at C0 and
+C1, and carried the stored segment's fields through C1 and C2, although the
+in-flight carrier already held the first and the differences and sums
+computed at C0 determine the second. The select stage and the refit carried
+the stored fields on, and the refit held the new fields beside its products
+at F5. The changes in the following table removed these registers. The table
+counts the register bits of the RTL of release 1.6 (review row R74).
+
+=======  ==================================================================  =======  =======
+Stage    Change                                                              3 ways   4 ways
+=======  ==================================================================  =======  =======
+C0       The lanes read the in-flight carrier's C0 registers of the new      252      336
+         segment (tag, k, s, z0, vk, vs) in place of copies of their own
+C1       The tag compare and the z0 difference move to C0. Each lane holds   294      392
+         ``tag_equal`` and ``dz`` in place of the new and stored tag and
+         z0, and no longer holds the stored k, s, vk and vs
+C2       Each lane holds ``dk`` and ``ds`` in place of the stored k, s,      102      136
+         z0, vk and vs
+F0       The select stage registers the best pair's ``dk``, ``ds`` and       17       17
+         ``dz`` in place of its stored k, s, z0, vk and vs
+F5       The new k, s, z0, vk and vs are no longer held beside the products  68       68
+Total    Flops                                                               733      949
+Total    Area as scan flops, um2                                             46,546   60,262
+Total    Points of the core                                                  2.14     2.28
+=======  ==================================================================  =======  =======
+
+Bit 16 of ``f0_dk``, ``f0_ds`` and ``f0_dz``, and ``c2_dk[16]`` and
+``c2_ds[16]`` that fed only them, were read by nothing, and synthesis left
+them out, so the synthesized netlist lost 742 flops at three ways and 960 at
+four (review row R75). Release 1.7 removes those bits from the RTL. The
+recovery added five subtractors (68 bits) and the choice of the fixed
+weights, and removed the 68-bit choice between merged and new fields at F5,
+the per-lane C0 clock gates and the tie cells of the removed flops.
+
+The plan's view of the timing, before the layout, was as follows (figures
+from release 1.5's sign-off, estimates for release 1.6).
+
+The C0 paths gain the tag compare and the z0 difference, both in parallel with
+the ``dk`` and ``ds`` differences that already set the stage (0.272 ns and
+0.284 ns of slack at sign-off in release 1.5), and the new segment's
+registers of the in-flight carrier now drive every lane over the wire that
+led to the lane copies, with 10 to 17 loads a bit. The C2 path selects 34
+new bits by the best pair (``dk`` and ``ds``), and the registered ``dz``
+hangs 17 loads on the z0 test's path to the decision, whose slack was
+0.130 ns at three ways. The F0 stage gains five
+subtractions in parallel with the leading-zero count, which had 0.69 ns of
+slack. F3 gains the choice of fixed weights beside the choice of the weights
+for a zero variance sum, and F5 loses the choice between the merged and the
+new fields.
+
+The slack that the layouts reached is in section 3.
