@@ -18,19 +18,16 @@ counters through an AHB-Lite slave on its own clock. The behaviour at the ports
 is given in the Balkhash-TMU interface, and the design in the Balkhash-TMU
 block specification.
 
-The current release of both blocks is release 1.6. Section 13 gives the
-figures that it changed, which replace the older ones in these notes.
-The block was first signed off at release 1.3, the 150 MHz grade of release 1.2.
-Release 1.2's function (bit 65 of the end-of-event record, ``IDENT`` version
-2, section 10) is part of the RTL, and the outline, macros, pins, latency and
-rate are those of release 1.2. The figures of these notes come from the
-release run recorded in "Balkhash-TMU release 1.3": ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, which gave
-SIGNOFF PASS in modes ``func`` and ``shift`` at the slow, typical and fast
-corners, and the project's own checks in the same run. A figure from another
-run names that run. Release 1.2's figures are in "Balkhash-TMU release 1.2",
-release 1.1's in "Balkhash-TMU release 1.1" and release 1.0's in
-"Balkhash-TMU release 1.0".
+The pins, outlines, macros, latency, rate, clocks and register map have
+been the same since release 1.3 (1.4 for the derivative), and the releases
+since then are listed in the Balkhash-TMU block specification, section 14.
+Unless a figure names another run, the figures of these notes come from the
+release run of release 1.6 on commit fadb18d, recorded in "Balkhash-TMU
+release 1.6": ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+that commit, which gave SIGNOFF PASS on both levels in modes ``func`` and
+``shift`` at the slow, typical and fast corners, with the project's own
+checks in the same run. Figures of earlier releases are in their records and
+in "Balkhash-TMU release history".
 
 2 Hand-off views
 ================
@@ -171,10 +168,8 @@ with its own TopMetal2 straps, which cross the block. The macros' array supply
 The static IR drop inside the block is limited to 3% of the supply on each
 rail (36 mV at 1.2 V), measured from the TopMetal1 pins. Sign-off fed each
 strap at its north and south ends only, 3 um inside the strap, and measured
-0.096% on ``VDD`` and 0.087% on ``VSS`` at 35.66 mW (the workload's power at
-the typical corner, release run; release 1.2: 0.079% and 0.076% at 33.45 mW).
-Release 1.5 measured 0.099% at 36.50 mW on the three-way block and 0.107% at
-43.53 mW on the derivative, worst of the two rails. That is the block's share of the chip's budget: the
+0.090% on the worst rail at 34.83 mW, the workload's power at the typical
+corner. That is the block's share of the chip's budget: the
 drop of the chip's grid down to those pins adds to it, so the chip's grid must
 stay within the chip's total limit less the block's share at the block's pins.
 A chip whose TopMetal2 straps cross the block and feed the TopMetal1 straps
@@ -186,33 +181,25 @@ feeds them at one end only would see more, and was not analysed.
 
 Sign-off's power check runs the bench's workload (``+test=workload``, 50.1 us
 with ``clk`` at 6.667 ns and ``hclk`` at 15.15 ns) on the final netlist and
-computes the power at the typical corner with the nominal extraction. Its
-figures in the release run are given in the following table, beside those of
-the earlier releases.
+computes the power at the typical corner with the nominal extraction, at
+150 MHz. Its figures in the release run are given in the following table.
+The goals are 36.6 mW and 44.6 mW (Balkhash-TMU block specification,
+section 9.6).
 
-=============================  ===========  ===========  ===========  ===========
-Figure                         Release 1.0  Release 1.1  Release 1.2  Release 1.3
-=============================  ===========  ===========  ===========  ===========
-Clock (MHz)                    140          140          140          150
-Total (mW)                     40.73        33.18        33.45        35.66
-Macros (mW)                    13.07        13.06        13.06        13.96
-Registers, sequential (mW)     15.40        10.62        10.84        11.65
-Clock network (mW)             8.09         5.78         5.83         5.84
-Combinational logic (mW)       4.17         3.71         3.72         4.21
-Leakage (mW)                   0.01         0.01         0.01         0.01
-Energy of the workload (nJ)    2,185        1,780        1,793        1,787
-=============================  ===========  ===========  ===========  ===========
+=============================  ======================  ======================
+Figure                         ``balkhash_tmu``        ``balkhash_tmu_4way``
+=============================  ======================  ======================
+Total (mW)                     34.83                   42.04
+Macros (mW)                    13.96                   17.82
+Clock network (mW)             5.99                    7.41
+Energy of the workload (nJ)    1,746                   2,108
+=============================  ======================  ======================
 
-At 150 MHz the clock network draws 38.9 pJ a cycle, against 41.6 pJ in
-release 1.2, because the tree runs on Metal4 and Metal5 with a tighter skew
-bound (Balkhash-TMU block specification, section 12.4).
-
-Release 1.5 draws 36.50 mW on the three-way block and 43.53 mW on the
-derivative on the same workload, against goals of 36.6 and 44.6 mW; the
-memory test is idle and its clocks gated in functional operation. A memory
-test accesses every macro in every cycle. On the routed layouts, with the
-activity of a test window simulated on the routed netlist and sign-off's
-typical extraction, the flow's own analysis gives 45.75 mW on the three-way block (35.62 mW in the macros) and 59.05 mW on the derivative (47.49 mW), with a worst drop of 0.046% and 0.034% of the rail, against 36.33 and 43.38 mW and 0.037% and 0.031% for the workload in the same analysis. These figures
+The memory test is idle and its clocks gated in functional operation. A
+memory test accesses every macro in every cycle. On release 1.5's routed
+layouts (release run on commit bc4d446), with the activity of a test window
+simulated on the routed netlist and sign-off's typical extraction, the
+flow's own analysis gave 45.75 mW on the three-way block (35.62 mW in the macros) and 59.05 mW on the derivative (47.49 mW), with a worst drop of 0.046% and 0.034% of the rail, against 36.33 and 43.38 mW and 0.037% and 0.031% for the workload in the same analysis. These figures
 come from OpenROAD's power and power-grid analysis with every TopMetal1 strap
 fed along its length, which reads less drop than sign-off's two feed points a
 strap (0.028% against 0.099% on the workload of the three-way block), so the
@@ -224,8 +211,8 @@ the event counters and the pipeline stages are clocked only when they load
 (Balkhash-TMU block specification, section 7.3), so a fuller input stream
 than the workload's would draw more in the pipeline and the macros, and an
 idle block less. Only the workload was measured. Glitch power is not
-included. The groups behind these figures are in "Power recovery, release
-1.1".
+included. The power of the block by group is written by ``make
+power-groups`` ("Power recovery, release 1.1" gives the method).
 
 5 Clocks and resets
 ===================
@@ -269,14 +256,15 @@ record marks that event's records invalid (Balkhash-TMU interface, section
 2.3).
 
 The clock tree's insertion delay from the ``clk`` pin to the registers is
-0.774 to 2.168 ns in the slow view, 0.528 to 1.473 ns in the typical view and
-0.376 to 1.055 ns in the fast view, read at a clock transition of 0.1 ns
-(``max_clock_tree_path`` and ``min_clock_tree_path`` of the views, release
-run; release 1.2: 0.633 to 1.836, 0.424 to 1.189 and 0.297 to 0.816 ns). The
-mean arrival at the registers of ``clk``, from which sign-off counts the port
-budgets, is 1.536 ns at the slow corner (release 1.2: 1.602 ns). The late end
-is the write data registers of way 2 behind their clock gate, whose subtree
-runs along the macro row. The chip's tree must bring ``clk`` to the block's
+0.650 to 2.003 ns at the slow corner. The mean arrival at the registers of
+``clk``, from which sign-off counts the port budgets, is 1.500 ns at the slow
+corner. The typical and fast views give their spans as the slow one does
+(``max_clock_tree_path`` and ``min_clock_tree_path`` at a clock transition of
+0.1 ns). They were not read for release 1.6, and release 1.3's were 0.528 to
+1.473 ns and 0.376 to 1.055 ns (release run on commit 195d811). From release
+1.7 every macro hangs on a clock buffer of its own ahead of the registers that
+capture its read data (Balkhash-TMU block specification, section 7.5). The
+chip's tree must bring ``clk`` to the block's
 pin early by about the mean arrival against the segment finder's registers,
 as the budgets of section 6 assume. The budgets of the stream ports also hold
 counted from the pin (section 6).
@@ -339,11 +327,15 @@ budgets, at a transition of 0.1 ns and a load of 10 fF, and fails on a port
 that misses in either of two forms. "From pin" is the view's arc plus 2.9 ns,
 the form for a clock that reaches the block's pin and the neighbour's
 registers at once. "From registers" adds the mean clock arrival at the
-registers (1.536 ns, from sign-off's report) to an input's arc and takes it
+registers (1.500 ns, from sign-off's report) to an input's arc and takes it
 from an output's, the form of the block's sign-off. Both are held to 6.667 ns
-less the setup uncertainty, 6.457 ns. Its release-run output is in
-"Balkhash-TMU release 1.3", section 5. The following table gives one input,
-one output, the handshake ports and the tightest port of each kind.
+less the setup uncertainty, 6.457 ns. In the release run of release 1.6 every
+stream port fits in both forms. The tightest input is ``s_axis_tvalid``,
++0.538 ns from the registers, and the tightest output ``m_axis_tdata[25]``,
++1.120 ns from the pin. The following table gives one input, one output, the
+handshake ports and the tightest port of each kind from the release run of
+release 1.3 (commit 195d811, "Balkhash-TMU release 1.3", section 5), whose
+full output was recorded.
 
 .. list-table::
    :header-rows: 1
@@ -392,12 +384,11 @@ one output, the handshake ports and the tightest port of each kind.
      - 3.913
      - 2.544
 
-Every stream port fits in both forms. ``s_axis_tready`` is driven by a flop of
-its own, fixed under its pin (Balkhash-TMU interface, section 2.1), and keeps
-+1.525 ns from the pin, where release 1.2 missed by 0.214 ns. Counted with the
-latest register's insertion (2.168 ns) instead of the mean, ``s_axis_tvalid``
-would miss by 0.150 ns: a chip that times the block's inputs against its
-latest registers must allow for that.
+``s_axis_tready`` is driven by a flop of its own, fixed under its pin
+(Balkhash-TMU interface, section 2.1). Counted with the latest register's
+insertion (2.168 ns in release 1.3) instead of the mean, ``s_axis_tvalid``
+missed by 0.150 ns, so a chip that times the block's inputs against its
+latest registers must allow for the spread of section 5.
 
 7 AHB-Lite writes are word writes
 =================================
@@ -414,25 +405,13 @@ either.
 8 Scan and test mode
 ====================
 
-Full scan covers every flop of both clock domains, 6,410 scan flops in eight
-chains from ``scan_in[i]`` to ``scan_out[i]``, the 46 spare flops included. A
-compute and a fabric reset must follow a scan test before functional use.
-Chains 0 to 6 are on ``clk`` and chain 7 on ``hclk``, so no chain crosses the
-domains. The chain lengths, which ``make scan-sim`` shifted end to end through
-the routed netlist in the release run, are given in the following table.
-
-=======  ======  ======
-Chain    Clock   Flops
-=======  ======  ======
-0        clk     857
-1        clk     860
-2        clk     860
-3        clk     860
-4        clk     860
-5        clk     860
-6        clk     853
-7        hclk    400
-=======  ======  ======
+Full scan covers every flop of both clock domains in eight chains from
+``scan_in[i]`` to ``scan_out[i]``, the 46 spare flops included. A compute and
+a fabric reset must follow a scan test before functional use. Chains 0 to 6
+are on ``clk`` and chain 7 on ``hclk``, so no chain crosses the domains.
+``make scan-sim`` shifted every chain end to end through the routed netlist
+of the three-way block in the release run, with 772 to 778 flops in each of
+chains 0 to 6 and 426 in chain 7.
 
 In test mode ``test_mode`` is high, which bypasses the reset synchronizer so
 that ``rst_n`` controls every compute flop directly. ``scan_en`` selects shift
@@ -455,11 +434,10 @@ are tested by the block's own memory test (section 12).
 ==========================================
 
 The block keeps the following margins at sign-off (release run): worst setup
-slack +0.148 ns at 6.667 ns, slow corner, 5% on-chip variation, worst hold
-slack +0.031 ns over both modes and all three corners, and an IR drop of
-0.096% against the 3% allowed. Release 1.2 had +0.372 ns at 7.142 ns and
-+0.077 ns. The
-chip's timing of the block must use the views of section 2 with the
+slack +0.027 ns at 6.667 ns, slow corner, 5% on-chip variation, on the macro
+read path into the capture registers, worst hold slack +0.056 ns over both
+modes and all three corners, and an IR drop of 0.090% against the 3% allowed.
+The derivative keeps +0.159 ns and +0.040 ns. The chip's timing of the block must use the views of section 2 with the
 uncertainties of section 5.
 
 The sign-off run did not check:
@@ -467,12 +445,11 @@ The sign-off run did not check:
 * the inside of the SRAM macros, which DRC and LVS take as black boxes;
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
-  10,000 cells. They ran in a run of their own on the routed layouts of
-  releases 1.0, 1.1 and 1.2 ("DRC with the kit's extra rules"), and on
-  release 1.3's GDS as that record's section 6 gives;
-* 516 of 20,565 compare points of the RTL against the routed netlist,
-  among them the lanes' squares, which rest on 20,000 random cycles rather
-  than a proof;
+  10,000 cells. They ran in a run of their own on both GDS files of release
+  1.6, 862 rules with no marker ("DRC with the kit's extra rules", section 7);
+* 516 of 20,565 compare points of the RTL against the routed netlist of
+  release 1.3, among them the lanes' squares, which rested on 20,000 random
+  cycles rather than a proof (later releases were not counted so);
 * glitch power, since the power figure comes from activity without cell
   delays;
 * the antenna ratio of nets that cross the block's edge (section 3.1), and the
@@ -485,18 +462,20 @@ Release 1.2 added one field and one version to the ports' behaviour, and
 release 1.3 keeps both. Bit 65 of the end-of-event record is 1 when at least
 one overflow record (bit 116 set) left the block during the event, for every
 way an event ends, and a compute reset clears it (Balkhash-TMU interface,
-section 3.3). ``IDENT`` reads 0x544D0203: bits 15:8, the version, read 2,
-against 1 in release 1.1. Release 1.3 adds nothing at the ports. A drain takes
-one cycle more than in release 1.2 (533 cycles in the workload, 790 with every
-way full, against bounds of 560 and 832).
+section 3.3). ``IDENT`` reads 0x544D0303 on the three-way block: bits 15:8,
+the version, read 3 from release 1.5, 2 in releases 1.2 to 1.4 and 1 before.
+A drain takes 533 cycles in the workload and 790 with every way full, against
+bounds of 560 and 832.
 
 The base layers hold 56 groups of spare cells for later changes in metal
 (Balkhash-TMU block specification, section 11). The spares still free are
 listed by group, with each group's position and its flop's clock, in
 "Balkhash-TMU spare map", which ``make spare-map`` writes from the routed
-layout, and which is where the next change starts. Free in all: 46 flops, 112
-NAND2, 112 NOR2, 112 inverters, 56 AOI21, 56 OAI21, 56 MUX2, 56 XOR2, 56
-buffers, 56 delay cells and 56 diodes. A spare is free while its inputs are on
+layout from the release databases, and which is where the next change
+starts. In release 1.3's routed layout (release run on commit 195d811) 46
+flops, 112 NAND2, 112 NOR2, 112 inverters, 56 AOI21, 56 OAI21, 56 MUX2, 56
+XOR2, 56 buffers, 56 delay cells and 56 diodes were free, and the groups have
+kept their number and content since. A spare is free while its inputs are on
 its group's tie nets, ``spare_G_low`` and ``spare_G_high``. The spare flops
 are on the scan chains, so a flop that a change takes keeps its scan path. A
 spare flop on a gated leaf runs only while that gate is open.
@@ -507,15 +486,14 @@ spare flop on a gated leaf runs only while that gate is open.
 ``balkhash_tmu_4way`` is a hard macro of its own for sector groups of higher
 occupancy: the same block with four ways per bucket, eight SRAM macros, four
 comparator lanes and 1,024 segments of capacity (Balkhash-TMU block
-specification, section 13). Its ports, their order and edges, the register
+specification, section 12). Its ports, their order and edges, the register
 map, the latency of 14 cycles, the rate of one segment per two cycles, the
 clocks, the modes, the port budgets, the scan ports and the supply scheme are
 those of ``balkhash_tmu``, and sections 2 to 10 apply to it with the figures
 below. Its hand-off views are built by ``make handoff
 LEVEL=balkhash_tmu_4way`` into ``build/4way/handoff/`` and carry the name
-``balkhash_tmu_4way``. The figures come from the derivative's sign-off on its
-routed database (sha256 4a38aa00747050c3...), recorded in "Balkhash-TMU
-release 1.4".
+``balkhash_tmu_4way``. The figures come from the release run of release 1.6
+(routed database sha256 9acc2e165efa19fe...) where a row names no other run.
 
 The differences that the chip sees are given in the following table.
 
@@ -525,18 +503,19 @@ Item                                ``balkhash_tmu``            ``balkhash_tmu_4
 Die                                 1,886.40 x 1,186.92 um      2,078.40 x 1,307.88 um
 Macros inside                       6                           8
 Ways, capacity                      3, 768 segments             4, 1,024 segments
-``IDENT``                           0x544D0203                  0x544D0204
+``IDENT``                           0x544D0303                  0x544D0304
 Drain, at most two per bucket       560 cycles (533 measured)   560 cycles (533 measured)
 Drain, full table                   832 cycles (790 measured)   1,088 cycles (1,046 measured)
-Power on the workload, typical      35.66 mW                    43.51 mW
-Clock network power                 5.84 mW                     7.25 mW
-Macro power                         13.96 mW                    17.83 mW
-Mean ``clk`` insertion, slow        1.536 ns                    1.626 ns
-Static IR drop, worst rail          0.096%                      0.116%
+Power on the workload, typical      34.83 mW                    42.04 mW
+Clock network power                 5.99 mW                     7.41 mW
+Macro power                         13.96 mW                    17.82 mW
+Mean ``clk`` insertion, slow        1.500 ns                    1.546 ns
+``clk`` insertion, slow, span       0.650 to 2.003 ns           0.814 to 1.839 ns
+Static IR drop, worst rail          0.090%                      0.120%
 Supply straps, each net             31 at 60 um                 34 at 60 um
 North pin pitch                     6.72 um                     7.68 um
 ``m_axis_tvalid`` pin, x            1,820.16 um                 2,040.00 um
-Scan chains, flops                  6,410 in 8 chains           7,215 in 8 chains
+Registers, synthesized              5,814                       6,416
 Spare groups                        56                          68
 ==================================  ==========================  ==========================
 
@@ -551,9 +530,9 @@ drain of a full table takes 256 cycles more. Software tells the two blocks
 apart by ``IDENT`` bits 7:0. With at most n segments in any bucket a drain
 takes at most 256 x max(2, n) + 64 cycles.
 
-The tightest stream port counted from the clock pin is ``m_axis_tlast``, with
-+0.280 ns against its 2.9 ns budget, and the insertion at the slow corner
-spans 0.849 to 1.831 ns (hand-off port budget check). The derivative's
+The derivative's tightest stream input is ``s_axis_tvalid``, +0.605 ns from
+the registers, and its tightest output ``m_axis_tdata[11]``, +0.838 ns from
+the clock pin (hand-off port budget check). The derivative's
 spare cells are listed in its own spare map, "Balkhash-TMU spare map, four-way
 derivative".
 
@@ -601,47 +580,11 @@ A fault-free block reads ``MBIST_RESULT`` = 0x1 and every ``MBIST_MACRO_i`` =
 0. With the diagnostic setting every macro of a fault-free block fails at the
 chosen address in element 1, which a tester can use to check the fail path.
 The elements are numbered as in the Balkhash-TMU block specification, section
-14.2. A compute reset during a test runs it again after the clearing, and a
+13.2. A compute reset during a test runs it again after the clearing, and a
 fabric reset drops its result (the Balkhash-TMU interface, section 10.2, gives
 these cases). After a failed test the table holds what the faulty macro
 keeps, so the block's records are not to be trusted until it is replaced.
 
 A test accesses every macro in every cycle, so it draws more power than the
-workload. Its power and static drop on the routed layout are in the release
-record and in section 4.
-
-
-13 Release 1.6
-==============
-
-Release 1.6 removes registers inside the comparator lanes, the select stage
-and the refit of both blocks (Balkhash-TMU block specification, section 15).
-Nothing changes at the ports: the pins and their places, the outlines, the
-macros, the register map and ``IDENT``, the latency, the rate, the drain
-bounds, the clocks, the modes and the memory test are those of release 1.5,
-and the records are bit-exact against release 1.5's for every input. The
-figures of the hand-off views change, and the values of sections 4, 8 and 11
-are replaced by those of the following table, from the release run on commit
-fadb18d recorded in "Balkhash-TMU release 1.6" (release 1.5 in brackets).
-
-==================================  ===========================  ===========================
-Figure                              ``balkhash_tmu``             ``balkhash_tmu_4way``
-==================================  ===========================  ===========================
-Power on the workload, typical      34.83 mW (36.50)             42.04 mW (43.53)
-Clock network power                 5.99 mW                      7.41 mW
-Macro power                         13.96 mW                     17.82 mW
-Setup slack, slow corner            +0.027 ns (+0.099)           +0.159 ns (+0.103)
-Hold slack, all corners             +0.056 ns (+0.055)           +0.040 ns (+0.047)
-Mean ``clk`` insertion, slow        1.500 ns (1.534)             1.546 ns (1.521)
-``clk`` insertion, slow, span       0.650 to 2.003 ns            0.814 to 1.839 ns
-Static IR drop, worst rail          0.090% (0.099%)              0.120% (0.107%)
-Tightest stream input               ``s_axis_tvalid``, +0.538    ``s_axis_tvalid``, +0.605
-                                    ns from the registers        ns from the registers
-Tightest stream output              ``m_axis_tdata[25]``,        ``m_axis_tdata[11]``,
-                                    +1.120 ns from the pin       +0.838 ns from the pin
-Registers                           5,814 (6,556)                6,416 (7,376)
-==================================  ===========================  ===========================
-
-The spare groups keep their number and content. Their places and the free
-cells of the release databases are in the spare maps, "Balkhash-TMU spare
-map" and "Balkhash-TMU spare map, four-way derivative".
+workload. Its power and static drop on the routed layout are given in
+section 4.1.
