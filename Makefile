@@ -436,3 +436,12 @@ recovery-proof-fails:
 	    [ "$$(cat build/formal/recovery_fails_$$ways.rc)" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+# Every cited section of the specification and integration notes exists
+.PHONY: section-citations section-citations-fails
+
+section-citations:
+	scripts/section_citations.py
+
+section-citations-fails:
+	scripts/section_citations_fails.sh build/section_citations_fails
