@@ -48,15 +48,16 @@ README's older form with the file name. A bare "section N" counts in the
 specification and the integration notes as a citation of the document
 itself, and in the design review as one of the specification, as its opening
 says, unless another document's name or a quoted record title stands just
-before it. On commit of this record it printed 225 citations, none to a
-missing section.
+before it. Before this record was added it printed 225 citations, none to
+a missing section, and with it 233, the record's own quoted lines among
+them.
 
 .. code-block:: text
 
    doc/specification.rst:1063: specification section 7.5: Clock tree
    doc/interface.rst:69: specification section 5.1: Slots and input
    runs/release_1_5.rst:197: specification section 13.9: Area
-   section_citations: 225 citations, 0 of them to a missing section
+   section_citations: 233 citations, 0 of them to a missing section
 
 ``make section-citations-fails`` copies the tracked files, drops the heading
 of section 10.3 from the copy of the specification, and passes only if the
