@@ -210,7 +210,7 @@ OWN_CHECKS   = check-floorplan check-macro-clocks check-macro-clocks-fails scan-
 
 # Proofs and memory test simulations on the RTL, both levels in each
 RTL_CHECKS   = ready-proof ready-proof-fails select-proof select-proof-fails memory-test-sim memory-test-sim-fails \
-               recovery-proof recovery-proof-fails
+               recovery-proof recovery-proof-fails recip-proof recip-proof-fails
 
 # Both levels, then the checks on the RTL
 signoff:
@@ -253,6 +253,14 @@ select-proof:
 	scripts/select_proof.sh build/formal/select
 select-proof-fails:
 	scripts/select_proof.sh build/formal/select_fails fails
+
+# Bits 0 to 5 of the reciprocal's Newton product held at 0, an unbounded
+# proof on the RTL, and the same proof seen to fail with y0 odd
+.PHONY: recip-proof recip-proof-fails
+recip-proof:
+	$(PINNED) scripts/recip_proof.sh build/formal/recip
+recip-proof-fails:
+	$(PINNED) scripts/recip_proof.sh build/formal/recip_fails fails
 
 # Spare cells still free in the routed layout
 .PHONY: spare-map
