@@ -247,7 +247,8 @@ ready-proof-fails:
 	scripts/ready_proof.sh build/formal/ready_fails fails
 
 # The derivative's parallel best-pair choice against the serial scan, proved
-# on the RTL at four ways, and seen to fail on a spoilt copy
+# on the RTL at four ways with the clock gates as load enables, and seen to
+# fail on a spoilt tie and a spoilt gate enable
 .PHONY: select-proof select-proof-fails
 select-proof:
 	scripts/select_proof.sh build/formal/select

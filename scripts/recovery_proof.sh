@@ -109,49 +109,11 @@ spoil() {
 # ----------------------------------------------------------------------------
 
 # The solver takes every register as loading on every step, so a gated clock
-# would be lost: each gate becomes the enable of the registers it clocks,
-# which load on the same edges, as the gate latches its enable while the
-# clock is low.
+# would be lost: each gate becomes the enable of the registers it clocks
+# (scripts/gate_enables.awk), which load on the same edges, as the gate
+# latches its enable while the clock is low.
 enables() {
-    awk '
-    $1 == "tmu_clock_gate" && match($0, /\.gated_clk\([a-z0-9_]+\)\);/) {
-        gated = substr($0, RSTART + 11, RLENGTH - 14)
-        enable = $0
-        sub(/^.*\.enable\(/, "", enable)
-        sub(/\), *\.test_enable\(scan_en\).*$/, "", enable)
-        indent = $0
-        sub(/[^ ].*$/, "", indent)
-        print indent "wire " gated "_enable = (" enable ") || scan_en;"
-        gates[gated] = 0
-        next
-    }
-    /always @\(posedge [a-z0-9_]+_clk[) ]/ {
-        name = $0
-        sub(/^.*posedge /, "", name)
-        sub(/[) ].*$/, "", name)
-        if (name in gates) {
-            gates[name]++
-            if ($0 ~ /or negedge rst_n\)/) {
-                sub("posedge " name, "posedge clk")
-                pending = name
-            } else {
-                sub("posedge " name "\\)", "posedge clk) if (" name "_enable)")
-            }
-        }
-    }
-    pending != "" && /end else begin/ {
-        sub(/end else begin/, "end else if (" pending "_enable) begin")
-        pending = ""
-    }
-    { print }
-    END {
-        if (pending != "")
-            print "// unused gate " pending
-        for (name in gates)
-            if (gates[name] == 0)
-                print "// unused gate " name
-    }
-    ' "$1.rtl" > "$1"
+    awk -f scripts/gate_enables.awk "$1.rtl" > "$1"
     if grep -q 'tmu_clock_gate\|unused gate' "$1" || grep 'posedge' "$1" | grep -qv 'posedge clk[) ]'; then
         fail "the clock gates of $1 did not all become enables"
     fi
