@@ -210,7 +210,7 @@ OWN_CHECKS   = check-floorplan check-macro-clocks check-macro-clocks-fails scan-
 
 # Proofs and memory test simulations on the RTL, both levels in each
 RTL_CHECKS   = ready-proof ready-proof-fails select-proof select-proof-fails memory-test-sim memory-test-sim-fails \
-               recovery-proof recovery-proof-fails recip-proof recip-proof-fails
+               recovery-proof recovery-proof-fails recip-proof recip-proof-fails launch-gate-proof launch-gate-proof-fails
 
 # Both levels, then the checks on the RTL
 signoff:
@@ -262,6 +262,15 @@ recip-proof:
 	$(PINNED) scripts/recip_proof.sh build/formal/recip
 recip-proof-fails:
 	$(PINNED) scripts/recip_proof.sh build/formal/recip_fails fails
+
+# The memory test's launch gate on the inverted clock against the module as
+# written, at every output in mode func, and the same proof seen to fail
+# without the clock and reset rules and with the gate always enabled
+.PHONY: launch-gate-proof launch-gate-proof-fails
+launch-gate-proof:
+	$(PINNED) scripts/launch_gate_proof.sh build/formal/launch_gate
+launch-gate-proof-fails:
+	$(PINNED) scripts/launch_gate_proof.sh build/formal/launch_gate_fails fails
 
 # Spare cells still free in the routed layout
 .PHONY: spare-map
