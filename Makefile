@@ -251,9 +251,9 @@ ready-proof-fails:
 # fail on a spoilt tie and a spoilt gate enable
 .PHONY: select-proof select-proof-fails
 select-proof:
-	scripts/select_proof.sh build/formal/select
+	$(PINNED) scripts/select_proof.sh build/formal/select
 select-proof-fails:
-	scripts/select_proof.sh build/formal/select_fails fails
+	$(PINNED) scripts/select_proof.sh build/formal/select_fails fails
 
 # Bits 0 to 5 of the reciprocal's Newton product held at 0, an unbounded
 # proof on the RTL, and the same proof seen to fail with y0 odd
