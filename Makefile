@@ -210,7 +210,7 @@ OWN_CHECKS   = check-floorplan check-macro-clocks check-macro-clocks-fails scan-
 
 # Proofs and memory test simulations on the RTL, both levels in each
 RTL_CHECKS   = ready-proof ready-proof-fails select-proof select-proof-fails memory-test-sim memory-test-sim-fails \
-               recovery-proof recovery-proof-fails
+               recovery-proof recovery-proof-fails recip-proof recip-proof-fails launch-gate-proof launch-gate-proof-fails
 
 # Both levels, then the checks on the RTL
 signoff:
@@ -247,12 +247,30 @@ ready-proof-fails:
 	scripts/ready_proof.sh build/formal/ready_fails fails
 
 # The derivative's parallel best-pair choice against the serial scan, proved
-# on the RTL at four ways, and seen to fail on a spoilt copy
+# on the RTL at four ways with the clock gates as load enables, and seen to
+# fail on a spoilt tie and a spoilt gate enable
 .PHONY: select-proof select-proof-fails
 select-proof:
-	scripts/select_proof.sh build/formal/select
+	$(PINNED) scripts/select_proof.sh build/formal/select
 select-proof-fails:
-	scripts/select_proof.sh build/formal/select_fails fails
+	$(PINNED) scripts/select_proof.sh build/formal/select_fails fails
+
+# Bits 0 to 5 of the reciprocal's Newton product held at 0, an unbounded
+# proof on the RTL, and the same proof seen to fail with y0 odd
+.PHONY: recip-proof recip-proof-fails
+recip-proof:
+	$(PINNED) scripts/recip_proof.sh build/formal/recip
+recip-proof-fails:
+	$(PINNED) scripts/recip_proof.sh build/formal/recip_fails fails
+
+# The memory test's launch gate on the inverted clock against the module as
+# written, at every output in mode func, and the same proof seen to fail
+# without the clock and reset rules and with the gate always enabled
+.PHONY: launch-gate-proof launch-gate-proof-fails
+launch-gate-proof:
+	$(PINNED) scripts/launch_gate_proof.sh build/formal/launch_gate
+launch-gate-proof-fails:
+	$(PINNED) scripts/launch_gate_proof.sh build/formal/launch_gate_fails fails
 
 # Spare cells still free in the routed layout
 .PHONY: spare-map
