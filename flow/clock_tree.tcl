@@ -26,29 +26,216 @@ estimate_parasitics -placement
 # lower layers'. With the skew bound at 0.10 ns this took the insertion at
 # the slow corner from 1.59-1.76 ns to 1.21-1.32 ns by the tree builder's
 # estimate, for about 400 more buffers and less clock power.
-# A macro's test clock pin shares the net of its functional one. It is taken
-# off for the build and joined to its functional pin's leaf net after it, so
-# both pins have one wire.
-set test_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set test_pin [$inst findITerm A_BIST_CLK]
-    if {$test_pin eq "NULL"} continue
-    lappend test_clock_pins $inst
-    $test_pin disconnect
+# The macros' clock pins are taken off for the build and hung on the built
+# tree at a planned arrival (below). Balanced by the tree builder, each macro
+# clock came 0.2 to 0.3 ns after the flops that capture its read data, which
+# cost the read path that much.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set clock_net [[$inst findITerm A_CLK] getNet]
+    lappend macros $inst $clock_net
+    foreach pin {A_CLK A_BIST_CLK} { [$inst findITerm $pin] disconnect }
 }
 
 set cell_options [expr {[llength $cts_cells] ? [list -buf_list $cts_cells] : {}}]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_max_diameter \
     {*}$cell_options {*}$cts_tool_options
 
-foreach inst $test_clock_pins {
-    [$inst findITerm A_BIST_CLK] connect [[$inst findITerm A_CLK] getNet]
-}
-puts "clock_tree: [llength $test_clock_pins] macro test clock pins joined to their A_CLK leaf nets"
-
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock arrival
+# ----------------------------------------------------------------------------
+# Each macro gets a buffer of its own at its clock pin, fed from the net of
+# its clock's tree whose arrival puts both clock pins macro_clock_lead_ns
+# ahead of the earliest flop that captures the macro's read data. An earlier
+# macro clock costs only setup into the macro, which has over 3 ns to spare,
+# and adds to the macro input hold margin.
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Capture flops behind each read data pin, through buffers and inverters
+proc capture_clock_pins {macro} {
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set inst [$load getInst]
+                    set pin [[$load getMTerm] getName]
+                    if {$pin eq "D" && [$inst findITerm CLK] ne "NULL"} {
+                        lappend pins "[$inst getName]/CLK"
+                    } elseif {$pin eq "A" && [[$inst getMaster] getMTermCount] <= 4} {
+                        foreach output [$inst getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Nets of a clock's tree below its root, with their drivers and phase
+proc tree_nets {clock_net} {
+    set nets {}
+    set front [list $clock_net 0]
+    while {[llength $front]} {
+        set next {}
+        foreach {net inverted} $front {
+            if {[$net getName] ne [$clock_net getName]} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} { lappend nets $net $iterm $inverted }
+                }
+            }
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[$load getMTerm] getName] ne "A"} continue
+                set inst [$load getInst]
+                set master [[$inst getMaster] getName]
+                if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet] [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $nets
+}
+
+proc rise_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+set macro_cells [list [[ord::get_db] findMaster $macro_clock_buffer] [[ord::get_db] findMaster $macro_clock_inverter]]
+set reach [expr {$macro_clock_reach_um * $dbu}]
+# One macro buffer to a net, so that no net carries the wire to several
+# macros.
+set index 0
+set feeding {}
+foreach {macro clock_net} $macros {
+    set name [$macro getName]
+    set captures [capture_clock_pins $macro]
+    if {![llength $captures]} { error "clock_tree: no capture flop behind $name" }
+    set earliest [lindex [lsort -real [lmap pin $captures { rise_arrival $pin }]] 0]
+    set target [expr {$earliest - $macro_clock_lead_ns}]
+    lassign [centre [[$macro findITerm A_CLK] getBBox]] pin_x pin_y
+
+    # The buffer sits in the row clear of the macro's halo nearest its clock pin.
+    set box [$macro getBBox]
+    set buffer_x [expr {$pin_x - [[lindex $macro_cells 0] getWidth] / 2}]
+    if {$pin_y > ([$box yMin] + [$box yMax]) / 2} {
+        set buffer_y [expr {[$box yMax] + round(($macro_halo_y + $row_height) * $dbu)}]
+    } else {
+        set buffer_y [expr {[$box yMin] - round(($macro_halo_y + 2 * $row_height) * $dbu)}]
+    }
+
+    # Candidates by the arrival they would give, with a first guess for the
+    # cell and its wire; each is then timed, and the first that lands within
+    # macro_clock_window_ns of the target is kept, else the nearest that is
+    # not late. A net of the inverted phase gets an inverter.
+    set candidates {}
+    foreach {net driver inverted} [tree_nets $clock_net] {
+        if {[llength [$net getITerms]] > $max_fanout || [string match macro_clknet_* [$net getName]]} continue
+        if {[$net getName] in $feeding} continue
+        lassign [centre [[$driver getInst] getBBox]] x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance > $reach} continue
+        set driver_pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        set driver_arrival [expr {$inverted ? [get_property [get_pins $driver_pin] arrival_max_fall] : [rise_arrival $driver_pin]}]
+        set guess [expr {$driver_arrival + 0.12 + 0.0004 * $distance / $dbu}]
+        lappend candidates [list [expr {abs($guess - $target)}] $net $inverted]
+    }
+    if {![llength $candidates]} { error "clock_tree: no net of [$clock_net getName] within reach of $name" }
+
+    set buffer_net [odb::dbNet_create $block macro_clknet_$index]
+    $buffer_net setSigType CLOCK
+    foreach pin {A_CLK A_BIST_CLK} { [$macro findITerm $pin] connect $buffer_net }
+
+    set best ""
+    set tries 0
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 $macro_clock_tries-1] {
+        lassign $candidate guess net inverted
+        set buffer [odb::dbInst_create $block [lindex $macro_cells $inverted] macro_clkbuf_$index]
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        set output [expr {$inverted ? "Y" : "X"}]
+        [$buffer findITerm $output] connect $buffer_net
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [rise_arrival $name/A_CLK]
+        incr tries
+        puts [format "clock_tree:   %s from %s%s: guessed %.3f ns off, timed %.3f ns" $name [$net getName] \
+            [expr {$inverted ? " (inverted)" : ""}] $guess $arrival]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm $output] disconnect
+        odb::dbInst_destroy $buffer
+        if {$arrival > $target + $macro_clock_window_ns || $arrival < $target - $macro_clock_early_ns} continue
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+            set best [list $net $arrival $inverted]
+        }
+        if {abs($arrival - $target) <= $macro_clock_window_ns} break
+    }
+    if {$best eq ""} {
+        error "clock_tree: no net of [$clock_net getName] clocks $name within [expr {-$macro_clock_early_ns}] to +$macro_clock_window_ns ns of its target"
+    }
+    lassign $best net arrival inverted
+    set buffer [odb::dbInst_create $block [lindex $macro_cells $inverted] macro_clkbuf_$index]
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm [expr {$inverted ? "Y" : "X"}]] connect $buffer_net
+    [$buffer findITerm A] connect $net
+    lappend feeding [$net getName]
+    puts [format "clock_tree: %s from %s, %.3f ns against %.3f ns at %d capture flops (target %.3f, %d tried)" \
+        $name [$net getName] $arrival $earliest [llength $captures] $target $tries]
+    incr index
+}
+
+# ----------------------------------------------------------------------------
+# Long clock nets
+# ----------------------------------------------------------------------------
+# A gated tree whose registers spread over the block has nets of up to 0.45 pF
+# of wire. At sign-off the far loads of one saw 0.6 ns of slew and 0.3 ns more
+# delay than its near ones, which the tree's balance had not seen, and which
+# cost the F3 stage 0.1 ns. Clock nets whose pins span more than
+# clock_wide_span_um are routed at double width and spacing on the clock
+# layers, which halves their resistance.
+set wide_layers [string map {- :} $clock_layers]
+create_ndr -name clock_wide -width [list $wide_layers *2] -spacing [list $wide_layers *2]
+set wide 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]] && ![string match macro_clknet_* [$net getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    if {$span <= $clock_wide_span_um} continue
+    assign_ndr -ndr clock_wide -net [$net getName]
+    incr wide
+}
+puts "clock_tree: $wide clock nets span more than $clock_wide_span_um um and get the wide rule"
+
 estimate_parasitics -placement
 report_stage 9_cts_tree
 

@@ -26,12 +26,12 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty_ns + $macro_hold_margin_ns}
 
 remove_fillers
 global_route -start_incremental
-repair_hold $hold_margin_ns
+repair_hold $func_hold_margin_ns
 # Hold padding on the reset tree can push rst_n past its 6.0 ns bound, which
 # only the maximum-delay paths feel at these periods.
 repair_timing -setup -skip_pin_swap -setup_margin $reset_bound_margin_ns
 # That repair may speed up padded paths, so hold is padded again.
-repair_hold $hold_margin_ns
+repair_hold $func_hold_margin_ns
 
 detailed_placement
 global_route -end_incremental

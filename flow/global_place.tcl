@@ -143,6 +143,66 @@ foreach {group test_x target_y pattern} $groups {
 }
 
 # ----------------------------------------------------------------------------
+# Read data flops at their macro pins
+# ----------------------------------------------------------------------------
+# Left to the placer, a flop that captures a macro's read data was drawn up to
+# 0.6 mm from its pin toward the logic it feeds, and the read path lost up to
+# 0.7 ns in the wire. Each is fixed in the free site nearest its A_DOUT pin,
+# in the rows of the macro's channel, before the rest is placed.
+set channel_rows [lsort -integer -index 0 [lmap row $rows { list [lindex [$row getOrigin] 1] $row }]]
+set captured 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set flops [lmap load [[$iterm getNet] getITerms] {
+            expr {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" ? [$load getInst] : [continue]}
+        }]
+        if {[llength $flops] != 1} { error "global_place: [$inst getName]/[[$iterm getMTerm] getName] does not drive one flop" }
+        set flop [lindex $flops 0]
+        set width [[$flop getMaster] getWidth]
+        set height [[$flop getMaster] getHeight]
+        set pin_x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+        set pin_y [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2}]
+        set near_rows [lsort -integer -index 0 [lmap entry $channel_rows {
+            lassign $entry y row
+            set x0 [lindex [$row getOrigin] 0]
+            set x1 [expr {$x0 + [$row getSiteCount] * $site}]
+            expr {$x0 <= $pin_x && $pin_x < $x1 && abs($y - $pin_y) < round($channel_height * $dbu) ? [list [expr {abs($y - $pin_y)}] $row] : [continue]}
+        }]]
+        set placed 0
+        foreach entry $near_rows {
+            set row [lindex $entry 1]
+            lassign [$row getOrigin] row_x0 row_y
+            set row_x1 [expr {$row_x0 + [$row getSiteCount] * $site}]
+            set start [aligned_x $row [expr {$pin_x - $width / 2}]]
+            for {set step 0} {$step < 200 && !$placed} {incr step} {
+                set x [expr {$start + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+                if {$x < $row_x0 || $x + $width > $row_x1} continue
+                set free 1
+                foreach other $occupied {
+                    if {$x < [$other xMax] && $x + $width > [$other xMin] && $row_y < [$other yMax] && $row_y + $height > [$other yMin]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {!$free} continue
+                $flop setOrient [$row getOrient]
+                $flop setLocation $x $row_y
+                $flop setPlacementStatus FIRM
+                lappend occupied [$flop getBBox]
+                set placed 1
+            }
+            if {$placed} break
+        }
+        if {!$placed} { error "global_place: no free site near [$inst getName]/[[$iterm getMTerm] getName]" }
+        incr captured
+    }
+}
+puts "global_place: $captured read data flops fixed at their macro pins"
+
+# ----------------------------------------------------------------------------
 # Channels held to a density
 # ----------------------------------------------------------------------------
 # Where the band over the stack is full, the placer spreads its cells into the

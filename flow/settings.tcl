@@ -111,6 +111,14 @@ set spare_clock_slew_ns  0.10
 set cts_max_skew        0.10
 set cts_max_sink_slew   0.18
 set cts_max_diameter    200.0
+set macro_clock_lead_ns 0.25
+set macro_clock_buffer  sg13g2_buf_8
+set macro_clock_inverter sg13g2_inv_8
+set macro_clock_reach_um 800.0
+set macro_clock_window_ns 0.05
+set macro_clock_early_ns 0.60
+set macro_clock_tries   40
+set clock_wide_span_um  700.0
 set setup_margin_ns     0.05
 set hold_margin_ns      0.1
 set hold_uncertainty_ns 0.05
@@ -148,6 +156,11 @@ set eco_setup_margin_ns  0.15
 set eco_cap_margin       20
 set eco_slew_margin      50
 set shift_hold_margin_ns 0.03
+# At the fast corner sign-off's clock arrivals ran later than the flow's
+# behind long clock nets, by up to 0.19 ns at a capture flop against 0.08 ns
+# at its launch flop, and two scan hops that the flow held at +0.10 ns missed
+# hold at sign-off. The last hold repair aims higher to cover that.
+set func_hold_margin_ns 0.17
 set reset_bound_margin_ns 0.05
 set hold_held_net_um    300.0
 set shift_cross_hold_margin_ns 0.2
