@@ -49,7 +49,7 @@ clock: ['clk', 'hclk']
 control_rule: off
 constants: {scan_en: 0}
 hints: ['in/stages']
-threads: 8
+threads: ${FLOW_THREADS:-8}
 budget_wall_s: 1200
 report_json: 'report.json'
 log_file: 'eqcheck.log'
