@@ -27,7 +27,7 @@ set corner_libs    [dict create \
                $sram_dir/lib/${macro_32}_fast_1p32V_m55C.lib]]
 set sdc_file       constraints/balkhash_tmu.sdc
 set flow_dir       [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : $level_flow_dir}]
-set thread_count   8
+set thread_count   [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*}
 
 # ----------------------------------------------------------------------------
