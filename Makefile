@@ -261,20 +261,21 @@ spare-map: $(FINAL).odb
 
 LEVEL_CHECKS = function place check-floorplan check-floorplan-fails check-guards-fails equiv early
 
+# RTL checks left to make signoff. The recovery proof on its spoilt copies
+# takes longer alone than the 20 minutes that CI aims at.
+CI_SIGNOFF_ONLY = recovery-proof-fails
+
+# Three lanes side by side on eight cores: the RTL checks on two, and each
+# level's checks on three with 3 threads for synthesis, layout and
+# equivalence. Every check is pinned to its lane's cores.
+CI_DIR     = build/ci/lanes
+CI_CORES  ?= $(shell python3 -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:8])))')
+CI_LANES   = "0-1 2 $(filter-out $(CI_SIGNOFF_ONLY),$(RTL_CHECKS))" \
+             "2-4 3 $(addsuffix @balkhash_tmu,$(LEVEL_CHECKS))" \
+             "5-7 3 $(addsuffix @balkhash_tmu_4way,$(LEVEL_CHECKS))"
+
 ci:
-	passed=0; failed=0; \
-	for check in $(RTL_CHECKS); do \
-	    if $(MAKE) $$check; then passed=$$((passed + 1)); \
-	    else echo "ci: $$check failed"; failed=$$((failed + 1)); fi; \
-	done; \
-	for level in $(LEVELS); do \
-	    for check in $(LEVEL_CHECKS); do \
-	        if $(MAKE) $$check LEVEL=$$level; then passed=$$((passed + 1)); \
-	        else echo "ci: $$check of $$level failed"; failed=$$((failed + 1)); fi; \
-	    done; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	scripts/ci_lanes.sh $(CI_DIR) $(CI_CORES) $(CI_LANES)
 
 # ----------------------------------------------------------------------------
 # Sizing trial
