@@ -106,7 +106,7 @@ wait
 total=$(( $(date +%s) - start ))
 
 # Summary in the order the checks were queued
-printf '%-32s %-6s %8s  %-12s %s\n' check status seconds cores threads
+printf '%-40s %-6s %8s  %-16s %s\n' check status seconds cores threads
 passed=0
 failed=0
 while read -r check; do
@@ -115,7 +115,7 @@ while read -r check; do
     else
         status=FAIL seconds=- lane_cores=- threads=-
     fi
-    printf '%-32s %-6s %8s  %-12s %s\n' "$check" "$status" "$seconds" "$lane_cores" "$threads"
+    printf '%-40s %-6s %8s  %-16s %s\n' "$check" "$status" "$seconds" "$lane_cores" "$threads"
     if [ "$status" = PASS ]; then
         passed=$((passed + 1))
     else
