@@ -753,13 +753,22 @@ release.
 
 The macros are not sinks of the tree builder. The flow takes both clock pins
 of every macro, ``A_CLK`` and ``A_BIST_CLK``, off the tree while it is built,
-and then hangs each macro on a clock buffer of its own. That buffer is fed
-from the ``clk`` tree net that puts both the macro's pins a planned 0.15 ns
-ahead of the earliest flop that captures its read data. The macro read path
-of section 10.3 gains that lead. The paths into the macro inputs give it up
-from their setup slack, which the estimate of section 10.4 puts above 4 ns,
-and gain it in hold. ``make check-macro-clocks`` checks the routed layout for
-both pins of every macro on one net.
+and then hangs each macro on a clock buffer of its own (an inverter where the
+net carries the inverted phase). That cell is fed from the ``clk`` tree net,
+one macro to a net, that puts both the macro's pins a planned 0.25 ns ahead of
+the earliest flop that captures its read data, by the flow's estimate after
+the tree is built. A net is taken when it lands within 0.05 ns of that aim,
+else the nearest that is no later than 0.05 ns after it and no earlier than
+0.6 ns before it. Sign-off's lead came within about 0.06 ns of the estimate's.
+The macro read path of section 10.3 gains the lead. The paths into the macro
+inputs give it up from their setup slack, which the estimate of section 10.4
+puts above 4 ns, and gain it in hold. ``make check-macro-clocks`` checks the
+routed layout for both pins of every macro on one net.
+
+A gated tree whose registers spread over the block has nets of up to 0.45 pF
+of wire, whose far loads reach sign-off with up to 0.6 ns of slew. Every clock
+net whose pins span more than 700 um is therefore routed on Metal4 and Metal5
+at double width and spacing.
 
 8 Verification
 ==============
@@ -799,12 +808,19 @@ Target                     Claim                                            Scop
 ``make ready-proof``       ``s_axis_tready`` equals the gate of             Sequencer and input stage, every other
                            ``input_enable``, ``held`` and ``phase`` in      input free, reset at any time, unbounded,
                            every cycle                                      mode ``func``
-``make select-proof``      The derivative's parallel best-pair choice       Select stage at four ways, every register
-                           (section 12.3) selects the lane of the serial    taken as loading in every cycle
-                           scan
+``make select-proof``      The derivative's parallel best-pair choice       Select stage at four ways, clock gates as
+                           (section 12.3) selects the lane of the serial    the load enables of their registers,
+                           scan                                             induction over two cycles
 ``make recovery-proof``    The in-flight carrier, lanes, select stage and   Three and four ways, scan enable low,
                            refit equal release 1.5's (commit 3d30f25)       clock gates as enables, induction over
                                                                             six cycles
+``make recip-proof``       Bits 0 to 5 of the reciprocal's ``y1_product``   Reciprocal unit, unbounded, from any start
+                           are 0, because ``y0`` is a multiple of 64        once an F2 load has followed an F1 load,
+                                                                            and from a start of zeros in every cycle
+``make launch-gate-proof`` The memory test's launch gate on the falling     Crossing unit, both clocks stepped,
+                           edge of ``hclk`` changes no output (a surviving  unbounded, mode ``func``, under the clock
+                           mutant of sign-off's draw)                       periods of section 7.1 and the reset
+                                                                            lengths of section 7.2
 =========================  ===============================================  ==========================================
 
 The recovery proof holds two copies of the in-flight carrier, the lanes, the
@@ -817,9 +833,12 @@ write data that the table takes, and the write log. Registers of equal name
 and meaning are paired and proved equal by induction over enough cycles that
 every register of one copy only is reloaded from paired ones.
 
-Because the select proof takes every register as loading in every cycle, it
-holds for the gated registers only where both copies' gate enables agree,
-which it does not check.
+The select proof and the recovery proof model each clock gate as the load
+enable of the registers it clocks, so a gated register holds while its enable
+is low. The launch gate proof does not hold with the clocks left free: a
+``clk`` that stalls for several ``hclk`` periods lets a capture fall between
+the falling and the rising edge of a launch, so the mutant stays a survivor
+of sign-off's draw, which takes the clocks as free.
 
 9 Floorplan and power
 =====================
@@ -1059,8 +1078,10 @@ derate of the clock paths below their common point. The clock to output of
 5.22 ns is taken from the kit's slow-corner Liberty of the macro at the
 expected clock slew and a light load, and is an estimate until the routed
 sign-off. The capture flops are therefore placed at the macro pins, with no
-logic between. The macro's clock pins are put a planned 0.15 ns ahead of the
-earliest capture flop (section 7.5), which adds that lead to the 0.98 ns.
+logic between: the flow fixes each in the free site of the macro's channel
+nearest its ``A_DOUT`` pin before global placement. The macro's clock pins are
+put a planned 0.25 ns ahead of the earliest capture flop (section 7.5), which
+adds that lead to the 0.98 ns.
 
 10.4 Macro input hold
 ---------------------
@@ -1113,7 +1134,9 @@ of merged tracks, looper links and overflow records, so their latency stays
 Hold must be met by sign-off at every corner in both modes with at least
 +0.017 ns. The flow repairs hold with a margin of 0.1 ns, and 0.15 ns at the
 macro inputs, where sign-off's minimum-RC fast corner reads up to 0.11 ns less
-than the flow. Repair pads only the ends that miss the margin, in the stage
+than the flow. The last functional repair aims at 0.17 ns, because behind
+long clock nets sign-off's fast-corner clock arrivals ran up to 0.19 ns later
+than the flow's at a capture flop, against 0.08 ns at its launch flop. Repair pads only the ends that miss the margin, in the stage
 where they miss it: placement and clock tree, the repair on the extracted
 routes, the shift stage for the scan paths of mode ``shift``, and the last
 functional stage for what the shift stage's resizing takes below the margin at
@@ -1891,8 +1914,10 @@ Release  IDENT  Change
                 segments' fields (sections 4.6 and 5.2), 742 and 960 flops fewer,
                 starting utilization at most 53.00%
 1.7      3      Bit 16 of ``c2_dk``, ``c2_ds``, ``f0_dk``, ``f0_ds`` and ``f0_dz`` removed,
-                each macro on a clock buffer of its own 0.15 ns ahead of its capture flops
-                (section 7.5), where the tree had balanced it 0.2 to 0.3 ns after them
+                read data flops fixed at their macro pins (section 10.3), each macro on a
+                clock buffer of its own 0.25 ns ahead of its capture flops, long clock
+                nets at double width (section 7.5), last hold repair at 0.17 ns
+                (section 10.6)
 =======  =====  ==========================================================================
 
 The ``IDENT`` column gives the version in bits 15:8. The four-way derivative

@@ -64,12 +64,12 @@ command that `.ci/run` calls.
 
 | Target | Work |
 |---|---|
-| `make ci` | Lock, design, bench, coverage and mutant checks, the proofs and memory test simulations with their spoilt copies, the flow to placement with its checks, equivalence and early sign-off, on both levels |
+| `make ci` | The test command that `.ci/run` calls: three lanes side by side on eight cores, each check pinned with its own log in `build/ci/lanes` (record "CI time, release 1.7"). The RTL lane runs the proofs and memory test simulations with their spoilt copies, except the recovery proof's; each level's lane runs sign-off's lock, design, bench, coverage and mutant checks, the flow to placement at 3 threads with its guards, the floorplan check and its bad cases, equivalence, and early sign-off |
 | `make model`, `make sim TEST=workload` | Test cases from the reference model; one testbench run |
 | `make place`, `make eco`, `make gds` | The flow to placement, to the routed block, to the merged GDS |
 | `make signoff` | Flow, sign-off and the own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make stage-slack`, `make handoff`, `make handoff-fails` | Slack by stage; hand-off views in `build/handoff/`; twelve spoilt views rejected |
-| `make ready-proof`, `make select-proof`, `make recovery-proof` | The proofs of the specification's section 8.2, each with a `-fails` target |
+| `make ready-proof`, `make select-proof`, `make recovery-proof`, `make recip-proof`, `make launch-gate-proof` | The proofs of the specification's section 8.2, each with a `-fails` target |
 | `make memory-test-sim`, `make memory-test-sim-fails`, `make memory-test-gates` | The memory test's own testbench with planted faults, its spoilt copies, one test on a routed netlist |
 | `make memory-test-power`, `make memory-test-power-fails` | Power and drop of a memory test on the routed layout, and a run failing a tighter limit |
 | `make check-floorplan`, `make check-macro-clocks` | Floorplan, pins and utilization; both clock pins of every macro on one net (each with `-fails`) |
