@@ -759,11 +759,13 @@ one macro to a net, that puts both the macro's pins a planned 0.25 ns ahead of
 the earliest flop that captures its read data, by the flow's estimate after
 the tree is built. A net is taken when it lands within 0.05 ns of that aim,
 else the nearest that is no later than 0.05 ns after it and no earlier than
-0.6 ns before it. Sign-off's lead came within about 0.06 ns of the estimate's.
-The macro read path of section 10.3 gains the lead. The paths into the macro
-inputs give it up from their setup slack, which the estimate of section 10.4
-puts above 4 ns, and gain it in hold. ``make check-macro-clocks`` checks the
-routed layout for both pins of every macro on one net.
+0.6 ns before it. In the record runs of release 1.7 sign-off's leads came out
+between 0.17 and 0.85 ns, because the flow estimates the gated trees of the
+capture flops earlier than sign-off does ("Balkhash-TMU macro read margin,
+release 1.7"). The macro read path of section 10.3 gains the lead. The paths
+into the macro inputs give it up from their setup slack, which the estimate of
+section 10.4 puts above 4 ns, and gain it in hold. ``make check-macro-clocks``
+checks the routed layout for both pins of every macro on one net.
 
 A gated tree whose registers spread over the block has nets of up to 0.45 pF
 of wire, whose far loads reach sign-off with up to 0.6 ns of slew. Every clock
