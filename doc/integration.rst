@@ -22,8 +22,8 @@ The pins, outlines, macros, latency, rate, clocks and register map have
 been the same since release 1.3 (1.4 for the derivative), and the releases
 since then are listed in the Balkhash-TMU block specification, section 14.
 Unless a figure names another run, the figures of these notes come from the
-release run of release 1.6 on commit fadb18d, recorded in "Balkhash-TMU
-release 1.6": ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+release run of release 1.7 on commit ae545a1, recorded in "Balkhash-TMU
+release 1.7": ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
 that commit, which gave SIGNOFF PASS on both levels in modes ``func`` and
 ``shift`` at the slow, typical and fast corners, with the project's own
 checks in the same run. Figures of earlier releases are in their records and
@@ -168,7 +168,7 @@ with its own TopMetal2 straps, which cross the block. The macros' array supply
 The static IR drop inside the block is limited to 3% of the supply on each
 rail (36 mV at 1.2 V), measured from the TopMetal1 pins. Sign-off fed each
 strap at its north and south ends only, 3 um inside the strap, and measured
-0.090% on the worst rail at 34.83 mW, the workload's power at the typical
+0.100% on the worst rail at 34.14 mW, the workload's power at the typical
 corner. That is the block's share of the chip's budget: the
 drop of the chip's grid down to those pins adds to it, so the chip's grid must
 stay within the chip's total limit less the block's share at the block's pins.
@@ -189,10 +189,10 @@ section 9.6).
 =============================  ======================  ======================
 Figure                         ``balkhash_tmu``        ``balkhash_tmu_4way``
 =============================  ======================  ======================
-Total (mW)                     34.83                   42.04
-Macros (mW)                    13.96                   17.82
-Clock network (mW)             5.99                    7.41
-Energy of the workload (nJ)    1,746                   2,108
+Total (mW)                     34.14                   41.78
+Macros (mW)                    13.96                   17.83
+Clock network (mW)             5.19                    6.84
+Energy of the workload (nJ)    1,711                   2,094
 =============================  ======================  ======================
 
 The memory test is idle and its clocks gated in functional operation. A
@@ -256,11 +256,11 @@ record marks that event's records invalid (Balkhash-TMU interface, section
 2.3).
 
 The clock tree's insertion delay from the ``clk`` pin to the registers is
-0.650 to 2.003 ns at the slow corner. The mean arrival at the registers of
-``clk``, from which sign-off counts the port budgets, is 1.500 ns at the slow
+0.418 to 1.867 ns at the slow corner. The mean arrival at the registers of
+``clk``, from which sign-off counts the port budgets, is 1.454 ns at the slow
 corner. The typical and fast views give their spans as the slow one does
 (``max_clock_tree_path`` and ``min_clock_tree_path`` at a clock transition of
-0.1 ns). They were not read for release 1.6, and release 1.3's were 0.528 to
+0.1 ns). They were not read for releases 1.6 and 1.7, and release 1.3's were 0.528 to
 1.473 ns and 0.376 to 1.055 ns (release run on commit 195d811). From release
 1.7 every macro hangs on a clock buffer of its own ahead of the registers that
 capture its read data (Balkhash-TMU block specification, section 7.5). The
@@ -327,12 +327,12 @@ budgets, at a transition of 0.1 ns and a load of 10 fF, and fails on a port
 that misses in either of two forms. "From pin" is the view's arc plus 2.9 ns,
 the form for a clock that reaches the block's pin and the neighbour's
 registers at once. "From registers" adds the mean clock arrival at the
-registers (1.500 ns, from sign-off's report) to an input's arc and takes it
+registers (1.454 ns, from sign-off's report) to an input's arc and takes it
 from an output's, the form of the block's sign-off. Both are held to 6.667 ns
-less the setup uncertainty, 6.457 ns. In the release run of release 1.6 every
+less the setup uncertainty, 6.457 ns. In the release run of release 1.7 every
 stream port fits in both forms. The tightest input is ``s_axis_tvalid``,
-+0.538 ns from the registers, and the tightest output ``m_axis_tdata[25]``,
-+1.120 ns from the pin. The following table gives one input, one output, the
++0.570 ns from the registers, and the tightest output ``m_axis_tvalid``,
++1.121 ns from the pin (+0.459 and +1.144 ns on the derivative). The following table gives one input, one output, the
 handshake ports and the tightest port of each kind from the release run of
 release 1.3 (commit 195d811, "Balkhash-TMU release 1.3", section 5), whose
 full output was recorded.
@@ -434,10 +434,11 @@ are tested by the block's own memory test (section 12).
 ==========================================
 
 The block keeps the following margins at sign-off (release run): worst setup
-slack +0.027 ns at 6.667 ns, slow corner, 5% on-chip variation, on the macro
-read path into the capture registers, worst hold slack +0.056 ns over both
-modes and all three corners, and an IR drop of 0.090% against the 3% allowed.
-The derivative keeps +0.159 ns and +0.040 ns. The chip's timing of the block must use the views of section 2 with the
+slack +0.114 ns at 6.667 ns, slow corner, 5% on-chip variation, on the
+refit's F4 stage, worst hold slack +0.056 ns over both modes and all three
+corners, and an IR drop of 0.100% against the 3% allowed. The derivative keeps
++0.167 ns, on a memory test input of a macro, and +0.068 ns. The macro read
+paths keep at least +0.73 ns on both levels. The chip's timing of the block must use the views of section 2 with the
 uncertainties of section 5.
 
 The sign-off run did not check:
@@ -492,8 +493,8 @@ clocks, the modes, the port budgets, the scan ports and the supply scheme are
 those of ``balkhash_tmu``, and sections 2 to 10 apply to it with the figures
 below. Its hand-off views are built by ``make handoff
 LEVEL=balkhash_tmu_4way`` into ``build/4way/handoff/`` and carry the name
-``balkhash_tmu_4way``. The figures come from the release run of release 1.6
-(routed database sha256 9acc2e165efa19fe...) where a row names no other run.
+``balkhash_tmu_4way``. The figures come from the release run of release 1.7
+(routed database sha256 a61a3737b321918a...) where a row names no other run.
 
 The differences that the chip sees are given in the following table.
 
@@ -506,12 +507,12 @@ Ways, capacity                      3, 768 segments             4, 1,024 segment
 ``IDENT``                           0x544D0303                  0x544D0304
 Drain, at most two per bucket       560 cycles (533 measured)   560 cycles (533 measured)
 Drain, full table                   832 cycles (790 measured)   1,088 cycles (1,046 measured)
-Power on the workload, typical      34.83 mW                    42.04 mW
-Clock network power                 5.99 mW                     7.41 mW
-Macro power                         13.96 mW                    17.82 mW
-Mean ``clk`` insertion, slow        1.500 ns                    1.546 ns
-``clk`` insertion, slow, span       0.650 to 2.003 ns           0.814 to 1.839 ns
-Static IR drop, worst rail          0.090%                      0.120%
+Power on the workload, typical      34.14 mW                    41.78 mW
+Clock network power                 5.19 mW                     6.84 mW
+Macro power                         13.96 mW                    17.83 mW
+Mean ``clk`` insertion, slow        1.454 ns                    1.468 ns
+``clk`` insertion, slow, span       0.418 to 1.867 ns           0.713 to 1.725 ns
+Static IR drop, worst rail          0.100%                      0.121%
 Supply straps, each net             31 at 60 um                 34 at 60 um
 North pin pitch                     6.72 um                     7.68 um
 ``m_axis_tvalid`` pin, x            1,820.16 um                 2,040.00 um

@@ -804,26 +804,26 @@ The proofs in the following table run in the project's own checks, on the
 RTL. Each has a target of the same name with ``-fails`` appended, which gives
 it spoilt copies of the RTL and passes only when every copy is rejected.
 
-=========================  ===============================================  ==========================================
-Target                     Claim                                            Scope
-=========================  ===============================================  ==========================================
-``make ready-proof``       ``s_axis_tready`` equals the gate of             Sequencer and input stage, every other
-                           ``input_enable``, ``held`` and ``phase`` in      input free, reset at any time, unbounded,
-                           every cycle                                      mode ``func``
-``make select-proof``      The derivative's parallel best-pair choice       Select stage at four ways, clock gates as
-                           (section 12.3) selects the lane of the serial    the load enables of their registers,
-                           scan                                             induction over two cycles
-``make recovery-proof``    The in-flight carrier, lanes, select stage and   Three and four ways, scan enable low,
-                           refit equal release 1.5's (commit 3d30f25)       clock gates as enables, induction over
-                                                                            six cycles
-``make recip-proof``       Bits 0 to 5 of the reciprocal's ``y1_product``   Reciprocal unit, unbounded, from any start
-                           are 0, because ``y0`` is a multiple of 64        once an F2 load has followed an F1 load,
-                                                                            and from a start of zeros in every cycle
-``make launch-gate-proof`` The memory test's launch gate on the falling     Crossing unit, both clocks stepped,
-                           edge of ``hclk`` changes no output (a surviving  unbounded, mode ``func``, under the clock
-                           mutant of sign-off's draw)                       periods of section 7.1 and the reset
-                                                                            lengths of section 7.2
-=========================  ===============================================  ==========================================
+===========================  ===============================================  ==========================================
+Target                       Claim                                            Scope
+===========================  ===============================================  ==========================================
+``make ready-proof``         ``s_axis_tready`` equals the gate of             Sequencer and input stage, every other
+                             ``input_enable``, ``held`` and ``phase`` in      input free, reset at any time, unbounded,
+                             every cycle                                      mode ``func``
+``make select-proof``        The derivative's parallel best-pair choice       Select stage at four ways, clock gates as
+                             (section 12.3) selects the lane of the serial    the load enables of their registers,
+                             scan                                             induction over two cycles
+``make recovery-proof``      The in-flight carrier, lanes, select stage and   Three and four ways, scan enable low,
+                             refit equal release 1.5's (commit 3d30f25)       clock gates as enables, induction over
+                                                                              six cycles
+``make recip-proof``         Bits 0 to 5 of the reciprocal's ``y1_product``   Reciprocal unit, unbounded, from any start
+                             are 0, because ``y0`` is a multiple of 64        once an F2 load has followed an F1 load,
+                                                                              and from a start of zeros in every cycle
+``make launch-gate-proof``   The memory test's launch gate on the falling     Crossing unit, both clocks stepped,
+                             edge of ``hclk`` changes no output (a surviving  unbounded, mode ``func``, under the clock
+                             mutant of sign-off's draw)                       periods of section 7.1 and the reset
+                                                                              lengths of section 7.2
+===========================  ===============================================  ==========================================
 
 The recovery proof holds two copies of the in-flight carrier, the lanes, the
 select stage and the refit, wired as their tops wire them, with release 1.5's
@@ -1121,7 +1121,7 @@ slow corner, which still leaves more than 4 ns of setup slack into the macro.
 
 Every stage of section 5.2 must end at or above 0 ns of setup slack at
 sign-off, at the slow corner with 5% on-chip variation and the maximum-RC
-extraction. The flow extracts at nominal RC and reads about 0.05 to 0.25 ns
+extraction, and the 150 MHz grade aims at +0.100 ns on both levels. The flow extracts at nominal RC and reads about 0.05 to 0.25 ns
 more slack than sign-off, so a stage is planned to keep at least 0.25 ns in
 the flow's own timing. ``make stage-slack`` writes the worst slack of each
 stage, with every cloned register beside its original and its placed fanout,

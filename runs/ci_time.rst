@@ -123,7 +123,32 @@ of the difference in ``recovery-proof-fails`` (1,285 s against 1,142 s from
 the time stamps of that CI's proof folders), which shared the machine with
 the work in section 3.
 
-3 Work beside the runs
+3 Release 1.7
+=============
+
+CI ran on the release commit ae545a1 as it runs in CI: ``.ci/run`` on a
+clean clone with an empty ``HOME`` under ``env -i``, pinned to CPUs 0 to 7,
+with nothing else running but two DRC decks on CPUs 13 and 14. Its RTL lane
+now also holds the reciprocal and launch gate proofs with their spoilt copies,
+which ``RTL_CHECKS`` gained after the measurement of section 2. It passed 25
+of 25 checks in 464 s. The times of the checks added or changed since
+section 2 are given in the following table.
+
+==============================  ========
+Check                           Time (s)
+==============================  ========
+``recip-proof``                 1
+``recip-proof-fails``           2
+``launch-gate-proof``           11
+``launch-gate-proof-fails``     7
+``function``, three ways        187
+``function``, four ways         207
+``early``, three ways           121
+``early``, four ways            132
+Total (wall)                    464
+==============================  ========
+
+4 Work beside the runs
 ======================
 
 Busy processes were sampled once a minute during both runs. Short jobs can
@@ -138,7 +163,7 @@ be missing from the samples.
   stages of another clone. No process outside the run was seen on CPUs 7 to
   14.
 
-4 Checks of the harness
+5 Checks of the harness
 =======================
 
 ``scripts/ci_lanes.sh`` was run on a stand-in Makefile outside the repository
@@ -148,7 +173,7 @@ place@b failed", printed "5 passed, 2 failed" and exited 1. A lane given core
 positions beyond the run's cores failed its checks with "no cores for
 positions" in their logs.
 
-5 Open items
+6 Open items
 ============
 
 * Each run was made once, so the spread of the times is not known.

@@ -100,3 +100,9 @@ date,level,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,co
 2026-12-24,balkhash_tmu_4way,fadb18d,release,0.159,0.000,0.040,,0,2645250,871841,"release 1.6 run: SIGNOFF PASS 30 with the record 21/21; every own check passed (floorplan 31/31, 51.30%); database sha256 9acc2e165efa19fe; repeated on a second clone with the same database"
 2026-12-24,balkhash_tmu,37b73d8,drc-full-deck,,,,,0,2172751,776694,"whole DRC deck with the extra rules on the GDS of the release database: 862 rules, no marker, 4790 s, beside other runs"
 2026-12-24,balkhash_tmu_4way,37b73d8,drc-full-deck,,,,,0,2645250,871841,"whole DRC deck with the extra rules on the GDS of the release database: 862 rules, no marker, 5977 s, beside the release runs"
+2026-12-24,balkhash_tmu,e90bbd9,timing,0.114,0.000,0.056,,0,2172751,800873,"signoff --only timing on the flow with read data flops at their pins, macro clocks planned 0.25 ns ahead, wide long clock nets and a 0.17 ns last hold aim (t3e); database sha256 c892a2f4808b301c"
+2026-12-24,balkhash_tmu_4way,e90bbd9,timing,0.167,0.000,0.068,,0,2645250,894924,"the same on the derivative (t4e); database sha256 a61a3737b321918a"
+2026-12-24,balkhash_tmu,0964f11,record,0.114,0.000,0.056,,0,2172751,800873,"whole sign-off with --record on the same database: SIGNOFF PASS 29; 34.14 mW; mutants 27/30, 20/20"
+2026-12-24,balkhash_tmu_4way,0964f11,record,0.167,0.000,0.068,,0,2645250,894924,"whole sign-off with --record on the same database: SIGNOFF PASS 29; 41.78 mW; mutants 27/30, 20/20"
+2026-12-25,balkhash_tmu,ae545a1,release,0.114,0.000,0.056,,0,2172751,800873,"release 1.7 run on a clean clone: SIGNOFF PASS 30 with --release and the record 21/21; every own check passed (floorplan 29/29, 52.21%); database sha256 c892a2f4808b301c; repeated on a second clone with the same database; CI 25/25 in 464 s"
+2026-12-25,balkhash_tmu_4way,ae545a1,release,0.167,0.000,0.068,,0,2645250,894924,"release 1.7 run: SIGNOFF PASS 30 with the record 21/21; every own check passed (floorplan 31/31, 51.29%); database sha256 a61a3737b321918a; repeated on a second clone with the same database"
