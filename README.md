@@ -60,30 +60,25 @@ the derivative on any flow, check or view target. The open sign-off items
 are listed in `tb/pending`, which is locked with the testbench, so the
 project keeps no `signoff/pending`.
 
-The make targets are given in the following table. `make ci` is the test
-command that `.ci/run` calls.
+The make targets are given in the following table.
 
 | Target | Work |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: three lanes side by side on eight cores, each check pinned with its own log in `build/ci/lanes` (record "CI time, release 1.7"). The RTL lane runs the proofs and memory test simulations with their spoilt copies, except the recovery proof's; each level's lane runs sign-off's lock, design, bench, coverage and mutant checks, the flow to placement at 3 threads with its guards, the floorplan check and its bad cases, equivalence, and early sign-off |
+| `make ci` | The test command that `.ci/run` calls: three lanes side by side on eight cores, each check with its own log in `build/ci/lanes` (record "CI time") |
 | `make model`, `make sim TEST=workload` | Test cases from the reference model; one testbench run |
 | `make place`, `make eco`, `make gds` | The flow to placement, to the routed block, to the merged GDS |
 | `make signoff` | Flow, sign-off and the own checks; `SIGNOFF_FLAGS=--release` for the release bars |
 | `make stage-slack`, `make handoff`, `make handoff-fails` | Slack by stage; hand-off views in `build/handoff/`; twelve spoilt views rejected |
 | `make ready-proof`, `make select-proof`, `make recovery-proof`, `make recip-proof`, `make launch-gate-proof` | The proofs of the specification's section 8.2, each with a `-fails` target |
-| `make memory-test-sim`, `make memory-test-sim-fails`, `make memory-test-gates` | The memory test's own testbench with planted faults, its spoilt copies, one test on a routed netlist |
-| `make memory-test-power`, `make memory-test-power-fails` | Power and drop of a memory test on the routed layout, and a run failing a tighter limit |
+| `make memory-test-sim`, `make memory-test-gates`, `make memory-test-power` | The memory test's own testbench with planted faults, one test on a routed netlist, its power and drop (the first and last with `-fails`) |
 | `make check-floorplan`, `make check-macro-clocks` | Floorplan, pins and utilization; both clock pins of every macro on one net (each with `-fails`) |
 | `make area-report`, `make power-groups` | Area by unit, class and register; power by group (each with `-fails`) |
 | `make spare-map`, `make drc-full-deck` | Map of free spare cells; DRC with the kit's extra rules (about an hour) |
 | `make section-citations`, `make section-citations-fails` | Every cited section of the specification and integration notes exists; a spoilt copy rejected |
 
-CI runs every check of `make ci` above, in about 7 minutes on eight cores
-(464 s on a clean clone of ae545a1, record "CI time"). `make signoff` runs the flow to
-GDS, sign-off on both levels, the own checks on each routed layout (floorplan,
-macro clock pins, scan shift, reset X check, memory test on the routed
-netlist and its power, stage slack, hand-off views and their bad copies) and
-every RTL check of CI. The recovery proof's spoilt copies
+CI runs in about 8 minutes (464 s on a clean clone of ae545a1, record "CI
+time"). `make signoff` runs the flow to GDS, sign-off and the own checks on
+both levels, and every RTL check of CI. The recovery proof's spoilt copies
 (`make recovery-proof-fails`, about 20 minutes) run only there.
 
 A release is rebuilt from its commit in the same way: release 1.6, for
@@ -100,7 +95,8 @@ read path above +0.73 ns (record "Balkhash-TMU macro read margin, release
 1.7"); bit 16 of the refit's differences removed from the RTL; the
 `y1_product` low bits proved 0 (`make recip-proof`); the select proof with
 clock gates as enables; the specification describing the design as built,
-with its section citations checked (`make section-citations`); CI at 464 s on the release commit (1,846 s at release 1.6).
+with its section citations checked (`make section-citations`); CI at
+464 s on the release commit (1,846 s at release 1.6).
 
 Open:
 
@@ -112,6 +108,13 @@ Open:
 - The last hold repair aims at 0.17 ns to cover a difference between the
   flow's extraction and sign-off's on long clock nets, which was not
   reconciled. It added about 1,900 and 2,300 hold buffers.
+- The macro clock lead is planned on the flow's estimate, and sign-off's
+  leads came out at 0.17 to 0.85 ns against the planned 0.25 ns.
+- Not every figure in the documents names its run yet: the specification's
+  section 11 and the flow notes (`flow/README.rst`) still carry figures of
+  earlier releases without one. The subjects of the design review's citations
+  of sections 1 to 11, whose numbers did not move, were not read one by one
+  (record "Section citations after release 1.7").
 - Not run: density rules, the inside of the SRAMs, glitch power, read-back
   of the views by a chip flow, the ready proof in mode `shift`, the launch
   gate proof in mode `shift`.
