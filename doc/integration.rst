@@ -447,7 +447,8 @@ The sign-off run did not check:
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
   10,000 cells. They ran in a run of their own on both GDS files of release
-  1.6, 862 rules with no marker ("DRC with the kit's extra rules", section 7);
+  1.6, 862 rules with no marker ("DRC with the kit's extra rules", section 7),
+  and on release 1.7's had not ended when its record was written (section 8);
 * 516 of 20,565 compare points of the RTL against the routed netlist of
   release 1.3, among them the lanes' squares, which rested on 20,000 random
   cycles rather than a proof (later releases were not counted so);

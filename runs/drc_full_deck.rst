@@ -207,3 +207,27 @@ alone, one after the other, would have left too little time for the
 release runs after them. Both decks finished, the derivative's in 5,977 s
 (release 1.4: 5,654 s), so the time-out seen at release 1.5 did not recur,
 but their run times include that load.
+
+8 Release 1.7
+=============
+
+For release 1.7 the GDS files came from the working tree's build of the
+release commit's scripts, whose routed databases are byte-identical to those
+of both release runs on ae545a1 (sha256 c892a2f4808b301c... and
+a61a3737b321918a...); KLayout's layout compare (``LayoutDiff``) found each
+GDS identical to the release run's. Both decks were started at 00:11 UTC on
+two shared cores beside the two release runs:
+
+.. code-block:: text
+
+   make drc-full-deck FULL_DECK_PIN="taskset -c 13,14"
+   make drc-full-deck LEVEL=balkhash_tmu_4way FULL_DECK_PIN="taskset -c 13,14"
+
+A first start at 23:11 UTC had been stopped by a full disk. The
+front, wells and back parts ended by 01:05 UTC, and their report databases
+(``front``, ``wells``, ``back``) hold no marker on either level. The extra rules
+(the kit's maximal deck, one KLayout process a level) had not ended at
+03:09 UTC, after 2 h 55 min, when this record was written: the whole deck
+with the extra rules is therefore not yet a result for release 1.7. The
+sign-off run's own deck, without the extra rules, passed on both levels in
+the release run.

@@ -159,7 +159,12 @@ The figures were recorded first by whole sign-off runs with ``--record`` on
 both levels (SIGNOFF PASS 29 each) on databases built from commit e90bbd9's
 scripts, byte-identical to the release run's, and committed in 0964f11.
 
-DECK_LINE
+The kit's whole DRC deck with the extra rules was started on both GDS files
+(byte-identical layouts to the release run's by KLayout's layout compare) and
+had not ended when this record was written; its front, wells and back parts
+hold no marker on either level, and the extra rules' part was still running
+("DRC with the kit's extra rules", section 8). Sign-off's own DRC, without
+the extra rules, passed in the release run.
 
 6 Open items
 ============
@@ -170,6 +175,8 @@ DECK_LINE
 - The macro clock lead is planned on the flow's estimate; sign-off's leads
   came out between 0.17 and 0.85 ns against the planned 0.25 ns.
 - Three mutants survive sign-off's draw on each level (section 4).
+- The kit's whole DRC deck with the extra rules had not ended on either
+  level's GDS when the release was recorded (section 5).
 - Not run, as before: density rules, the inside of the SRAMs, glitch power,
   read-back of the views by a chip flow, the ready proof and the launch gate
   proof in mode ``shift``.

@@ -45,7 +45,7 @@ specification's locked limit for `clk` is 140 MHz (7.142 ns,
 | Stream port budgets | 2.9 ns, from the registers and from the pin | met | met |
 | Memory test, start to done | at most 8,192 cycles | 6,661 | 6,661 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100%, 99.1%; 27 of 30, 20 of 20 | 100%, 99.1%; 27 of 30, 20 of 20 |
-| DRC, LVS | no marker | DECK3 | DECK4 |
+| DRC, LVS | no marker | sign-off deck clean, extra rules still running; LVS clean | sign-off deck clean, extra rules still running; LVS clean |
 
 ## Building and signing off
 
@@ -115,6 +115,9 @@ Open:
   earlier releases without one. The subjects of the design review's citations
   of sections 1 to 11, whose numbers did not move, were not read one by one
   (record "Section citations after release 1.7").
+- The kit's whole DRC deck with the extra rules was still running on both
+  GDS files when this release was recorded; its other parts hold no marker
+  ("DRC with the kit's extra rules", section 8).
 - Not run: density rules, the inside of the SRAMs, glitch power, read-back
   of the views by a chip flow, the ready proof in mode `shift`, the launch
   gate proof in mode `shift`.
