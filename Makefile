@@ -16,7 +16,7 @@ include tools/memory_test.mk
 DESIGN     = $(LEVEL)
 RTL       ?= $(sort $(wildcard rtl/*.v))
 SDC        = constraints/balkhash_tmu.sdc
-SETTINGS   = flow/settings.tcl flow/levels/$(LEVEL).tcl flow/stage.tcl tools/layout.tcl
+SETTINGS   = flow/settings.tcl flow/levels/$(LEVEL).tcl flow/stage.tcl tools/layout.tcl scripts/extract_spef.tcl scripts/spef_scale.py
 STAMP      = scripts/stamp.sh
 export FLOW_DIR LEVEL DESIGN
 
@@ -328,6 +328,21 @@ stage-slack:
 	SLACK_COMMIT=$(COMMIT) SLACK_DB=$(FINAL).odb SLACK_OUT=$(STAGE_SLACK) $(PINNED) $(LAYOUT) scripts/stage_slack.tcl > $(SLACK_DIR)/stage_slack.log 2>&1 \
 	    || { tail -3 $(SLACK_DIR)/stage_slack.log; exit 1; }
 	tail -1 $(SLACK_DIR)/stage_slack.log
+
+# Flow timing against sign-off's: the routed layout timed on the flow's
+# parasitics and on those of a sign-off run (CORR_SIGNOFF, a sign-off output
+# folder), both modes, both corners. Reads the layout as the last run left it.
+CORR_DIR      = $(LEVEL_BUILD)/correlation
+CORR_SIGNOFF ?= $(SIGNOFF_OUT)
+CORR_OUT     ?= runs/correlation$(LEVEL_SUFFIX).txt
+
+.PHONY: correlation correlation-fails
+correlation:
+	CORR_LAYOUT="$(PINNED) $(LAYOUT)" scripts/correlation.sh $(FINAL) $(CORR_SIGNOFF)/parasitics $(CORR_DIR) $(DESIGN) $(CORR_OUT)
+
+# Facts cut short, garbled or missing must stop the comparison.
+correlation-fails:
+	scripts/correlation_fails.sh $(CORR_DIR)
 
 # A layout without parasitics and a stage with no register must stop the table.
 stage-slack-fails:

@@ -209,15 +209,13 @@ foreach {macro clock_net} $macros {
 # ----------------------------------------------------------------------------
 # Long clock nets
 # ----------------------------------------------------------------------------
-# A gated tree whose registers spread over the block has nets of up to 0.45 pF
-# of wire. At sign-off the far loads of one saw 0.6 ns of slew and 0.3 ns more
-# delay than its near ones, which the tree's balance had not seen, and which
-# cost the F3 stage 0.1 ns. Clock nets whose pins span more than
-# clock_wide_span_um are routed at double width and spacing on the clock
-# layers, which halves their resistance.
-set wide_layers [string map {- :} $clock_layers]
-create_ndr -name clock_wide -width [list $wide_layers *2] -spacing [list $wide_layers *2]
-set wide 0
+# Clock nets whose pins span more than clock_long_span_um are named. Clock
+# gates are copied per region before placement (flow/gate_clones.tcl), so that
+# only the upper nets of the clocks' own trees, which reach every region, are
+# left this long. They keep the tree's rule (double spacing, single width):
+# sign-off's extraction reads a wire of double width with the resistance of a
+# single one, so a double width only adds capacitance there.
+set long 0
 foreach net [$block getNets] {
     if {![string match clknet_* [$net getName]] && ![string match macro_clknet_* [$net getName]]} continue
     set xs {}
@@ -230,11 +228,11 @@ foreach net [$block getNets] {
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
     set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
-    if {$span <= $clock_wide_span_um} continue
-    assign_ndr -ndr clock_wide -net [$net getName]
-    incr wide
+    if {$span <= $clock_long_span_um} continue
+    puts [format "clock_tree: long clock net %s spans %.0f um" [$net getName] $span]
+    incr long
 }
-puts "clock_tree: $wide clock nets span more than $clock_wide_span_um um and get the wide rule"
+puts "clock_tree: $long clock nets span more than $clock_long_span_um um"
 
 estimate_parasitics -placement
 report_stage 9_cts_tree

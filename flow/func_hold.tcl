@@ -70,6 +70,24 @@ foreach pin [get_pins *u_macro/A_*] {
 }
 set_clock_uncertainty -hold $hold_uncertainty_ns $macro_clocks
 puts "func_hold: [llength $short_pins] macro inputs padded with $macro_pad_cell"
+
+# Any other endpoint below the final aim on the final routes gets a delay cell
+# too, where its setup slack can take one.
+set short_ends 0
+foreach path [find_timing_paths -path_delay min -slack_max $final_hold_aim_ns -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    if {[string match *u_macro/A_* [get_full_name $pin]]} continue
+    if {[lsearch -exact $short_pins $pin] >= 0} continue
+    set setup [get_property $pin slack_max]
+    if {$setup eq "INF" || $setup < $final_pad_setup_ns} {
+        puts "func_hold: [get_full_name $pin] is below the hold aim, and its setup slack $setup takes no delay cell"
+        continue
+    }
+    lappend short_pins $pin
+    incr short_ends
+}
+puts "func_hold: $short_ends register inputs below $final_hold_aim_ns ns padded with $macro_pad_cell"
 if {[llength $short_pins]} {
     remove_fillers
     global_route -start_incremental

@@ -12,6 +12,10 @@ check_macros
 # New scan nets join the placement before repair.
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed $place_seed
 
+# Clock gates whose registers spread far get a copy for each region.
+source flow/gate_clones.tcl
+clone_clock_gates
+
 # The channels' density caps served the global placement only.
 foreach blockage [[ord::get_db_block] getBlockages] {
     if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }

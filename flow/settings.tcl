@@ -118,7 +118,14 @@ set macro_clock_reach_um 800.0
 set macro_clock_window_ns 0.05
 set macro_clock_early_ns 0.60
 set macro_clock_tries   40
-set clock_wide_span_um  700.0
+# A clock gate whose registers span more than gate_clone_span_um (width plus
+# height of their box) gets a copy for each part of them, each part at least
+# gate_clone_min_sinks registers (flow/gate_clones.tcl). Clock nets spanning
+# more than clock_long_span_um are counted and named in the tree's report.
+set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set gate_clone_span_um  500.0
+set gate_clone_min_sinks 8
+set clock_long_span_um  700.0
 set setup_margin_ns     0.05
 set hold_margin_ns      0.1
 set hold_uncertainty_ns 0.05
@@ -137,11 +144,10 @@ set antenna_cell        sg13g2_antennanp
 set antenna_margin      10
 set fill_cells          {sg13g2_fill_1 sg13g2_fill_2}
 
-# Routed stages are timed on sign-off's RC corners: the technology LEF's cut
-# resistances and the wire capacitance scaled for each corner. On the
-# platform's extraction the four-way block's first pass read up to 0.5 ns
-# more slack than sign-off.
-set extract_at_corners  1
+# Routed stages are timed on sign-off's extraction and RC corners: OpenROAD's
+# extraction of the routed DEF with the kit's rules and the technology LEF's
+# cut resistances, and the wire capacitance scaled for each corner.
+set extract_program     openroad
 set corner_cap_scale    {slow 1.12 fast 0.88}
 
 # ----------------------------------------------------------------------------
@@ -156,11 +162,15 @@ set eco_setup_margin_ns  0.15
 set eco_cap_margin       20
 set eco_slew_margin      50
 set shift_hold_margin_ns 0.03
-# At the fast corner sign-off's clock arrivals ran later than the flow's
-# behind long clock nets, by up to 0.19 ns at a capture flop against 0.08 ns
-# at its launch flop, and two scan hops that the flow held at +0.10 ns missed
-# hold at sign-off. The last hold repair aims higher to cover that.
-set func_hold_margin_ns 0.17
+# The routed stages time on sign-off's own extraction, so the last hold
+# repair aims at sign-off's bar (0.017 ns) plus the residual of the
+# correlation of flow and sign-off timing and the change that detailed
+# routing makes to the estimated wires of the repair (specification, clock
+# tree section). Endpoints still below final_hold_aim_ns on the final routes
+# get a delay cell where their setup slack exceeds final_pad_setup_ns.
+set func_hold_margin_ns 0.04
+set final_hold_aim_ns   0.03
+set final_pad_setup_ns  0.8
 set reset_bound_margin_ns 0.05
 set hold_held_net_um    300.0
-set shift_cross_hold_margin_ns 0.2
+set shift_cross_hold_margin_ns 0.05

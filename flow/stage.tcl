@@ -203,44 +203,30 @@ proc report_stage {name} {
     puts "$name: $fields"
 }
 
-# Extracted parasitics for timing. The timer takes an extraction only through
-# SPEF, so it is written and read back.
+# Extracted parasitics for timing, as sign-off extracts them. The stage's
+# routes go out as DEF, and OpenROAD (openroad, the program of sign-off's
+# extraction) extracts them with the kit's pattern rules and the technology
+# LEF's cut resistances (scripts/extract_spef.tcl). Each corner reads that
+# extraction with its capacitance scaled as sign-off scales it.
+#
+# The layout tool's own extraction read the same routes differently: its cut
+# resistances came from a parse of the LEF that found only Cont, so the via
+# layers kept the platform RC script's thousandth of an ohm, and its
+# capacitance ran 5.7% above sign-off's over all nets and up to a quarter
+# above on short ones. The extraction record in runs/ gives the comparison.
 proc extract_for_timing {name} {
-    if {!$::extract_at_corners} {
-        extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-        write_spef $::flow_dir/$name.spef
-        read_spef $::flow_dir/$name.spef
-        return
+    set def $::flow_dir/$name.extract.def
+    set spef $::flow_dir/$name.spef
+    write_def $def
+    set log $::flow_dir/$name.extract.log
+    if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::extract_program -no_splash -exit scripts/extract_spef.tcl > $log 2>@1} failure]} {
+        error "extract: $name failed ($failure); see $log"
     }
-
-    # The platform's RC script leaves the cuts at a thousandth of an ohm, so
-    # the extraction takes the technology LEF's cut resistances, and each
-    # corner gets the wire capacitance that sign-off gives it.
-    set tech [ord::get_db_tech]
-    set kept {}
-    dict for {layer ohms} [lef_cut_resistances] {
-        lappend kept $layer [[$tech findLayer $layer] getResistance]
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    foreach {layer ohms} $kept { [$tech findLayer $layer] setResistance $ohms }
-    write_spef $::flow_dir/$name.spef
+    if {![file exists $spef]} { error "extract: no $spef; see $log" }
+    file delete $def
     foreach corner {slow fast} {
         set scaled $::flow_dir/${name}_$corner.spef
-        exec python3 scripts/spef_scale.py $::flow_dir/$name.spef $scaled [dict get $::corner_cap_scale $corner]
+        exec python3 scripts/spef_scale.py $spef $scaled [dict get $::corner_cap_scale $corner]
         read_spef -corner $corner $scaled
     }
-}
-
-# Resistance of each cut layer in the technology LEF, in ohms
-proc lef_cut_resistances {} {
-    set file [open $::tech_lef]
-    set text [read $file]
-    close $file
-    set found {}
-    foreach {all layer body} [regexp -all -inline {LAYER (\S+)\s+TYPE CUT ;(.*?)END \1} $text] {
-        if {[regexp {\n\s*RESISTANCE ([0-9.]+) ;} $body -> ohms]} { dict set found $layer $ohms }
-    }
-    if {[dict size $found] == 0} { error "extract: no cut resistance in $::tech_lef" }
-    return $found
 }
