@@ -57,70 +57,7 @@ estimate_parasitics -placement
 # ahead of the earliest flop that captures the macro's read data. An earlier
 # macro clock costs only setup into the macro, which has over 3 ns to spare,
 # and adds to the macro input hold margin.
-proc centre {box} {
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Capture flops behind each read data pin, through buffers and inverters
-proc capture_clock_pins {macro} {
-    set pins {}
-    foreach iterm [$macro getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        set nets [list [$iterm getNet]]
-        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-            set next {}
-            foreach net $nets {
-                foreach load [$net getITerms] {
-                    if {![$load isInputSignal]} continue
-                    set inst [$load getInst]
-                    set pin [[$load getMTerm] getName]
-                    if {$pin eq "D" && [$inst findITerm CLK] ne "NULL"} {
-                        lappend pins "[$inst getName]/CLK"
-                    } elseif {$pin eq "A" && [[$inst getMaster] getMTermCount] <= 4} {
-                        foreach output [$inst getITerms] {
-                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
-    }
-    return [lsort -unique $pins]
-}
-
-# Nets of a clock's tree below its root, with their drivers and phase
-proc tree_nets {clock_net} {
-    set nets {}
-    set front [list $clock_net 0]
-    while {[llength $front]} {
-        set next {}
-        foreach {net inverted} $front {
-            if {[$net getName] ne [$clock_net getName]} {
-                foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} { lappend nets $net $iterm $inverted }
-                }
-            }
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[$load getMTerm] getName] ne "A"} continue
-                set inst [$load getInst]
-                set master [[$inst getMaster] getName]
-                if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet] [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    return $nets
-}
-
-proc rise_arrival {pin} {
-    get_property [get_pins $pin] arrival_max_rise
-}
+source flow/clock_nets.tcl
 
 set macro_cells [list [[ord::get_db] findMaster $macro_clock_buffer] [[ord::get_db] findMaster $macro_clock_inverter]]
 set reach [expr {$macro_clock_reach_um * $dbu}]
@@ -205,6 +142,81 @@ foreach {macro clock_net} $macros {
         $name [$net getName] $arrival $earliest [llength $captures] $target $tries]
     incr index
 }
+
+# ----------------------------------------------------------------------------
+# Sinks across a macro row
+# ----------------------------------------------------------------------------
+# The macros block Metal4, so a clock wire from a driver on one side of a
+# macro row to a sink on the other side must run round the row's end or
+# through the gap between its macros: routed, such a leaf net came out up to
+# nine times its estimated length, and its sinks up to 0.4 ns later than the
+# tree's estimate. Each such sink moves to the net of the same tree and phase
+# on its own side whose driver's arrival is nearest, where that net has room
+# under the fanout limit and its driver lies within clock_side_reach_um.
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set roots {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driven 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $clock_gate_cells} { set driven 1 }
+    }
+    if {$driven || [llength [$net getBTerms]]} { lappend roots $net }
+}
+set side_reach [expr {$clock_side_reach_um * $dbu}]
+set moved 0
+set stayed 0
+foreach root $roots {
+    set nets [tree_nets $root]
+    set info {}
+    foreach {net driver inverted} $nets {
+        if {[string match macro_clknet_* [$net getName]]} continue
+        lassign [centre [[$driver getInst] getBBox]] x y
+        dict set info [$net getName] [list $net $driver $inverted $x $y [llength [$net getITerms]]]
+    }
+    dict for {name fields} $info {
+        lassign $fields net driver inverted x y
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} continue
+            lassign [centre [[$iterm getInst] getBBox]] sink_x sink_y
+            if {![across_macro $macro_boxes $x $y $sink_x $sink_y]} continue
+            set here [driver_arrival $driver $inverted]
+            set best ""
+            dict for {other other_fields} [dict get $info] {
+                lassign $other_fields other_net other_driver other_inverted other_x other_y count
+                if {$other eq $name || $other_inverted != $inverted || $count > $max_fanout} continue
+                if {abs($other_x - $sink_x) + abs($other_y - $sink_y) > $side_reach} continue
+                if {[across_macro $macro_boxes $other_x $other_y $sink_x $sink_y]} continue
+                set gap [expr {abs([driver_arrival $other_driver $other_inverted] - $here)}]
+                if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $other] }
+            }
+            set sink_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {$best eq ""} {
+                puts "clock_tree: $sink_name lies across a macro row from [[$driver getInst] getName] and has no net on its side"
+                incr stayed
+                continue
+            }
+            lassign $best gap other
+            set other_fields [dict get $info $other]
+            $iterm disconnect
+            $iterm connect [lindex $other_fields 0]
+            dict set info $other [lreplace $other_fields 5 5 [expr {[lindex $other_fields 5] + 1}]]
+            puts [format "clock_tree: %s moved from %s to %s across a macro row (driver arrivals %.3f ns apart)" \
+                $sink_name $name $other $gap]
+            incr moved
+        }
+    }
+}
+puts "clock_tree: $moved sinks across a macro row moved to a net on their side, $stayed stayed"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Long clock nets

@@ -17,7 +17,11 @@ report_stage 12_eco_start
 # ----------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
+# Macro clock leads, planned again on the routed layout's extraction
+source flow/macro_lead.tcl
+plan_macro_leads
 repair_design -cap_margin $eco_cap_margin -slew_margin $eco_slew_margin
+set_opt_config {*}$eco_opt_config
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin_ns
 repair_hold $hold_margin_ns
 detailed_placement
@@ -27,7 +31,7 @@ global_route -end_incremental
 # Routes and fill again
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/12_eco_drc.rpt \
-    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_route_layer \
     -or_seed $route_seed -verbose 1
 filler_placement $fill_cells
 global_connect

@@ -26,6 +26,10 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty_ns + $macro_hold_margin_ns}
 
 remove_fillers
 global_route -start_incremental
+# The ECO's and shift stage's reroutes move macro leads again, so they are
+# planned once more on this stage's starting extraction.
+source flow/macro_lead.tcl
+plan_macro_leads
 repair_hold $func_hold_margin_ns
 # Hold padding on the reset tree can push rst_n past its 6.0 ns bound, which
 # only the maximum-delay paths feel at these periods.
@@ -40,7 +44,7 @@ global_route -end_incremental
 # Routes and fill again
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/13a_func_hold_drc.rpt \
-    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_route_layer \
     -or_seed $route_seed -verbose 1
 filler_placement $fill_cells
 global_connect
@@ -97,7 +101,7 @@ if {[llength $short_pins]} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/13a_func_hold_pad_drc.rpt \
-        -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
+        -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_route_layer \
         -or_seed $route_seed -verbose 1
     filler_placement $fill_cells
     global_connect

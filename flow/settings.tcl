@@ -61,9 +61,13 @@ set west_pin_count     108
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
+# The macros block Metal4, so clock wires that cross a macro row on Metal4
+# and Metal5 alone ran round it. The clock layers take TopMetal1 too, which
+# crosses the rows between the core straps; the router's top layer follows.
 set signal_layers      Metal2-Metal5
-set clock_layers       Metal4-Metal5
+set clock_layers       Metal4-TopMetal1
 set top_signal_layer   Metal5
+set top_route_layer    TopMetal1
 set macro_cross_layer  Metal5
 set unused_layers      {TopMetal2}
 
@@ -118,6 +122,13 @@ set macro_clock_reach_um 800.0
 set macro_clock_window_ns 0.05
 set macro_clock_early_ns 0.60
 set macro_clock_tries   40
+# On the routed layout the ECO feeds a macro's clock buffer from another net
+# where its lead lies outside macro_lead_low_ns to macro_lead_high_ns
+# (flow/macro_lead.tcl), pricing the change of input wire at
+# macro_lead_ns_per_um.
+set macro_lead_low_ns   0.15
+set macro_lead_high_ns  0.40
+set macro_lead_ns_per_um 0.0004
 # A clock gate whose registers span more than gate_clone_span_um (width plus
 # height of their box) gets a copy for each part of them, each part at least
 # gate_clone_min_sinks registers (flow/gate_clones.tcl). Clock nets spanning
@@ -126,7 +137,12 @@ set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set gate_clone_span_um  500.0
 set gate_clone_min_sinks 8
 set clock_long_span_um  700.0
-set setup_margin_ns     0.05
+set clock_side_reach_um 250.0
+# The clock tree stage's setup repair aims 0.20 ns over the estimate: routed,
+# the tree's branches part by up to 0.3 ns from the placement estimate it was
+# balanced on, and at an aim of 0.05 ns the ECO ended 0.02 to 0.06 ns over
+# zero on sign-off's extraction, 0.10 ns at 0.20 and at 0.30.
+set setup_margin_ns     0.20
 set hold_margin_ns      0.1
 set hold_uncertainty_ns 0.05
 set macro_hold_margin_ns 0.05

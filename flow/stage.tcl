@@ -40,6 +40,25 @@ proc open_stage {name} {
     set_dont_use $::dont_use_cells
 }
 
+# Resistance of each cut layer, in ohms, from a technology LEF, read line by
+# line
+proc lef_cut_resistances {lef} {
+    set found {}
+    set layer ""
+    set cut 0
+    set file [open $lef]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0; continue }
+        if {$layer eq ""} continue
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1; continue }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} { dict set found $layer $ohms; continue }
+        if {[regexp "^\\s*END\\s+$layer\\s*\$" $line]} { set layer ""; set cut 0 }
+    }
+    close $file
+    if {[dict size $found] < 2} { error "lef_cut_resistances: found only [dict keys $found] in $lef" }
+    return $found
+}
+
 # Every endpoint is timed. rst_n alone has no input delay: it is asynchronous
 # and bounded by set_max_delay.
 proc check_constraints {} {

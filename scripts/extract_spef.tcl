@@ -8,7 +8,7 @@
 # pattern rules, and writes one SPEF at nominal capacitance. The flow scales
 # it for its corners as sign-off does.
 
-source flow/settings.tcl
+source flow/stage.tcl
 foreach name {EXTRACT_DEF EXTRACT_SPEF} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "extract: $name is not set" }
 }
@@ -19,22 +19,6 @@ read_lef $cell_lef
 foreach master $macro_masters { read_lef $sram_dir/lef/$master.lef }
 read_def $::env(EXTRACT_DEF)
 
-# Resistance of each cut layer, from the technology LEF, one layer at a time
-proc lef_cut_resistances {lef} {
-    set found {}
-    set layer ""
-    set cut 0
-    set file [open $lef]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0; continue }
-        if {$layer eq ""} continue
-        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1; continue }
-        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} { dict set found $layer $ohms; continue }
-        if {[regexp "^\\s*END\\s+$layer\\s*\$" $line]} { set layer ""; set cut 0 }
-    }
-    close $file
-    return $found
-}
 set cuts [lef_cut_resistances $tech_lef]
 set tech [ord::get_db_tech]
 set cut_layers 0
