@@ -231,3 +231,46 @@ front, wells and back parts ended by 01:05 UTC, and their report databases
 with the extra rules is therefore not yet a result for release 1.7. The
 sign-off run's own deck, without the extra rules, passed on both levels in
 the release run.
+
+9 Release 1.7, run alone
+========================
+
+The whole deck was run again on both release 1.7 GDS files, each level alone
+on three cores of its own while the other cores ran layout trials. The GDS
+files came from the working tree's build of commit 140a1b6, whose routed
+databases are byte-identical to those of the release runs on ae545a1 (sha256
+c892a2f4808b301c... and a61a3737b321918a...). Both decks were started at
+03:38 UTC:
+
+.. code-block:: text
+
+   make drc-full-deck FULL_DECK_PIN="taskset -c 0-2"
+   make drc-full-deck LEVEL=balkhash_tmu_4way FULL_DECK_PIN="taskset -c 3-5"
+
+   PASS  drc          3 of 3 items passed, 4206 s          (balkhash_tmu)
+   PASS  drc          3 of 3 items passed, 5456 s          (balkhash_tmu_4way)
+
+Every report database holds no marker, and each extra part's log ends with
+"Number of DRC errors for maximum rule set: 0". The parts ran side by side,
+one KLayout process each, and took the times in the following table, from
+the deck's own logs.
+
+=========================================  ==============  ==============
+Part                                        Three-way (s)   Four-way (s)
+=========================================  ==============  ==============
+front                                       346             426
+wells                                       346             363
+back                                        316             364
+extra 0 (194 rules)                         3,912           4,684
+extra 1 to 3 (one rule each)                609 to 620      700 to 737
+extra 4 (latch-up rules LU.c and LU.c1)     3,935           5,142
+extra 5 (93 rules)                          383             422
+=========================================  ==============  ==============
+
+Both levels ended within the times of release 1.6 (4,790 and 5,977 s), well
+short of twice them, so no rule held the deck. The two latch-up rules of
+extra part 4 and the 194 rules of extra part 0 set the time, each on one core.
+At release 1.7's first attempt both decks shared two cores with two release
+runs, which is why they had not ended after 2 h 55 min. Density rules were
+not run (the deck's own note: "density was not checked"), and the six SRAM
+macros are black boxes. The deck was not run on release 1.8's GDS files.
