@@ -2,8 +2,9 @@
 # layout.tcl : layout tool options beyond OpenROAD's
 # ============================================================================
 
-# Clock tree skew bound and sink slew aim
-set cts_tool_options [list -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew]
+# Clock tree skew bound and sink slew aim. No clock net gets the tree's
+# double spacing, whose wires ran round the macro rows' blockage farther.
+set cts_tool_options [list -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew -apply_ndr none]
 
 # Hold repair pads only the ends that miss the margin. Without this the
 # repair also pads ends that already meet it, about 1,000 cells a stage.
