@@ -16,7 +16,8 @@ include tools/memory_test.mk
 DESIGN     = $(LEVEL)
 RTL       ?= $(sort $(wildcard rtl/*.v))
 SDC        = constraints/balkhash_tmu.sdc
-SETTINGS   = flow/settings.tcl flow/levels/$(LEVEL).tcl flow/stage.tcl tools/layout.tcl scripts/extract_spef.tcl scripts/spef_scale.py
+SETTINGS   = flow/settings.tcl flow/levels/$(LEVEL).tcl flow/stage.tcl tools/layout.tcl scripts/extract_spef.tcl scripts/spef_scale.py \
+             flow/clock_nets.tcl flow/gate_clones.tcl flow/macro_lead.tcl
 STAMP      = scripts/stamp.sh
 export FLOW_DIR LEVEL DESIGN
 
@@ -231,6 +232,8 @@ signoff-level:
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) stage-slack SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) correlation || status=1; \
+	$(MAKE) correlation-fails || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) stage-slack-fails || status=1; \
 	$(MAKE) handoff-fails || status=1; \
@@ -338,7 +341,7 @@ CORR_OUT     ?= runs/correlation$(LEVEL_SUFFIX).txt
 
 .PHONY: correlation correlation-fails
 correlation:
-	CORR_LAYOUT="$(PINNED) $(LAYOUT)" scripts/correlation.sh $(FINAL) $(CORR_SIGNOFF)/parasitics $(CORR_DIR) $(DESIGN) $(CORR_OUT)
+	CORR_COMMIT=$(COMMIT) CORR_LAYOUT="$(PINNED) $(LAYOUT)" scripts/correlation.sh $(FINAL) $(CORR_SIGNOFF)/parasitics $(CORR_DIR) $(DESIGN) $(CORR_OUT)
 
 # Facts cut short, garbled or missing must stop the comparison.
 correlation-fails:

@@ -13,7 +13,7 @@ set reports $flow_dir/reports
 # Detailed routes
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/11_route_drc.rpt \
-    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_route_layer \
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
     -or_seed $route_seed -verbose 1
 
 # ----------------------------------------------------------------------------

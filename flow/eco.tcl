@@ -31,7 +31,7 @@ global_route -end_incremental
 # Routes and fill again
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/12_eco_drc.rpt \
-    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_route_layer \
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
     -or_seed $route_seed -verbose 1
 filler_placement $fill_cells
 global_connect

@@ -3,11 +3,8 @@
 # ============================================================================
 
 # The shift stage repairs slew and hold in mode shift, and its resized
-# drivers can take functional hold at the macro inputs below zero unseen.
-# Sign-off's fast corner, at minimum RC, also read up to 0.11 ns less hold
-# at those inputs than the flow's nominal extraction. Functional hold is
-# therefore repaired last, with 0.05 ns more margin at the macros, which
-# leaves 0.04 ns over that gap.
+# drivers can take functional hold at the macro inputs below zero unseen, so
+# functional hold is repaired last, with 0.05 ns more margin at the macros.
 set ::clock_tree_built 1
 source flow/stage.tcl
 open_stage 13_shift
@@ -26,10 +23,6 @@ set_clock_uncertainty -hold [expr {$hold_uncertainty_ns + $macro_hold_margin_ns}
 
 remove_fillers
 global_route -start_incremental
-# The ECO's and shift stage's reroutes move macro leads again, so they are
-# planned once more on this stage's starting extraction.
-source flow/macro_lead.tcl
-plan_macro_leads
 repair_hold $func_hold_margin_ns
 # Hold padding on the reset tree can push rst_n past its 6.0 ns bound, which
 # only the maximum-delay paths feel at these periods.
@@ -44,7 +37,7 @@ global_route -end_incremental
 # Routes and fill again
 # ----------------------------------------------------------------------------
 detailed_route -output_drc $reports/13a_func_hold_drc.rpt \
-    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_route_layer \
+    -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
     -or_seed $route_seed -verbose 1
 filler_placement $fill_cells
 global_connect
@@ -101,7 +94,7 @@ if {[llength $short_pins]} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/13a_func_hold_pad_drc.rpt \
-        -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_route_layer \
+        -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
         -or_seed $route_seed -verbose 1
     filler_placement $fill_cells
     global_connect

@@ -2,15 +2,15 @@
 # gate_clones.tcl : a clock gate for each region of its registers
 # ============================================================================
 # Sourced by place.tcl after the incremental global placement. A clock gate
-# whose registers spread over more than gate_clone_span_um (the width plus the
-# height of the box round their clock pins) is copied: its registers are cut
-# in two at the median of the longer side of their box until each part spans
-# at most that much and holds at least gate_clone_min_sinks, and each part
-# gets a gate of its own at its median point, fed from the same clock, enable
-# and scan enable nets. The tree builder then builds a short tree below each
-# copy, where one gate had built a tree over the whole spread, whose top nets
-# ran over 700 um. A copy switches exactly as its original, so the logic is
-# unchanged.
+# whose registers lie on both sides of a macro row gets a copy for each band
+# between rows that holds at least gate_clone_min_sinks of its registers. Each
+# copy sits at the median point of its band's registers and takes the gate's
+# clock, enable and scan enable nets, so its tree stays on one side of every
+# row. A copy switches exactly as its original, so the logic is unchanged.
+# Every copy costs clock power, because the free-running tree must reach it:
+# on the three-way block, copies per 500 um of spread (160) cost about 2.3 mW,
+# and copies for every band, also beside the macro stack and for bands of a
+# few registers (24), 0.55 mW.
 
 proc clone_centre {iterm} {
     set box [[$iterm getInst] getBBox]
@@ -24,16 +24,37 @@ proc clone_span {sinks} {
     expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
 }
 
-# Parts of a list of {x y iterm}, cut at the median of the longer side
-proc clone_parts {sinks limit min_sinks} {
-    if {[clone_span $sinks] <= $limit || [llength $sinks] < 2 * $min_sinks} { return [list $sinks] }
-    set xs [lsort -integer [lmap sink $sinks { lindex $sink 0 }]]
-    set ys [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
-    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-    set sorted [lsort -integer -index $index [lsort -dictionary -index 2 $sinks]]
-    set half [expr {[llength $sorted] / 2}]
-    concat [clone_parts [lrange $sorted 0 $half-1] $limit $min_sinks] \
-           [clone_parts [lrange $sorted $half end] $limit $min_sinks]
+# Sinks by the band between macro rows that they lie in. The macros block
+# Metal4, so a gate's tree that reaches both sides of a row runs round it.
+# Registers beside the macro stack have no row between them, so a gate whose
+# registers all lie beside it keeps one band, and a band of fewer than
+# gate_clone_min_sinks registers joins the band nearest it.
+proc clone_bands {sinks rows stack} {
+    lassign $stack left right
+    set beside 1
+    foreach sink $sinks {
+        if {[lindex $sink 0] >= $left && [lindex $sink 0] <= $right} { set beside 0 }
+    }
+    if {$beside} { return [dict create 0 $sinks] }
+    set bands {}
+    foreach sink $sinks {
+        set band 0
+        foreach row $rows {
+            if {[lindex $sink 1] > [lindex $row 1]} { incr band }
+        }
+        dict lappend bands $band $sink
+    }
+    foreach band [dict keys $bands] {
+        if {[dict size $bands] == 1 || [llength [dict get $bands $band]] >= $::gate_clone_min_sinks} continue
+        set nearest ""
+        foreach other [dict keys $bands] {
+            if {$other == $band} continue
+            if {$nearest eq "" || abs($other - $band) < abs($nearest - $band)} { set nearest $other }
+        }
+        dict lappend bands $nearest {*}[dict get $bands $band]
+        dict unset bands $band
+    }
+    return $bands
 }
 
 proc clone_median {sinks} {
@@ -46,9 +67,25 @@ proc clone_median {sinks} {
 proc clone_clock_gates {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set limit [expr {round($::gate_clone_span_um * $dbu)}]
     set gates 0
     set copies 0
+
+    # Macro rows, as the span of heights that their macros cover
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend rows [list [$box yMin] [$box yMax]]
+    }
+    set rows [lsort -unique $rows]
+    set lefts {}
+    set rights {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lappend lefts [[$inst getBBox] xMin]
+        lappend rights [[$inst getBBox] xMax]
+    }
+    set stack [list [tcl::mathfunc::min {*}$lefts] [tcl::mathfunc::max {*}$rights]]
     foreach gate [$block getInsts] {
         set master [$gate getMaster]
         if {[$master getName] ni $::clock_gate_cells} continue
@@ -68,7 +105,7 @@ proc clone_clock_gates {} {
         if {!$plain} { error "gate_clones: [$gate getName] drives a buffer before the clock tree" }
         if {[llength $sinks] == 0} continue
         set span [clone_span $sinks]
-        set parts [clone_parts $sinks $limit $::gate_clone_min_sinks]
+        set parts [dict values [clone_bands $sinks $rows $stack]]
         if {[llength $parts] == 1} continue
 
         incr gates
@@ -104,5 +141,5 @@ proc clone_clock_gates {} {
         puts [format "gate_clones: %s spanned %.0f um, now %d gates" [$gate getName] [expr {double($span) / $dbu}] $index]
     }
     global_connect
-    puts "gate_clones: $gates clock gates spanned over $::gate_clone_span_um um; $copies copies added"
+    puts "gate_clones: $gates clock gates reached across a macro row; $copies copies added"
 }

@@ -7,7 +7,10 @@
 # by placement estimates, and the routed tree moves both ends. A macro whose
 # routed lead lies outside macro_lead_low_ns to macro_lead_high_ns moves its
 # clock buffer's input to the net of the same tree and phase that, by the
-# routed arrival of that net's driver, best restores the planned lead. The
+# routed arrival of that net's driver, best restores the planned lead, among
+# nets whose driver lies within macro_lead_reach_um of the buffer, where it
+# lags, and gets delay cells in front of the buffer where it leads by too
+# much. The
 # buffer and its wire to the macro stay; the new input wire is priced as the
 # present one, plus macro_lead_ns_per_um for each micron that the new driver
 # lies farther from the buffer than the present one.
@@ -32,7 +35,7 @@ proc macro_lead_rows {} {
 proc plan_macro_leads {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
-    set reach [expr {$::macro_clock_reach_um * $dbu}]
+    set reach [expr {$::macro_lead_reach_um * $dbu}]
     set macro_boxes {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -53,6 +56,10 @@ proc plan_macro_leads {} {
         set lead [expr {$earliest - $clock}]
         if {$lead >= $::macro_lead_low_ns && $lead <= $::macro_lead_high_ns} {
             puts [format "macro_lead: %s leads by %.3f ns, kept" $name $lead]
+            continue
+        }
+        if {$lead > $::macro_lead_high_ns} {
+            delay_macro_clock $macro $earliest
             continue
         }
         set macro_net [[$macro findITerm A_CLK] getNet]
@@ -119,4 +126,62 @@ proc plan_macro_leads {} {
     }
     puts "macro_lead: $moved macro clock buffers fed from another net"
     return $moved
+}
+
+# A macro clocked too early gets delay cells in front of its clock buffer,
+# timed one by one until it leads by at most macro_lead_high_ns. Each step
+# takes the largest cell that leaves it leading by macro_lead_delay_to_ns or
+# more, else the one that lands nearest that within the window. Each
+# picosecond of delay is paid again in hold padding at the macro's inputs, so
+# the aim lies near the top of the window rather than at its middle.
+proc add_delay_cell {buffer cell} {
+    set index [llength [[ord::get_db_block] getInsts]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$buffer getName]/A] \
+        -buffer_name macro_delay_$index -net_name macro_delay_$index
+}
+
+proc remove_delay_cell {buffer feed} {
+    set input [$buffer findITerm A]
+    set between [$input getNet]
+    set inserted ""
+    foreach iterm [$between getITerms] {
+        if {[$iterm isOutputSignal]} { set inserted [$iterm getInst] }
+    }
+    $input disconnect
+    odb::dbInst_destroy $inserted
+    odb::dbNet_destroy $between
+    $input connect $feed
+}
+
+proc delay_macro_clock {macro earliest} {
+    set name [$macro getName]
+    set buffer ""
+    foreach iterm [[[$macro findITerm A_CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    set before [rise_arrival $name/A_CLK]
+    set added {}
+    while {$earliest - [rise_arrival $name/A_CLK] > $::macro_lead_high_ns} {
+        set clock [rise_arrival $name/A_CLK]
+        set feed [[$buffer findITerm A] getNet]
+        set best ""
+        foreach cell $::macro_delay_cells {
+            add_delay_cell $buffer $cell
+            set lead [expr {$earliest - [rise_arrival $name/A_CLK]}]
+            remove_delay_cell $buffer $feed
+            if {$lead >= $::macro_lead_delay_to_ns} {
+                set score [expr {-1000.0 + $lead}]
+            } elseif {$lead >= $::macro_lead_low_ns} {
+                set score [expr {$::macro_lead_delay_to_ns - $lead}]
+            } else {
+                continue
+            }
+            if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $cell] }
+        }
+        if {$best eq ""} break
+        add_delay_cell $buffer [lindex $best 1]
+        lappend added [format "%s +%.3f" [lindex $best 1] [expr {[rise_arrival $name/A_CLK] - $clock}]]
+    }
+    puts [format "macro_lead: %s led by %.3f ns; delay cells %s; now %.3f ns" $name [expr {$earliest - $before}] \
+        [expr {[llength $added] ? [join $added {, }] : "none"}] [expr {$earliest - [rise_arrival $name/A_CLK]}]]
 }

@@ -61,13 +61,12 @@ set west_pin_count     108
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
-# The macros block Metal4, so clock wires that cross a macro row on Metal4
-# and Metal5 alone ran round it. The clock layers take TopMetal1 too, which
-# crosses the rows between the core straps; the router's top layer follows.
+# TopMetal1 and TopMetal2 carry supplies only, so no signal or clock crosses
+# a macro row above Metal4's blockage on the macros (see the clock tree and
+# clock gate stages for how clock nets keep to one side of a row).
 set signal_layers      Metal2-Metal5
-set clock_layers       Metal4-TopMetal1
+set clock_layers       Metal4-Metal5
 set top_signal_layer   Metal5
-set top_route_layer    TopMetal1
 set macro_cross_layer  Metal5
 set unused_layers      {TopMetal2}
 
@@ -129,12 +128,17 @@ set macro_clock_tries   40
 set macro_lead_low_ns   0.15
 set macro_lead_high_ns  0.40
 set macro_lead_ns_per_um 0.0004
-# A clock gate whose registers span more than gate_clone_span_um (width plus
-# height of their box) gets a copy for each part of them, each part at least
-# gate_clone_min_sinks registers (flow/gate_clones.tcl). Clock nets spanning
-# more than clock_long_span_um are counted and named in the tree's report.
+# A farther net's new wire was priced 0.2 ns early where it ran round a macro.
+set macro_lead_reach_um 200.0
+# A macro clocked too early gets delay cells in front of its buffer instead,
+# down to a lead of macro_lead_delay_to_ns.
+set macro_lead_delay_to_ns 0.35
+set macro_delay_cells   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+# A clock gate whose registers lie on both sides of a macro row gets a copy
+# for each band between rows holding at least gate_clone_min_sinks of them
+# (flow/gate_clones.tcl). Clock nets spanning more than clock_long_span_um are
+# named in the tree's report.
 set clock_gate_cells    {sg13g2_slgcp_1 sg13g2_lgcp_1}
-set gate_clone_span_um  500.0
 set gate_clone_min_sinks 8
 set clock_long_span_um  700.0
 set clock_side_reach_um 250.0
@@ -187,6 +191,9 @@ set shift_hold_margin_ns 0.03
 set func_hold_margin_ns 0.04
 set final_hold_aim_ns   0.03
 set final_pad_setup_ns  0.8
-set reset_bound_margin_ns 0.05
+# The last stage's repair of the reset bound aims at the ECO's setup margin:
+# at 0.05 ns the hold padding on the reset tree left the rst_n paths of the
+# four-way block at +0.05 to +0.06 ns, below the 150 MHz grade's +0.100 ns.
+set reset_bound_margin_ns 0.15
 set hold_held_net_um    300.0
 set shift_cross_hold_margin_ns 0.05
