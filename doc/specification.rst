@@ -736,11 +736,28 @@ use.
 
 The tree of ``clk`` is built from the pin on the west edge on Metal4 and
 Metal5, with the tree builder's skew bound at 0.10 ns. A leaf spans at most
-200 um and clusters at most 8 sinks, the fanout limit. The flow's wire
-estimates give Metal4 and Metal5 about a quarter of the lower layers'
-resistance, while the kit's technology LEF gives Metal2 to Metal5 one sheet
-resistance, so the insertion is judged on sign-off's extracted clock latency
-only.
+200 um and clusters at most 8 sinks, the fanout limit. The macros block
+Metal4, and no signal or clock may run above Metal5, so a clock wire between
+the two sides of a macro row runs round the row or through the gap between
+its macros. Routed, such a leaf came out up to nine times its estimated
+length. A sink that the tree builder hangs on a leaf across a macro row from
+the leaf's driver is therefore moved to a net of the same tree and phase on
+its own side whose driver's arrival is nearest. The tree is balanced on
+placement estimates, and the insertion is judged on sign-off's extracted
+clock latency only.
+
+A clock gate whose registers lie on both sides of a macro row gets a copy for
+each band between rows that holds at least 8 of them, placed at the median
+point of that band's registers, so that no gated tree crosses a row. The
+copies take the gate's clock, enable and test enable. Gated trees still span
+their registers within a band, up to about 1,500 um along a way's macro row
+or over the refit's stages, and their upper nets are the clock nets over
+700 um that remain. Copies per 500 um of spread took those nets from 23 to 5
+at three ways, but every copy must be reached by the free-running tree, and
+the 160 copies cost about 2.3 mW of clock power on the workload, more than the
+block's power may rise ("Balkhash-TMU flow and sign-off timing
+correlation"). No clock net is routed at double width, because sign-off's
+extraction reads a wire of double width with the resistance of a single one.
 
 The insertion costs each path the 5% derates on its launch and capture
 branches below their common point, and it is the time by which the chip must
@@ -754,23 +771,25 @@ release.
 The macros are not sinks of the tree builder. The flow takes both clock pins
 of every macro, ``A_CLK`` and ``A_BIST_CLK``, off the tree while it is built,
 and then hangs each macro on a clock buffer of its own (an inverter where the
-net carries the inverted phase). That cell is fed from the ``clk`` tree net,
-one macro to a net, that puts both the macro's pins a planned 0.25 ns ahead of
-the earliest flop that captures its read data, by the flow's estimate after
-the tree is built. A net is taken when it lands within 0.05 ns of that aim,
-else the nearest that is no later than 0.05 ns after it and no earlier than
-0.6 ns before it. In the record runs of release 1.7 sign-off's leads came out
-between 0.17 and 0.85 ns, because the flow estimates the gated trees of the
-capture flops earlier than sign-off does ("Balkhash-TMU macro read margin,
-release 1.7"). The macro read path of section 10.3 gains the lead. The paths
-into the macro inputs give it up from their setup slack, which the estimate of
-section 10.4 puts above 4 ns, and gain it in hold. ``make check-macro-clocks``
-checks the routed layout for both pins of every macro on one net.
-
-A gated tree whose registers spread over the block has nets of up to 0.45 pF
-of wire, whose far loads reach sign-off with up to 0.6 ns of slew. Every clock
-net whose pins span more than 700 um is therefore routed on Metal4 and Metal5
-at double width and spacing.
+net carries the inverted phase), fed from one net of the ``clk`` tree, one
+macro to a net. The lead of a macro is the time from its clock pins to the
+earliest flop that captures its read data, at the slow corner, and it must lie
+between 0.15 and 0.40 ns at sign-off, planned at 0.25 ns. The tree stage
+picks the net by placement estimates, and the routed gated trees of the
+capture flops came out up to 0.9 ns later than that estimate. The ECO
+therefore takes each lead again on the routed layout's extraction, which is
+sign-off's. A macro that leads by more than 0.40 ns gets delay cells
+(``sg13g2_dlygate4sd3_1``, ``sd2`` or ``sd1``) in front of its buffer, timed
+one by one, the largest that leaves a lead of at least 0.35 ns, else the one
+that lands nearest 0.35 ns within the window. The aim lies near the top of
+the window because every picosecond of delay is paid again in hold padding at
+the macro's inputs. A macro that leads by less than 0.15 ns moves its
+buffer's input to the net of its tree, with a driver within 200 um, that
+restores 0.25 ns best. The macro read path
+of section 10.3 gains the lead. The paths into the macro inputs give it up
+from their setup slack, which the estimate of section 10.4 puts above 4 ns,
+and gain it in hold. ``make check-macro-clocks`` checks the routed layout for
+both pins of every macro on one net.
 
 8 Verification
 ==============
@@ -1121,9 +1140,12 @@ slow corner, which still leaves more than 4 ns of setup slack into the macro.
 
 Every stage of section 5.2 must end at or above 0 ns of setup slack at
 sign-off, at the slow corner with 5% on-chip variation and the maximum-RC
-extraction, and the 150 MHz grade aims at +0.100 ns on both levels. The flow extracts at nominal RC and reads about 0.05 to 0.25 ns
-more slack than sign-off, so a stage is planned to keep at least 0.25 ns in
-the flow's own timing. ``make stage-slack`` writes the worst slack of each
+extraction, and the 150 MHz grade aims at +0.100 ns on both levels. The
+routed stages of the flow time on sign-off's own extraction, scaled for each
+corner as sign-off scales it, so a stage is planned on the flow's routed
+timing with the ECO's margin of 0.15 ns. The tree stage's repair aims 0.20 ns
+over its placement estimate, because the routed tree parts from that
+estimate by up to 0.3 ns between branches. ``make stage-slack`` writes the worst slack of each
 stage, with every cloned register beside its original and its placed fanout,
 from sign-off's extraction of the routed database ("Balkhash-TMU setup slack
 by stage"). No stage is retimed and no pipeline register is added on the path
@@ -1134,15 +1156,21 @@ of merged tracks, looper links and overflow records, so their latency stays
 ---------
 
 Hold must be met by sign-off at every corner in both modes with at least
-+0.017 ns. The flow repairs hold with a margin of 0.1 ns, and 0.15 ns at the
-macro inputs, where sign-off's minimum-RC fast corner reads up to 0.11 ns less
-than the flow. The last functional repair aims at 0.17 ns, because behind
-long clock nets sign-off's fast-corner clock arrivals ran up to 0.19 ns later
-than the flow's at a capture flop, against 0.08 ns at its launch flop. Repair pads only the ends that miss the margin, in the stage
-where they miss it: placement and clock tree, the repair on the extracted
-routes, the shift stage for the scan paths of mode ``shift``, and the last
-functional stage for what the shift stage's resizing takes below the margin at
-the macro inputs. It keeps the size of drivers of nets over 300 um.
++0.017 ns. The routed stages time on sign-off's own extraction, and ``make
+correlation`` times the routed layout on the flow's parasitics and on
+sign-off's at both corners and in both modes. With the same extraction on
+both sides the residual is the timer's, at most 0.005 ns on the worst slacks
+of release 1.7's layouts ("Balkhash-TMU flow and sign-off timing
+correlation"). The last functional repair therefore aims at the bar plus that
+residual plus 0.02 ns for what detailed routing changes on the repair's
+estimated wires, 0.04 ns. On the final routes every endpoint still below
+0.03 ns (the bar plus the residual, rounded up) gets a delay cell where its
+setup slack exceeds 0.8 ns. The earlier repairs keep their margins of 0.1 ns,
+and 0.15 ns at the macro inputs. Repair pads only the ends that miss the
+margin, in the stage where they miss it: placement and clock tree, the repair
+on the extracted routes, the shift stage for the scan paths of mode
+``shift``, and the last functional stage. It keeps the size of drivers of
+nets over 300 um.
 
 11 Spare cells and metal-only changes
 =====================================
@@ -1178,9 +1206,10 @@ Spare             Delay (ns)  Transition (ns)
 ``nor2_1``        0.69        0.79
 ================  ==========  ===============
 
-A connection through one spare therefore costs up to 0.7 ns, about 10.5% of
-the 6.667 ns period, so a change is planned on paths with that much setup slack,
-and a long connection takes a NAND form or the group's buffer.
+A connection through one spare therefore costs up to 0.7 ns by these
+estimates, about 10.5% of the 6.667 ns period, so a change is planned on
+paths with that much setup slack, and a long connection takes a NAND form or
+the group's buffer.
 
 The groups sit on a diamond lattice, 350 um apart along a row and 175 um
 between rows, with alternate rows offset by 175 um, so that the Manhattan
@@ -1189,31 +1218,32 @@ or its halo moves to the nearest row beside it, and a group is added wherever a
 site is still out of reach. Distances go round the macro block, because a
 signal crosses a macro row only on Metal5, so the channels between macro rows
 reach the rest of the core only at their ends and get groups of their own. The
-spare sites script generates the sites. The count and cost follow in the
-following table.
+spare sites script generates the sites. The count and cost are given in the
+following table, each with the run or the arithmetic behind it.
 
-=========================================  ===============
-Item                                       Value
-=========================================  ===============
-Reach, Manhattan                           175 um
-Groups                                     56
-Farthest standard-cell site from a group   174.0 um
-Cells per group                            16
-Area per group                             199.6 um2 (185.1 with a plain flop)
-Spare cells                                896
-Spare area                                 11,177 um2
-Share of the core                          0.51%
-Starting utilization without spares        52.96% (release 1.2: 52.45%)
-Starting utilization with spares           53.48% (release 1.2: 52.92%)
-Spare flops kept at the clock stage        46 of 56
-=========================================  ===============
+===================================  ====================================  ==================================================
+Item                                 Value                                 Source
+===================================  ====================================  ==================================================
+Reach, Manhattan                     175 um                                Setting of the spare sites script
+Groups                               56                                    Release run of release 1.7 on commit ae545a1
+                                                                           ("Balkhash-TMU spare map")
+Cells per group                      16                                    Section 11.3
+Area per group                       199.6 um2 (185.1 with a plain flop)   LEF sizes
+Spare cells                          896                                   56 x 16
+Spare area                           11,177 um2                            56 x 199.6 um2
+Share of the core                    0.51%                                 11,177 / 2,172,751 um2
+Starting utilization without spares  52.45% (release 1.1)                  Release run of release 1.1 on commit 65e97a8
+Starting utilization with spares     52.92% (release 1.2), 53.48%          Release runs of releases 1.2, 1.3 and 1.7 on
+                                     (release 1.3), 52.21% (release 1.7)   commits e4d387f, 195d811 and ae545a1
+Spare flops kept at the clock stage  46 of 56 (release 1.3), 49 of 56      Release runs of releases 1.3 and 1.7 on commits
+                                     (release 1.7)                         195d811 and ae545a1
+===================================  ====================================  ==================================================
 
-The outline was sized at 53% starting utilization. Release 1.2 with its spare
-cells kept to it, and a reach of 150 um would then have needed 70 groups and
-53.05%, so 175 um was the shortest reach that the outline held. Release 1.3
-lies 0.48 points above 53%, within the floorplan check's half point: the
-drained-record register and the ready flops add 0.51 points to the netlist,
-and the spare flops as scan flops 0.04 points to the spares.
+The outline was sized at 53% starting utilization, and release 1.2 with its
+spare cells kept to it. Release 1.3 lies 0.48 points above 53% in its release
+run on commit 195d811, within the floorplan check's half point, because the
+drained-record register and the ready flops add to the netlist and the spare
+flops as scan flops add 0.04 points to the spares (LEF sizes).
 
 11.3 Group contents
 -------------------
@@ -1261,8 +1291,9 @@ structure check needs no entry for them.
 
 A metal change cannot add a clock buffer, so every spare flop is clocked in the
 base. A flop that the clock tree builder took as a sink would get a leaf buffer
-of its own wherever no register lies near, and the first base built so drew
-1.2 mW more than release 1.1. Each spare flop therefore joins, once the tree is
+of its own wherever no register lies near, and the first base built so (base
+A of "Balkhash-TMU release 1.2", signed off on commit 689122c) drew 1.18 mW
+more than release 1.1. Each spare flop therefore joins, once the tree is
 built, the nearest leaf net with a free fanout slot of the clock of its scan
 chain, which is that of its nearest register: a leaf of that clock's
 free-running tree within 100 um, else
@@ -1272,11 +1303,12 @@ each domain has spare flops where its logic lies. A spare flop with no such
 leaf within 120 um is removed at that stage, and its chain is closed over it,
 because no register lies near it and its long clock branch would break the
 clock slew limit. Its group keeps its other cells. A free-running leaf feeds the clock gates, so a spare flop on
-one is clocked about 0.8 ns ahead of the gated registers at the slow corner,
-and a change that takes it must hold its paths into gated registers to the
-hold goal, which the change's sign-off checks. A spare on a gated leaf runs only while
-that gate is open, so a change takes it only for a register that loads under
-that enable, or a spare on a free-running leaf. The clock tree, its cells,
+one is clocked about 0.8 ns ahead of the gated registers at the slow corner
+(release run of release 1.2 on commit e4d387f), and a change that takes it
+must hold its paths into gated registers to the hold goal, which the change's
+sign-off checks. A spare on a gated leaf runs only while that gate is open,
+so a change takes it only for a register that loads under that enable, or a
+spare on a free-running leaf. The clock tree, its cells,
 places and sinks, then stays as it is through a metal change.
 
 The spare flops are scan flops. After global placement each joins a chain of
@@ -1317,17 +1349,18 @@ removed, moved or resized, setup slack of at least +0.100 ns, hold slack of at
 least +0.017 ns, a latency of exactly 14 cycles, and the locked rate and
 outline goals. Its power goal is its base's released figure with room for
 the spares that it takes: release 1.2's change was held to 33.6 mW on a base
-of 33.45 mW, and a change on release 1.3 is held to release 1.3's figure plus
-0.15 mW, under the cap of 36.6 mW. Its equivalence checks compare the final
+that drew 33.45 mW in the release run of release 1.2 on commit e4d387f, and a
+change on release 1.3 is held to release 1.3's figure plus 0.15 mW, under the
+cap of 36.6 mW. Its equivalence checks compare the final
 netlist with the patched RTL and its new synthesis.
 
 The released layout is the last stage of the flow, a functional hold repair
 after the shift stage. The shift stage resizes drivers for slew in mode
-``shift``, and in the first base of release 1.2 that took hold at a macro
-address input to -0.12 ns at the fast corner. The last stage repairs
-functional hold with a margin of 0.1 ns, and 0.15 ns at the macro inputs,
-where sign-off's minimum-RC fast corner reads up to 0.1 ns less than the
-flow.
+``shift``, and in the first base of release 1.2 (base A, signed off on commit
+689122c) that took hold at a macro address input to -0.12 ns at the fast
+corner. The last stage repairs functional hold with a margin of 0.1 ns, and
+0.15 ns at the macro inputs, because in that base sign-off's minimum-RC fast
+corner read 0.109 ns less than the flow at that input.
 
 11.6 Release 1.2's change
 -------------------------
@@ -1920,6 +1953,10 @@ Release  IDENT  Change
                 clock buffer of its own 0.25 ns ahead of its capture flops, long clock
                 nets at double width (section 7.5), last hold repair at 0.17 ns
                 (section 10.6)
+1.8      3      Routed stages timed on sign-off's own extraction, clock gates copied per
+                band between macro rows, no wide or double-spaced clock nets, clock sinks
+                kept on their side of a macro row, macro leads taken again on the routed
+                layout (section 7.5), last hold repair at 0.04 ns (section 10.6)
 =======  =====  ==========================================================================
 
 The ``IDENT`` column gives the version in bits 15:8. The four-way derivative
