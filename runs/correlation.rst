@@ -143,30 +143,77 @@ about 300 hold cells.
 4 Runs
 ======
 
-The trials were run on the three-way block unless marked, from a copy of the
-working tree each, with the thread count of the release (8). Setup and hold
-are the flow's figures on sign-off's extraction, power from ``signoff run
---only power`` on the workload.
+The trials were run on copies of the working tree, each with the release's
+thread count (8), and are listed in ``runs/runs.csv``. Setup and hold are the
+flow's figures on sign-off's extraction at the last stage, in the flow's
+merged mode; power is from ``signoff run --only power`` on the workload.
+The main ones are given in the following table.
 
-================================================  ========  =======  ======  =========  =======
-Trial                                              Setup     Hold     Hold    Power      Copies
-                                                   (ns)      fast     cells   (mW)
-================================================  ========  =======  ======  =========  =======
-Release 1.7 (sign-off)                             +0.114    +0.056   3,254   34.14      0
-Extraction fixed, copies per 500 um               -0.133    +0.091   1,025   ..         160
-and TopMetal1 as a clock layer                     -0.019    +0.099   905     ..         160
-and ECO area price, sinks moved off rows           -0.018    +0.099   951     ..         160
-and macro leads again, tree aim 0.20 ns            +0.104    +0.099   970     36.66      160
-TopMetal1 dropped (sign-off forbids it), bands     +0.078    +0.098   802     ..         170
-Copies per 1,000 um                                -0.151    +0.031   829     ..         69
-Copies per 1,000 um, tree cells of the four-way    +0.131    +0.092   1,029   35.82      69
-Copies by band only                                +0.159    +0.099   1,029   34.67      24
-No copies                                          +0.064    +0.082   1,258   33.97      0
-================================================  ========  =======  ======  =========  =======
+====================================================  ========  =======  ======  =======  ======
+Trial (three-way unless marked)                        Setup     Hold     Hold    Power    Gate
+                                                       (ns)      fast     cells   (mW)     copies
+====================================================  ========  =======  ======  =======  ======
+Release 1.7, sign-off                                  +0.114    +0.056   3,254   34.14    0
+Extraction fixed, copies per 500 um                    -0.133    +0.091   1,025   ..       160
+and TopMetal1 as a clock layer                         -0.019    +0.099   905     ..       160
+and sinks off rows, ECO area price, leads again,       +0.104    +0.099   970     36.66    160
+tree aim 0.20 ns
+Four-way, as above                                     +0.167    +0.092   1,350   44.09    ..
+TopMetal1 dropped, copies per 500 um and by band       +0.078    +0.098   802     ..       170
+Copies for every band                                  +0.159    +0.099   1,029   34.67    24
+Four-way, copies for every band                        +0.156    +0.098   1,266   42.00    38
+No copies                                              +0.064    +0.082   1,258   33.97    0
+Copies by band of 8 or more, none beside the stack     +0.101    +0.084   1,112   34.27    13
+Four-way, as above, leads moved to nearer nets         +0.211    +0.008   1,507   ..       9
+Delay cells to a lead of 0.35 ns, no double spacing    +0.091    +0.095   1,085   34.28    13
+Four-way, as above                                     +0.056    +0.050   1,814   ..       9
+Reset bound repaired to 0.15 ns (release)              +0.161    +0.095   1,085   34.28    13
+Four-way, as above (release)                           +0.149    +0.050   1,814   41.99    9
+====================================================  ========  =======  ======  =======  ======
 
 TopMetal1 served the crossing of the macro rows, but sign-off's routing check
-failed it ("91 nets above Metal5"): the requirements keep signals and clocks
-on Metal1 to Metal5. The trial with copies per 1,000 um lost its read path of
-way 2's 256x64 macro (-0.151 ns) when the last stage fed the macro's buffer
-from a net 0.2 ns later than priced, where the new wire ran round a macro, so
-the lead is now taken again only from nets within 200 um of the buffer.
+failed it ("91 nets above Metal5"), because signals and clocks must stay on
+Metal1 to Metal5. A trial with copies per 1,000 um lost its read path of way
+2's 256x64 macro (-0.151 ns) when the last stage fed that macro's buffer from
+a net 0.2 ns later than priced, whose new wire ran round a macro. Between
+trials that differ in one setting, the routed setup slack of the three-way
+block moved by up to 0.04 ns (for example +0.118 and +0.074 ns with and
+without the tree's double spacing), so single differences below that are not
+read as effects.
+
+5 Result and what is open
+=========================
+
+With the release's scripts the flow reads sign-off's parasitics, and the
+flow's worst slacks equal sign-off's within the timer's residual; the tables
+of the release run are ``runs/correlation.txt`` and
+``runs/correlation_4way.txt``. The last hold aim came down from 0.17 to
+0.04 ns, and the routed hold cells from 3,254 to 1,085 at three ways and from
+3,756 to 1,814 at four. Every macro now leads its capture flops by 0.16 to
+0.40 ns at the slow corner (``runs/macro_read_1_8.txt``, against 0.17 to
+0.85 ns in ``runs/macro_read_1_7.txt``).
+
+The following goals were missed and stay open:
+
+- **Hold cells at four ways**, 1,814 against at most 1,670. The derivative's
+  macros came out 0.58 to 1.17 ns ahead of their capture flops, and the delay
+  cells that bring them into the window are paid again at the macro inputs'
+  hold. Without them the block had 1,479 hold cells and leads out of the
+  window. Moving the buffers' inputs to other nets instead left a macro
+  address input at +0.008 ns.
+- **Power**, 34.28 and 41.99 mW against at most 34.14 and 41.78 mW. The
+  clock gate copies cost clock power, because the free-running tree must
+  reach each copy. Without copies the three-way block drew 33.97 mW but met
+  only +0.064 ns of setup.
+- **Clock nets over 700 um**, 31 and 33 (23 and 32 at release 1.7). Copies per
+  500 um took them to 5 at three ways for about 2.3 mW, so the gated trees
+  keep their span within a band, as the specification's clock tree section
+  says.
+- **Mean insertion at four ways**, 1.845 ns at sign-off against the plan's
+  1.65 ns. The tree builder built one more level than at release 1.7
+  (depth 10 to 13, and 1.43 to 1.51 ns by its estimate, against 9 to 12 and
+  1.26 to 1.32 ns); the cause was not isolated.
+- The estimates that the tree is balanced on were not brought nearer the
+  routed layout: global route estimates with the kit's rules spread 0.019 ns
+  from the routed arrivals against 0.049 ns without, but placement estimates
+  with them left the routed three-way block at -0.735 ns, and were dropped.

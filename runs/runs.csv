@@ -106,3 +106,28 @@ date,level,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,co
 2026-12-24,balkhash_tmu_4way,0964f11,record,0.167,0.000,0.068,,0,2645250,894924,"whole sign-off with --record on the same database: SIGNOFF PASS 29; 41.78 mW; mutants 27/30, 20/20"
 2026-12-25,balkhash_tmu,ae545a1,release,0.114,0.000,0.056,,0,2172751,800873,"release 1.7 run on a clean clone: SIGNOFF PASS 30 with --release and the record 21/21; every own check passed (floorplan 29/29, 52.21%); database sha256 c892a2f4808b301c; repeated on a second clone with the same database; CI 25/25 in 464 s"
 2026-12-25,balkhash_tmu_4way,ae545a1,release,0.167,0.000,0.068,,0,2645250,894924,"release 1.7 run: SIGNOFF PASS 30 with the record 21/21; every own check passed (floorplan 31/31, 51.29%); database sha256 a61a3737b321918a; repeated on a second clone with the same database"
+2026-12-25,balkhash_tmu,41a6654,13a_func_hold,-0.133,-2.102,0.091,,,2172751,786709,"trial: routed stages on sign-off's extraction; gate copies per 500 um (160); 1,025 hold cells"
+2026-12-25,balkhash_tmu,41a6654,13a_func_hold,-0.019,-0.076,0.099,,,2172751,787531,"trial on a copy of the working tree after 41a6654: and TopMetal1 as a clock layer; 905 hold cells"
+2026-12-25,balkhash_tmu,41a6654,13a_func_hold,-0.018,-0.027,0.099,,,2172751,788203,"trial on a copy of the working tree after 41a6654: and ECO area price 10, clock sinks kept on their side of a macro row; 951 hold cells"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.104,0.000,0.099,,,2172751,791318,"trial: and macro leads planned again, tree setup aim 0.20 ns; 970 hold cells; sign-off 36.66 mW, clock slew 160 ps at typical and 91 nets on TopMetal1 failed"
+2026-12-25,balkhash_tmu_4way,8ae7740,13a_func_hold,0.167,0.000,0.092,,,2645250,880859,"trial: as above; 1,350 hold cells; sign-off 44.09 mW, port skew 0.659 ns and 113 nets on TopMetal1 failed"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.078,0.000,0.098,,,2172751,785695,"trial on a copy of the working tree after 8ae7740: TopMetal1 dropped, copies per 500 um and by band (170); 802 hold cells"
+2026-12-25,balkhash_tmu_4way,8ae7740,13a_func_hold,0.126,0.000,0.098,,,2645250,878081,"trial on a copy of the working tree after 8ae7740: as above (217 copies); 1,036 hold cells"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,-0.151,-5.656,0.031,,,2172751,786350,"trial on a copy of the working tree after 8ae7740: copies per 1,000 um (69); the last stage fed way 2's 256x64 macro from a net 0.2 ns later than priced"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.131,0.000,0.092,,,2172751,,"trial on a copy of the working tree after 8ae7740: copies per 1,000 um, tree cells of the four-way; 1,029 hold cells; 35.82 mW"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.159,0.000,0.099,,,2172751,,"trial on a copy of the working tree after 8ae7740: copies for every band (24); 1,029 hold cells; 34.67 mW"
+2026-12-25,balkhash_tmu_4way,8ae7740,13a_func_hold,0.156,0.000,0.098,,,2645250,,"trial on a copy of the working tree after 8ae7740: copies for every band (38); 1,266 hold cells; 41.997 mW"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.064,0.000,0.082,,,2172751,,"trial on a copy of the working tree after 8ae7740: no copies; 1,258 hold cells; 33.97 mW"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.101,0.000,0.084,,,2172751,,"trial on a copy of the working tree after 8ae7740: copies by band of 8 or more beside no stack (13), lead taken again from nets within 200 um; 1,112 hold cells; 34.27 mW; sign-off timing +0.102"
+2026-12-25,balkhash_tmu_4way,8ae7740,13a_func_hold,0.211,0.000,0.008,,,2645250,,"trial on a copy of the working tree after 8ae7740: as above (9 copies); leads -0.09 to 0.96 ns after moves; macro address hold 0.008 ns"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.118,0.000,0.096,,,2172751,,"trial on a copy of the working tree after 8ae7740: delay cells for leads over 0.40 ns, no double spacing; 1,068 hold cells; 34.275 mW; sign-off timing +0.119"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.074,0.000,0.096,,,2172751,,"trial on a copy of the working tree after 8ae7740: as above with the tree's double spacing; 988 hold cells; sign-off timing +0.075"
+2026-12-25,balkhash_tmu_4way,8ae7740,13a_func_hold,0.062,0.000,0.055,,,2645250,,"trial on a copy of the working tree after 8ae7740: delay cells, no double spacing; 1,903 hold cells; sign-off +0.063 on rst_n, mean insertion 1.852 ns"
+2026-12-25,balkhash_tmu,8ae7740,13a_func_hold,0.091,0.000,0.095,,,2172751,,"trial on a copy of the working tree after 8ae7740: delay cells down to a lead of 0.35 ns; 1,085 hold cells; 34.281 mW"
+2026-12-25,balkhash_tmu_4way,8ae7740,13a_func_hold,0.056,0.000,0.050,,,2645250,,"trial on a copy of the working tree after 8ae7740: as above; 1,814 hold cells"
+2026-12-25,balkhash_tmu,d14d167,13a_func_hold,0.074,0.000,0.091,,,2172751,,"trial on a copy of the working tree before d14d167: delay cells to 0.35 ns with the tree's double spacing; 1,020 hold cells"
+2026-12-25,balkhash_tmu_4way,d14d167,13a_func_hold,0.051,0.000,0.048,,,2645250,,"trial on a copy of the working tree before d14d167: as above; 1,795 hold cells; rst_n paths at +0.05 ns"
+2026-12-25,balkhash_tmu_4way,d14d167,13a_func_hold,0.076,0.000,0.056,,,2645250,,"trial on a copy of the working tree before d14d167: no lead taken again, no double spacing; 1,479 hold cells; rst_n paths at +0.08 ns"
+2026-12-25,balkhash_tmu,d14d167,13a_func_hold,0.161,0.000,0.095,,,2172751,,"candidate: reset bound repaired to 0.15 ns; 1,085 hold cells; 34.28 mW; sign-off timing items passed"
+2026-12-25,balkhash_tmu_4way,d14d167,13a_func_hold,0.149,0.000,0.050,,,2645250,,"candidate: as above; 1,814 hold cells; 41.99 mW"
+2026-12-25,balkhash_tmu,41a6654,13a_func_hold,-0.033,-0.033,0.099,,,2172751,,"trial on a copy of the working tree after 41a6654: wire estimates on the kit's rules and the LEF's cut resistances; routed stage at -0.735 ns; 1,122 hold cells; dropped"

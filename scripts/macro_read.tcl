@@ -56,3 +56,36 @@ foreach inst [$block getInsts] {
         [lindex $worst 0] [lindex [lsort -real $distances] end] [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]]
     puts "    worst to [string map {\\ {}} [lindex $worst 1]]"
 }
+
+# Lead of each macro, and the worst setup path into its address, data and
+# test inputs
+puts ""
+puts [format "%-36s %8s %10s %10s %10s" macro lead address data test]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_masters} continue
+    set name [$inst getName]
+    set earliest ""
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set path [find_timing_paths -from [get_pins $name/A_CLK] -through [get_pins $name/[[$iterm getMTerm] getName]] -group_path_count 1]
+        regsub {/D$} [get_full_name [get_property $path endpoint]] {} flop
+        set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
+        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+    }
+    set lead [expr {$earliest - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+    set worst {}
+    foreach {kind pattern} {address {A_ADDR* A_BIST_ADDR*} data {A_DIN* A_BM* A_BIST_DIN* A_BIST_BM*} test {A_BIST_EN A_BIST_MEN A_BIST_WEN A_BIST_REN}} {
+        set pins {}
+        foreach one $pattern { lappend pins {*}[get_pins -quiet $name/$one] }
+        if {![llength $pins]} { error "macro read: no $kind pins on $name" }
+        set slack ""
+        foreach pin $pins {
+            set value [get_property $pin slack_max]
+            if {$value eq "INF"} continue
+            if {$slack eq "" || $value < $slack} { set slack $value }
+        }
+        if {$slack eq ""} { error "macro read: no timed $kind pin on $name" }
+        lappend worst $slack
+    }
+    puts [format "%-36s %8.3f %10.3f %10.3f %10.3f" [string map {\\ {}} $name] $lead {*}$worst]
+}
