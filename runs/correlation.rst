@@ -147,7 +147,11 @@ The trials were run on copies of the working tree, each with the release's
 thread count (8), and are listed in ``runs/runs.csv``. Setup and hold are the
 flow's figures on sign-off's extraction at the last stage, in the flow's
 merged mode; power is from ``signoff run --only power`` on the workload.
-The main ones are given in the following table.
+Hold cells are counted by instance name and cell (every ``hold*`` instance
+and every ``sg13g2_dlygate*``), which also takes in the macro clocks' delay
+cells; the area report of the release databases, which puts those with the
+tree, counts 1,029 and 1,746. The main trials are given in the following
+table.
 
 ====================================================  ========  =======  ======  =======  ======
 Trial (three-way unless marked)                        Setup     Hold     Hold    Power    Gate
@@ -188,14 +192,15 @@ With the release's scripts the flow reads sign-off's parasitics, and the
 flow's worst slacks equal sign-off's within the timer's residual; the tables
 of the release run are ``runs/correlation.txt`` and
 ``runs/correlation_4way.txt``. The last hold aim came down from 0.17 to
-0.04 ns, and the routed hold cells from 3,254 to 1,085 at three ways and from
-3,756 to 1,814 at four. Every macro now leads its capture flops by 0.16 to
-0.40 ns at the slow corner (``runs/macro_read_1_8.txt``, against 0.17 to
+0.04 ns, and the routed hold cells of the area report from 3,254 to 1,029 at
+three ways and from 3,756 to 1,746 at four (release run, "Balkhash-TMU release
+1.8"). Every macro now leads its capture flops by 0.157 to
+0.395 ns at the slow corner (``runs/macro_read_1_8.txt``, against 0.17 to
 0.85 ns in ``runs/macro_read_1_7.txt``).
 
 The following goals were missed and stay open:
 
-- **Hold cells at four ways**, 1,814 against at most 1,670. The derivative's
+- **Hold cells at four ways**, 1,746 against at most 1,670. The derivative's
   macros came out 0.58 to 1.17 ns ahead of their capture flops, and the delay
   cells that bring them into the window are paid again at the macro inputs'
   hold. Without them the block had 1,479 hold cells and leads out of the

@@ -634,3 +634,31 @@ Spare groups                        56                          68
 In that run the derivative's tightest stream port from the clock pin was
 ``m_axis_tlast``, +0.280 ns, and its insertion at the slow corner spanned
 0.849 to 1.831 ns.
+
+8 Targets of release 1.7
+========================
+
+The targets table of release 1.7, from its release run on commit ae545a1
+(SIGNOFF PASS 30 on each level), is given in the following table.
+
+==================================  ====================================================  =========================================================  =========================================================
+Target                              Limit or goal                                         ``balkhash_tmu``                                           ``balkhash_tmu_4way``
+==================================  ====================================================  =========================================================  =========================================================
+Compute clock, slow corner, 5% OCV  limit 7.142 ns; goal 6.667 ns with +0.100 ns          +0.114 ns at 6.667 ns                                      +0.167 ns at 6.667 ns
+Hold, all corners, both modes       at least +0.017 ns                                    +0.056 ns                                                  +0.068 ns
+Latency, rate                       exactly 14 cycles, 2.0 cycles a segment               14, 2.0                                                    14, 2.0
+Drain                               560 (two a bucket), 832 or 1,088 (full) cycles        529 to 790                                                 529 to 1,046
+Power on the workload, typical      goal 35.6 and 43.53 mW (sign-off bars 36.6 and 44.6)  34.14 mW                                                   41.78 mW
+Starting utilization                at most 53.00%                                        52.21%                                                     51.29%
+Mean clock insertion, slow          plan at most 1.56 and 1.65 ns                         1.454 ns                                                   1.468 ns
+Static IR drop                      3% per rail                                           0.100%                                                     0.121%
+Synthesized cells                   1.5 times 40,000 and 46,000                           39,701                                                     44,363
+Stream port budgets                 2.9 ns, from the registers and from the pin           met                                                        met
+Memory test, start to done          at most 8,192 cycles                                  6,661                                                      6,661
+Coverage, mutants                   90%; 26 of 30, 14 of 20                               100%, 99.1%; 27 of 30, 20 of 20                            100%, 99.1%; 27 of 30, 20 of 20
+DRC, LVS                            no marker                                             sign-off deck clean, extra rules still running; LVS clean  sign-off deck clean, extra rules still running; LVS clean
+==================================  ====================================================  =========================================================  =========================================================
+
+The whole deck with the extra rules, still running when that table was
+written, later passed on both release 1.7 GDS files ("DRC with the kit's extra
+rules", section 9).
