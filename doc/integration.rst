@@ -22,8 +22,8 @@ The pins, outlines, macros, latency, rate, clocks and register map have
 been the same since release 1.3 (1.4 for the derivative), and the releases
 since then are listed in the Balkhash-TMU block specification, section 14.
 Unless a figure names another run, the figures of these notes come from the
-release run of release 1.7 on commit ae545a1, recorded in "Balkhash-TMU
-release 1.7": ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+release run of release 1.8 on commit af6195c, recorded in "Balkhash-TMU
+release 1.8": ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
 that commit, which gave SIGNOFF PASS on both levels in modes ``func`` and
 ``shift`` at the slow, typical and fast corners, with the project's own
 checks in the same run. Figures of earlier releases are in their records and
@@ -189,10 +189,10 @@ section 9.6).
 =============================  ======================  ======================
 Figure                         ``balkhash_tmu``        ``balkhash_tmu_4way``
 =============================  ======================  ======================
-Total (mW)                     34.14                   41.78
+Total (mW)                     34.28                   41.99
 Macros (mW)                    13.96                   17.83
-Clock network (mW)             5.19                    6.84
-Energy of the workload (nJ)    1,711                   2,094
+Clock network (mW)             5.49                    7.15
+Energy of the workload (nJ)    1,718                   2,105
 =============================  ======================  ======================
 
 The memory test is idle and its clocks gated in functional operation. A
@@ -256,15 +256,17 @@ record marks that event's records invalid (Balkhash-TMU interface, section
 2.3).
 
 The clock tree's insertion delay from the ``clk`` pin to the registers is
-0.418 to 1.867 ns at the slow corner. The mean arrival at the registers of
-``clk``, from which sign-off counts the port budgets, is 1.454 ns at the slow
+0.866 to 1.779 ns at the slow corner. The mean arrival at the registers of
+``clk``, from which sign-off counts the port budgets, is 1.482 ns at the slow
 corner. The typical and fast views give their spans as the slow one does
 (``max_clock_tree_path`` and ``min_clock_tree_path`` at a clock transition of
-0.1 ns). They were not read for releases 1.6 and 1.7, and release 1.3's were 0.528 to
+0.1 ns). They were not read for releases 1.6 to 1.8, and release 1.3's were 0.528 to
 1.473 ns and 0.376 to 1.055 ns (release run on commit 195d811). From release
 1.7 every macro hangs on a clock buffer of its own ahead of the registers that
-capture its read data (Balkhash-TMU block specification, section 7.5). The
-chip's tree must bring ``clk`` to the block's
+capture its read data (Balkhash-TMU block specification, section 7.5), and
+from release 1.8 that lead lies between 0.15 and 0.40 ns at the slow corner
+(0.167 to 0.395 ns at three ways and 0.157 to 0.312 ns at four in the release
+run). The chip's tree must bring ``clk`` to the block's
 pin early by about the mean arrival against the segment finder's registers,
 as the budgets of section 6 assume. The budgets of the stream ports also hold
 counted from the pin (section 6).
@@ -327,12 +329,13 @@ budgets, at a transition of 0.1 ns and a load of 10 fF, and fails on a port
 that misses in either of two forms. "From pin" is the view's arc plus 2.9 ns,
 the form for a clock that reaches the block's pin and the neighbour's
 registers at once. "From registers" adds the mean clock arrival at the
-registers (1.454 ns, from sign-off's report) to an input's arc and takes it
+registers (1.482 ns, from sign-off's report) to an input's arc and takes it
 from an output's, the form of the block's sign-off. Both are held to 6.667 ns
-less the setup uncertainty, 6.457 ns. In the release run of release 1.7 every
+less the setup uncertainty, 6.457 ns. In the release run of release 1.8 every
 stream port fits in both forms. The tightest input is ``s_axis_tvalid``,
-+0.570 ns from the registers, and the tightest output ``m_axis_tvalid``,
-+1.121 ns from the pin (+0.459 and +1.144 ns on the derivative). The following table gives one input, one output, the
++0.645 ns from the registers, and the tightest output ``m_axis_tlast``,
++0.990 ns from the pin (``s_axis_tvalid`` +0.388 ns and ``m_axis_tdata[22]``
++0.823 ns on the derivative). The following table gives one input, one output, the
 handshake ports and the tightest port of each kind from the release run of
 release 1.3 (commit 195d811, "Balkhash-TMU release 1.3", section 5), whose
 full output was recorded.
@@ -447,8 +450,8 @@ The sign-off run did not check:
 * the kit's density rules, which were not run;
 * the kit's extra DRC rules, which the command leaves out of a release above
   10,000 cells. They ran in a run of their own on both GDS files of release
-  1.6, 862 rules with no marker ("DRC with the kit's extra rules", section 7),
-  and on release 1.7's had not ended when its record was written (section 8);
+  1.6 and 1.7, 862 rules with no marker ("DRC with the kit's extra rules",
+  sections 7 and 9), and were not run on release 1.8's;
 * 516 of 20,565 compare points of the RTL against the routed netlist of
   release 1.3, among them the lanes' squares, which rested on 20,000 random
   cycles rather than a proof (later releases were not counted so);
@@ -494,8 +497,8 @@ clocks, the modes, the port budgets, the scan ports and the supply scheme are
 those of ``balkhash_tmu``, and sections 2 to 10 apply to it with the figures
 below. Its hand-off views are built by ``make handoff
 LEVEL=balkhash_tmu_4way`` into ``build/4way/handoff/`` and carry the name
-``balkhash_tmu_4way``. The figures come from the release run of release 1.7
-(routed database sha256 a61a3737b321918a...) where a row names no other run.
+``balkhash_tmu_4way``. The figures come from the release run of release 1.8
+(routed database sha256 74521d888b3f43b3...) where a row names no other run.
 
 The differences that the chip sees are given in the following table.
 
@@ -508,12 +511,12 @@ Ways, capacity                      3, 768 segments             4, 1,024 segment
 ``IDENT``                           0x544D0303                  0x544D0304
 Drain, at most two per bucket       560 cycles (533 measured)   560 cycles (533 measured)
 Drain, full table                   832 cycles (790 measured)   1,088 cycles (1,046 measured)
-Power on the workload, typical      34.14 mW                    41.78 mW
-Clock network power                 5.19 mW                     6.84 mW
+Power on the workload, typical      34.28 mW                    41.99 mW
+Clock network power                 5.49 mW                     7.15 mW
 Macro power                         13.96 mW                    17.83 mW
-Mean ``clk`` insertion, slow        1.454 ns                    1.468 ns
-``clk`` insertion, slow, span       0.418 to 1.867 ns           0.713 to 1.725 ns
-Static IR drop, worst rail          0.100%                      0.121%
+Mean ``clk`` insertion, slow        1.482 ns                    1.845 ns
+``clk`` insertion, slow, span       0.866 to 1.779 ns           1.047 to 2.629 ns
+Static IR drop, worst rail          0.097%                      0.113%
 Supply straps, each net             31 at 60 um                 34 at 60 um
 North pin pitch                     6.72 um                     7.68 um
 ``m_axis_tvalid`` pin, x            1,820.16 um                 2,040.00 um

@@ -740,7 +740,8 @@ Metal5, with the tree builder's skew bound at 0.10 ns. A leaf spans at most
 Metal4, and no signal or clock may run above Metal5, so a clock wire between
 the two sides of a macro row runs round the row or through the gap between
 its macros. Routed, such a leaf came out up to nine times its estimated
-length. A sink that the tree builder hangs on a leaf across a macro row from
+length in a trial of release 1.8 ("Balkhash-TMU flow and sign-off timing
+correlation", section 3). A sink that the tree builder hangs on a leaf across a macro row from
 the leaf's driver is therefore moved to a net of the same tree and phase on
 its own side whose driver's arrival is nearest. The tree is balanced on
 placement estimates, and the insertion is judged on sign-off's extracted
@@ -776,7 +777,8 @@ macro to a net. The lead of a macro is the time from its clock pins to the
 earliest flop that captures its read data, at the slow corner, and it must lie
 between 0.15 and 0.40 ns at sign-off, planned at 0.25 ns. The tree stage
 picks the net by placement estimates, and the routed gated trees of the
-capture flops came out up to 0.9 ns later than that estimate. The ECO
+capture flops came out up to 0.9 ns later than that estimate in the trials of
+release 1.8 (same record, section 3). The ECO
 therefore takes each lead again on the routed layout's extraction, which is
 sign-off's. A macro that leads by more than 0.40 ns gets delay cells
 (``sg13g2_dlygate4sd3_1``, ``sd2`` or ``sd1``) in front of its buffer, timed

@@ -182,3 +182,15 @@ positions" in their logs.
   proved on both placed netlists.
 * ``recovery-proof-fails`` is not run in CI. A change to the recovery proof's
   scripts is seen to reject its spoilt copies only in ``make signoff``.
+
+7 Release 1.8
+=============
+
+CI on release 1.8's commit af6195c (``.ci/run`` with an empty ``HOME`` on a
+clean clone, eight cores) ran for 1,585 s, beside the last proofs of both
+release runs, and passed 23 of 25 checks. ``equiv`` failed on both levels
+after its budget of 1,200 s: the layout now copies clock gates per macro row
+band, and the equivalence check found the copies' registers without a partner
+in the RTL ("Balkhash-TMU release 1.8", section 5). The other checks took
+their usual times (``place`` 84 s at three ways). The time is therefore not
+comparable with release 1.7's 464 s.
