@@ -167,11 +167,11 @@ the placed netlist against the RTL, which took 16 and 15 s at release 1.7:
 
 .. code-block:: text
 
-   [eqcheck] diagnosis: registers without partner (clock gates): candidate u_refit.u_f1_gate.u_gate_r1, ...
-   [eqcheck] Verdict: INCONCLUSIVE (exit 2): budget-exhausted 96 compare points are not decided
    equivalence: FAIL, no answer within the budget
 
-The layout's clock gate copies have no partner in the RTL, so the registers
+The equivalence tool's diagnosis named the copies of ``u_refit.u_f1_gate``
+and twelve more as registers without a partner, and left 96 compare points
+undecided. The layout's clock gate copies have no partner in the RTL, so the registers
 behind them were not paired, and the logic before them was left to the
 search. Sign-off's own equivalence check of the routed netlist passed on
 both levels in the release run (6 of 6 items), so the copies are proved there.
