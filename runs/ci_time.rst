@@ -193,4 +193,7 @@ after its budget of 1,200 s: the layout now copies clock gates per macro row
 band, and the equivalence check found the copies' registers without a partner
 in the RTL ("Balkhash-TMU release 1.8", section 5). The other checks took
 their usual times (``place`` 84 s at three ways). The time is therefore not
-comparable with release 1.7's 464 s.
+comparable with release 1.7's 464 s. Commit 205694e takes the copies back into
+their originals in the equivalence copy of the netlist, and CI on a clean
+clone of it, alone on the machine, passed 25 of 25 checks in 280 s, the
+equivalence in 11 and 10 s.

@@ -178,7 +178,12 @@ both levels in the release run (6 of 6 items), so the copies are proved there.
 After the release the check was run again on the same placed netlists with the
 equivalence tool's option that lets paired registers take copies of clock
 gates. It still found the copies without a partner and left 42 compare
-points undecided at three ways (96 before) within the budget, so the option
-was not committed. The CI equivalence stays failing until the placed netlist
-is checked with its copies paired, for example by proving each copy's inputs
-equal to its original's and merging it back before the check.
+points undecided at three ways (96 before), so the option was not committed.
+Commit 205694e then takes each copy back into its original in the
+equivalence copy of the netlist (``flow/write_netlist.tcl``), after tracing
+its enable, test enable and clock to the same nets as the original's through
+buffers, delay cells and inverters of the same parity (13 and 9 copies). On
+the placed netlists of the release flow both levels were then proved equal
+to the RTL. The change touches only the equivalence copy, so the release's
+databases and views are unchanged. CI on a clean clone of 205694e passed 25 of 25 checks in 280 s, the equivalence in 11 and 10 s. The trace of the copies' inputs
+was not fed a spoilt netlist to see it fail.

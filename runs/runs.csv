@@ -133,3 +133,4 @@ date,level,commit,stage,wns_ns,tns_ns,worst_hold_ns,overflow_tracks,drc_count,co
 2026-12-25,balkhash_tmu,41a6654,13a_func_hold,-0.033,-0.033,0.099,,,2172751,,"trial on a copy of the working tree after 41a6654: wire estimates on the kit's rules and the LEF's cut resistances; routed stage at -0.735 ns; 1,122 hold cells; dropped"
 2026-12-25,balkhash_tmu,af6195c,release,0.163,0.000,0.095,,0,2172751,779853,"release 1.8 run on a clean clone: SIGNOFF PASS 30 with --release and the record; every own check passed (floorplan 29/29, 52.21%); database sha256 acbd37703a0fbda6; repeated on a second clone with the same database; CI 23/25 in 1,585 s, equiv failed on both levels"
 2026-12-25,balkhash_tmu_4way,af6195c,release,0.150,0.000,0.050,,0,2645250,879187,"release 1.8 run: SIGNOFF PASS 30 with the record; every own check passed (floorplan 31/31, 51.29%); database sha256 74521d888b3f43b3; repeated on a second clone with the same database"
+2026-12-25,balkhash_tmu,205694e,ci,,,,,,,,"CI on a clean clone: 25/25 in 280 s; equivalence of both placed netlists proved with the clock gate copies taken back into their originals"

@@ -83,9 +83,9 @@ The make targets are given in the following table.
 | `make section-citations`, `make section-citations-fails` | Every cited section of the specification and integration notes exists; a spoilt copy rejected |
 | `make correlation`, `make correlation-fails` | The routed layout timed on the flow's parasitics and on a sign-off run's, both modes and corners; cut, garbled and missing facts rejected |
 
-CI ran in 464 s on a clean clone of release 1.7 (ae545a1, record "CI
-time"). On release 1.8's commit af6195c it failed the placed netlist's
-equivalence on both levels after 1,585 s (23 of 25 checks passed; see Open). `make signoff` runs the flow to GDS, sign-off and the own checks on
+CI runs in about 5 minutes (280 s on a clean clone of 205694e, record "CI
+time", section 7). On release 1.8's commit af6195c it failed the placed
+netlist's equivalence on both levels after 1,585 s (see Open). `make signoff` runs the flow to GDS, sign-off and the own checks on
 both levels, and every RTL check of CI. The recovery proof's spoilt copies
 (`make recovery-proof-fails`, about 20 minutes) run only there.
 
@@ -123,11 +123,13 @@ Open:
   over 700 um, because copies per 500 um would cost about 2.3 mW; and the
   derivative's mean insertion (1.845 ns against the plan's 1.65 ns), whose
   cause was not isolated.
-- CI fails `equiv` on the release commit: the equivalence check of the placed
-  netlist finds the clock gate copies' registers without a partner in the RTL
-  and runs out of its 1,200 s budget (record "Balkhash-TMU release 1.8",
-  section 5). Sign-off's own equivalence check of the routed netlist passed on
-  both levels.
+- CI failed `equiv` on the release commit af6195c: the equivalence check of
+  the placed netlist found the clock gate copies' registers without a partner
+  in the RTL. Commit 205694e takes each copy back into its original in the
+  equivalence copy of the netlist after tracing its inputs, and CI on it
+  passed 25 of 25 in 280 s; the release's databases are unchanged (record
+  "Balkhash-TMU release 1.8", section 5). That trace was not seen to fail on
+  a spoilt netlist.
 - The tree is still balanced on placement estimates, which do not see the
   macro rows' blockage; the routed tree parts from them by up to 0.5 ns.
 - Three mutants survive sign-off's draw on each level. `y1_product[1]` stuck
