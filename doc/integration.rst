@@ -243,17 +243,17 @@ The clocks and resets are given in the following table.
      - Released synchronously to ``hclk`` by the chip. Low for at least 2
        cycles of ``hclk``, with ``hclk`` running
 
-The minimum lengths are the ones that the bench run ``+test=reset_min``
-applies, and it passes in the release run's bench check. Either reset can be
-asserted alone and in any cycle, and they can be released in either order.
-After a compute reset the block clears its table in 256 cycles and takes a
-fresh copy of the fabric registers, so ``s_axis_tready`` stays low until
-``hresetn`` has also been released and that copy is active. The segment finder
-must wait for ``s_axis_tready`` after a reset. If ``rst_n`` is asserted between
-the two beats of a segment and the finder is not reset with it, the block
-aligns the beats again at the end of the finder's event, and the end-of-event
-record marks that event's records invalid (Balkhash-TMU interface, section
-2.3).
+The minimum lengths are the ones that the bench run ``+test=reset_min`` applies,
+and it passes in the release run's bench check. Either reset can be asserted
+alone and in any cycle, and they can be released in either order. After a
+compute reset the block clears its table in 256 cycles and takes a fresh copy of
+the fabric registers, so ``s_axis_tready`` stays low until that copy is active.
+A fabric reset holds it low only if it begins before the copy is captured. The
+segment finder must wait for ``s_axis_tready`` after a reset. If ``rst_n`` is
+asserted between the two beats of a segment and the finder is not reset with it,
+the block aligns the beats again at the end of the finder's event, and the
+end-of-event record marks that event's records invalid (Balkhash-TMU interface,
+section 2.3).
 
 The clock tree's insertion delay from the ``clk`` pin to the registers is
 0.866 to 1.779 ns at the slow corner. The mean arrival at the registers of

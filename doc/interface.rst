@@ -186,7 +186,7 @@ opens again in the slot after the end-of-event record.
 The drain time is counted from the edge that accepts the beat that ended the
 event to the edge that registers the end-of-event record. It is at most 560
 cycles when no bucket holds more than two segments, and at most 832 cycles with
-every way full.
+every way full (1,088 at four ways).
 
 Records of the pipeline and of the drain meet as in the following table.
 
@@ -324,10 +324,14 @@ Configuration writes meet events as in the following table.
        changes, waits until ``STATUS`` bit 0 reads 0, and only then sends
        the first beat
    * - Fabric reset during an event
-     - The registers read their reset values at once. The reset values
-       become active from the next event
+     - The registers read their reset values at once. The reset values are
+       sent at the release of ``hresetn`` and become active as a write made
+       then would. An event that starts while ``hresetn`` is low keeps the
+       old values
    * - Fabric reset between events
-     - The reset values are active for the next event
+     - The reset values are sent at the release of ``hresetn`` and become
+       active as a write made then would. An event that starts while
+       ``hresetn`` is low keeps the old values
    * - Fabric reset in any cycle of an update transfer
      - The compute domain captures the earlier update whole or not at
        all, and then the reset values. No mix of old and new fields
@@ -514,14 +518,15 @@ lost with every record that it has not yet sent, and it has no end-of-event
 record. The counters, the pending update, the active configuration and the
 overflow flag of bit 65 are cleared.
 
-After the release, the block clears the table in 256 cycles and requests a
-fresh transfer of all four configuration registers, during which ``STATUS``
-bit 0 reads 1. The input opens when clearing has ended and that configuration
-is active. It therefore opens no earlier than 256 cycles after the release, and
-stays closed as long as ``hresetn`` is low. The exact cycle is not fixed, and
-the sender waits for ``s_axis_tready``. The first beat after the opening is
-taken as a first beat. The fabric registers, the snapshot copies and the
-AHB-Lite slave are not affected by a compute reset.
+After the release, the block clears the table in 256 cycles and requests a fresh
+transfer of all four configuration registers, during which ``STATUS`` bit 0
+reads 1. The input opens when clearing has ended and that configuration is
+active. It therefore opens no earlier than 256 cycles after the release. A
+fabric reset that begins before that configuration is captured keeps the input
+closed until its release, and one that begins after the capture does not close
+it. The exact cycle is not fixed, and the sender waits for ``s_axis_tready``.
+The first beat after the opening is taken as a first beat. The fabric registers,
+the snapshot copies and the AHB-Lite slave are not affected by a compute reset.
 
 8.2 Fabric reset
 ----------------
@@ -580,18 +585,17 @@ Requests around the resets have the outcomes in the following table.
 ============
 
 ``scan_en`` and ``test_mode`` are held low in functional operation, and
-``scan_in`` and ``scan_out`` then have no meaning. In test mode
-(``test_mode`` high) ``rst_n`` drives the compute flops directly. Eight scan
-chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
-``clk`` and chain 7 is on ``hclk``. ``scan_en`` high selects shift, in which
-both clocks run at up to 25 MHz, and enables every clock gate. The macros are
-not part of any chain, nor are the spare flops and, from release 1.2, the
-overflow flag of bit 65, which a metal change made from a spare flop. Every
-register holds shifted data after a scan test, so a compute and a fabric reset
-must follow it before functional use. From release 1.5 the macros' test
-enables (``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``) are
-held low while ``test_mode`` is high, so the functional port of every macro is
-selected in test, as before.
+``scan_in`` and ``scan_out`` then have no meaning. In test mode (``test_mode``
+high) ``rst_n`` drives the compute flops directly. Eight scan chains run from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 is
+on ``hclk``. ``scan_en`` high selects shift, in which both clocks run at up to
+25 MHz, and enables every clock gate. The macros are not part of any chain.
+Every flop, the spare flops and the overflow flag of bit 65 included, is a scan
+flop on a chain of its clock. Every register holds shifted data after a scan
+test, so a compute and a fabric reset must follow it before functional use. From
+release 1.5 the macros' test enables (``A_BIST_EN``, ``A_BIST_MEN``,
+``A_BIST_WEN``, ``A_BIST_REN``) are held low while ``test_mode`` is high, so the
+functional port of every macro is selected in test, as before.
 
 10 Memory test
 ==============

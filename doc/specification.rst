@@ -508,9 +508,9 @@ either the old or the new values. A compute reset discards a pending update.
 An update takes the times in the following table, in cycles of ``hclk``. Cycle
 0 is the cycle given in the table, and the time ends at the address phase of
 the first read of STATUS that returns bit 0 as 0. The bounds hold with
-``hresetn`` high and with ``rst_n`` high for at least 6 cycles, except for the
-reset that starts the update. The typical times were measured in simulation at
-the nominal periods.
+``hresetn`` high and with ``rst_n`` high for at least 6 cycles of ``hclk``,
+except for the reset that starts the update. The typical times were measured in
+simulation at the nominal periods.
 
 =======================================  =================================  ========  =====
 Start                                    Cycle 0                            Typical   Bound
@@ -574,15 +574,15 @@ from after it, and the order is free. A fabric reset abandons the snapshot.
 A snapshot takes at most 13 cycles of ``hclk``, typically 9 or 10. The time is
 counted from the data phase of the ``SNAPSHOT`` write (cycle 0) to the address
 phase of the first read of STATUS that returns bit 1 as 0. The bound holds when
-the write is made at least 7 cycles after the release of ``hresetn`` and at least
-6 cycles after the release of ``rst_n``, and no reset is asserted until the
-snapshot ends. Bit 1 covers the whole handshake, so the snapshot ends only
-when the acknowledge has returned to 0. The request is registered at the end of
-cycle 2. The acknowledge rises at most 33.3 ns later and is synchronized from
-cycle 8 at the latest, the request falls at the end of that cycle, and the
-acknowledge falls at most 26.7 ns later and is synchronized from cycle 13 at
-the latest. These are the same steps as for the configuration update, with
-every synchronizer flop resolving late.
+the write is made at least 7 cycles of ``hclk`` after the release of ``hresetn``
+and at least 6 cycles of ``hclk`` after the release of ``rst_n``, and no reset
+is asserted until the snapshot ends. Bit 1 covers the whole handshake, so the
+snapshot ends only when the acknowledge has returned to 0. The request is
+registered at the end of cycle 2. The acknowledge rises at most 33.3 ns later
+and is synchronized from cycle 8 at the latest, the request falls at the end of
+that cycle, and the acknowledge falls at most 26.7 ns later and is synchronized
+from cycle 13 at the latest. These are the same steps as for the configuration
+update, with every synchronizer flop resolving late.
 
 ======================  ======================================================
 Counter                 Counted

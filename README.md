@@ -113,6 +113,13 @@ figure of the specification's section 11 and of the flow notes names its
 run, and the design review's citations of sections 1 to 11 were read one by
 one (record "Section citations after release 1.7", section 3).
 
+Closed after release 1.8, in the documents only: five statements about the
+ports now match the block, on the scan chains' contents, the input under a
+fabric reset after a compute reset, when a fabric reset's values become
+active, the clock of the update and snapshot bounds, and the four-way drain
+bound (record "Port statements corrected after release 1.8"). The RTL and
+layout are release 1.8's.
+
 Open:
 
 - Release 1.8's goals that were missed after several different attempts,
