@@ -144,6 +144,9 @@ Open:
   on the inverted clock is proved harmless only under the specification's
   clock periods and reset lengths, and differs with free clocks. The stuck
   `A_BIST_WEN` of a macro is not visible with fault-free macros.
+- `signoff/balkhash_tmu_tall.limits.toml` holds the locked limits of a
+  tall derivative, `balkhash_tmu_tall`, and is kept so that every level's lock
+  check passes. That level has no configuration, top module or layout yet.
 - Not run: the whole DRC deck on release 1.8's GDS files, density rules, the
   inside of the SRAMs, glitch power, read-back of the views by a chip flow,
   the ready proof in mode `shift`, the launch gate proof in mode `shift`.
