@@ -197,3 +197,11 @@ comparable with release 1.7's 464 s. Commit 205694e takes the copies back into
 their originals in the equivalence copy of the netlist, and CI on a clean
 clone of it, alone on the machine, passed 25 of 25 checks in 280 s, the
 equivalence in 11 and 10 s.
+
+CI on a clean clone of 3f2b00d, the port statements' correction, failed 4 of
+25 checks in 364 s: ``function`` and ``early`` on both levels failed sign-off's
+lock check, because the locked limits of the tall derivative were not yet in
+``signoff/``. With that file copied in (10794db), CI on a clean clone, alone
+on the machine, passed 25 of 25 checks in 405 s. The 125 s over the 280 s of
+205694e were not traced. ``function`` took 178 and 192 s and
+``recovery-proof`` 183 s.
